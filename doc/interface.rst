@@ -407,7 +407,11 @@ updates to one address. The outcomes where requests meet are listed below.
        flag is set. If both lanes need the last free entry, lane 0 takes it.
 
 A slice is the bank ``(layer + cluster) mod 4``. Under the lane rules of
-section 5.1 the queues do not fill.
+section 5.1 two lanes on one layer never fill a queue, whatever their
+clusters, because their updates merge into waiting entries. A burst of new
+addresses at two per cycle into one slice, with the lanes on alternate layers,
+is still allowed by those rules. It fills the queue after seven cycles, and
+each later update that finds it full is dropped as above.
 
 5.3 Scan and records
 --------------------

@@ -71,4 +71,58 @@ package sdf_pkg;
   localparam int CAND_ENERGY_BITS = 18;
   localparam int CAND_BITS      = 64;
 
+  // ----------------------------------------------------------------------
+  // Profile scan
+  // ----------------------------------------------------------------------
+  // Record fields that travel with a time division: slot, seeded, found,
+  // qualifying, truncated, start layer and energy
+  localparam int CARRY_BITS        = 31;
+  // Records of scan round r leave on four consecutive cycles from
+  // RECORD_DELAY + r * SCAN_ROUND_CYCLES cycles after the hand-off pulse
+  localparam int RECORD_DELAY      = 66;
+  localparam int SCAN_ROUND_CYCLES = 32;
+
+  // ----------------------------------------------------------------------
+  // Record and candidate list entry
+  // ----------------------------------------------------------------------
+  typedef struct packed {
+    logic [3:0]                  slot;
+    logic                        seeded;
+    logic                        found;
+    logic                        qualifying;
+    logic                        truncated;
+    logic [DEPTH_BITS-1:0]       depth;
+    logic [TIME_Q_BITS-1:0]      time_q;
+    logic                        reserved;
+    logic [CAND_ENERGY_BITS-1:0] energy;
+  } result_record_t;
+
+  typedef struct packed {
+    logic                        valid;
+    logic [3:0]                  slot;
+    logic [DEPTH_BITS-1:0]       depth;
+    logic [TIME_Q_BITS-1:0]      time_q;
+    logic [CAND_ENERGY_BITS-1:0] energy;
+  } cand_entry_t;
+
+  localparam int CAND_KEEP         = 4;
+  localparam int ORDER_QUEUE_DEPTH = 16;
+
+  // ----------------------------------------------------------------------
+  // Bank slice update
+  // ----------------------------------------------------------------------
+  // One cell, or the two merged cells of one address
+  localparam int UPDATE_COUNT_BITS = 2;
+  localparam int UPDATE_ESUM_BITS  = ENERGY_MSB - ENERGY_LSB + 2;
+  localparam int UPDATE_ET_BITS    = TERM_BITS + 1;
+  localparam int UPDATE_BITS       = UPDATE_COUNT_BITS + UPDATE_ESUM_BITS + UPDATE_ET_BITS;
+
+  // A queue entry leaves within QUEUE_DEPTH cycles and gathers at most one
+  // update per cycle, so it holds at most 16 cells: count 16, energy sum
+  // 262,128 and energy-time sum 2,088,832. QUEUE_DEPTH 8 only.
+  localparam int ENTRY_COUNT_BITS  = 5;
+  localparam int ENTRY_ESUM_BITS   = 18;
+  localparam int ENTRY_ET_BITS     = 21;
+  localparam int ENTRY_BITS        = ENTRY_COUNT_BITS + ENTRY_ESUM_BITS + ENTRY_ET_BITS;
+
 endpackage

@@ -1,0 +1,201 @@
+.. ======================================================================
+.. design_review.rst  Faults found in the plan and their fixes
+.. ======================================================================
+
+===========================
+Sundowner-SDF design review
+===========================
+
+1. Scope
+========
+
+The plan was reviewed before design work against the requirements alone. Each
+fault was shown with a concrete failing case, worked through the plan step by
+step, and the plan was then changed. The faults R1 to R11 come from that
+review. The revised plan was reviewed in the same way, which gave S1 to S6.
+The fixes are part of the Sundowner-SDF specification and the Sundowner-SDF
+interface specification.
+
+A fault is rated high when legal traffic or a legal reset loses or corrupts
+results, stalls the output or breaks a budget, and medium when it degrades a
+result or holds only outside the stated traffic. The last column names the
+testbench run and test (``run:test``) or the sign-off run that covers each
+fault.
+
+2. Findings
+===========
+
+The findings and their fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - After a trigger reset, windows dropped during the partitions' memory
+       clear were still pushed into the order queue at the port's ``start``.
+       The merger then waited for records that never came, and later events
+       left out of order or not at all.
+     - high
+     - The order queue is pushed by each partition's acceptance pulse. A
+       dropped window gives neither a pulse nor records, and no window is
+       accepted until the partitions are ready.
+     - ``resets:r1_trigger_reset_mid_traffic`` (not run yet)
+   * - R2
+     - Counted from an event's actual last cell, the 200-cycle bound cannot
+       be held by an event-ordered output with a 128-cycle scan, because a
+       short event can end 124 cycles before the event ahead of it.
+     - high
+     - The latency is fixed and counted from the end cycle of the window
+       (181 cycles). The last-cell figure is printed and listed as not met,
+       with this reason.
+     - ``workload``, figures ``event_latency`` and ``last_cell_latency``
+       (not run yet)
+   * - R3
+     - A trigger reset alone broke the configuration toggle handshake. After
+       an odd number of writes it replayed old data, after an even number it
+       lost the update, and a counter read in flight returned a register in
+       reset or hung.
+     - high
+     - ``rst_n`` is also synchronized into ``hclk``. Either reset clears both
+       sides of the handshake, counter accesses during a trigger reset end
+       with ERROR, and the whole configuration is sent once after both
+       resets end.
+     - ``resets:r3_reset_in_handshake``,
+       ``ahb:r3_first_access_after_reset`` (not run yet)
+   * - R4
+     - With seeds taking whole cycles, a full window with an odd seed count
+       did not fit (15 seeds and 285 cells need 151 cycles). A lane-0 seed
+       packed beside a lane-1 cell was not seen by that cell.
+     - high
+     - A lane-0 seed may share a cycle with a lane-1 cell, and association
+       compares one stage after the seed load. A seed after a cell is
+       dropped and counted.
+     - ``protocol:r4_odd_seeds_full_window``,
+       ``protocol:r4_seed_after_cell`` (not run yet)
+   * - R5
+     - One configuration sample at ``start`` served two events, because an
+       event's scan runs into the next event's window. ``T_CAND`` was
+       applied in the top long after the event.
+     - medium
+     - Each event buffer keeps its own configuration copy, and the partition
+       sets the qualifying flag in each record.
+     - ``review:r5_config_back_to_back`` (not run yet)
+   * - R6
+     - A start at layer 29 to 31 ran the four-layer time window into the next
+       cluster or never issued its division in the last round. With
+       ``T_START = 0`` and a "reaches" test, empty slots gave 0/0.
+     - medium
+     - The time window stops at layer 31, and the start layer is the first
+       whose cumulative energy exceeds ``T_START``, so both divisors are
+       nonzero.
+     - ``review:r6_late_start_layers``,
+       ``review:r6_zero_start_threshold`` (not run yet)
+   * - R7
+     - Truncating each energy-time term biased the weighted time low by about
+       15.5 divided by the mean cell energy, more than one count for cells of
+       energy 12.
+     - medium
+     - Each term is rounded, ``(energy * time + 16) >> 5``, with the same 17-
+       and 26-bit widths.
+     - reference model and ``review:r7_low_energy_rounding`` (not run yet)
+   * - R8
+     - A 20 um spine had 546 usable horizontal tracks, and its worst cut
+       needed 592 before any local wiring.
+     - high
+     - The spine is 30 um, configuration goes over a narrow addressed bus,
+       the sorters sit beside their partitions and one candidate bus leaves
+       the block. Every cut stays within 60% of the usable tracks.
+     - track table of the bus plan and global route of the top (not run
+       yet)
+   * - R9
+     - A 136 x 76 um partition started near 58% utilization with 4,500 scan
+       flops, not 53%, and reached about 60% after hold repair at the macro
+       inputs.
+     - medium
+     - The partition is 152 x 78 um with channels of about 20 um at the
+       macro pins. Utilization is measured at the first floorplan and the
+       outline set from it.
+     - utilization check at the partition's first floorplan (not run yet)
+   * - R10
+     - The kit's macro Liberty charges about 5.4 mW per macro at 1 GHz, and
+       sign-off adds the specified 2 mW on top, so the IR-drop split was
+       sized for far too little current.
+     - medium
+     - The flow reads a run-time view of the Liberty without internal power,
+       so each macro counts at 2 mW, marked as an estimate.
+     - power and IR-drop checks of the partition's sign-off (not run yet)
+   * - R11
+     - Both lanes can reach one slice at twice its service rate (one cluster,
+       lanes on layers 8 and 12), dropping updates of a clean event.
+     - medium
+     - The lane rule is stated (ascending layers, lanes at most one layer
+       apart). Traffic outside it is counted and flagged.
+     - ``workload`` (no drop), ``hazards:r11_lanes_four_layers_apart``
+       (not run yet)
+   * - S1
+     - Within the lane rule, lane 0 on cluster 0 and lane 1 on cluster 4 of
+       one layer send two updates per cycle to one slice at different
+       addresses. The 8-entry queue overflows after eight cycles in clean
+       traffic.
+     - high
+     - The queues coalesce. An update to a waiting address is added into
+       that entry, so this case holds two entries. A burst of new distinct
+       addresses at two per cycle into one slice is still legal and drops
+       updates from its eighth cycle, up to 57 in a window. It is flagged and
+       counted, and no deeper queue is used because the buffer-reuse margin
+       is 5 cycles.
+     - ``hazards:s1_two_lanes_clusters_0_4``,
+       ``hazards:s1_distinct_address_burst`` (not run yet)
+   * - S2
+     - Each reset's synchronizer asserted asynchronously into registers of
+       the other clock domain, which keeps running. A trigger reset alone
+       could reach the ``hclk`` side of the handshake between its clock
+       edges and leave it partly reset, and likewise for ``hresetn`` in the
+       ``clk`` domain.
+     - high
+     - Two ordinary flops follow the asynchronously asserted stage before any
+       register of a domain that keeps running.
+     - ``resets:s2_trigger_reset_alone``,
+       ``resets:s2_fabric_reset_alone``, crossing check of the top's
+       sign-off (not run yet)
+   * - S3
+     - An event's configuration copy is replaced when the event two later on
+       the same stream starts (end + 151 at the earliest), while the event's
+       last divisions run until end + 168. The last round's records used the
+       next event's thresholds.
+     - high
+     - Found and qualifying flags, the fraction numerator and the truncation
+       flag are latched at the end of each cluster's scan and carried through
+       the divider queue to the emitter.
+     - ``review:s3_config_change_same_buffer`` (not run yet)
+   * - S4
+     - Rounding takes the latest cluster times to 256.0 (one cell of energy
+       1 at time 255), which wraps to 0 in the 12-bit field and reports the
+       latest shower as the earliest.
+     - medium
+     - The time quotient saturates at 255.9375.
+     - ``review:s4_time_saturation`` (not run yet)
+   * - S5
+     - No minimum reset length was given. A short ``rst_n`` pulse released
+       the merger while an acceptance pulse sent before the reset was still
+       on its way back from a partition, leaving a false entry in the order
+       queue, so the merger waited for an event without records.
+     - high
+     - Minimum reset lengths are specified. The merger's reset is stretched
+       over the partitions' reset and the return path of the acceptance
+       pulses.
+     - ``resets:s5_minimum_length_pulse`` (not run yet)
+   * - S6
+     - After ``hresetn`` alone, the configuration words reached the
+       partitions one at a time while windows were running, so events
+       sampled a mix of old and reset values.
+     - medium
+     - Partitions write the words into a shadow set, and a commit word makes
+       the whole set live in one cycle.
+     - ``resets:s6_fabric_reset_mid_traffic`` (not run yet)

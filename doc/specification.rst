@@ -1,0 +1,658 @@
+.. ======================================================================
+.. specification.rst  Design, floorplan, clocking and budgets
+.. ======================================================================
+
+===========================
+Sundowner-SDF specification
+===========================
+
+1. Design
+=========
+
+Sundowner-SDF finds the start depth and the energy-weighted time of
+late-starting showers in one 120-degree endcap sector of the calorimeter, for
+the Level-1 trigger. The trigger ASIC holds three copies, one per sector. Six
+time-multiplexed cell streams enter the block, each carrying one event in a
+150-cycle window. Stream k feeds partition k, so each partition takes every
+sixth event, and the block sustains one event per 25 cycles (40 MHz at the
+1.0 GHz trigger clock).
+
+Each partition (``sdf_part``) accumulates a longitudinal profile for each
+seeded cluster in SRAM, scans it for the shower start and the weighted time,
+and sends one record per seed slot to the top. The top (``sdf_top``) keeps
+the four deepest qualifying clusters of each event and sends them out in
+event order as 64-bit candidate words. The top also holds the AHB-Lite
+register port and passes the 288-bit tower-sum bus from the tower builder
+(west) to the link serializer (east) through two flop stages.
+
+The block is built in ASAP7. The two levels and their planned sizes are
+listed below.
+
+==========  =========  ===================  ====================================
+Level       Instances  Planned cells (own)  Macros
+==========  =========  ===================  ====================================
+sdf_part    6          26,000               8 x ``fakeregfile_128x64`` (1R1W)
+sdf_top     1          14,000               6 x ``sdf_part``
+==========  =========  ===================  ====================================
+
+The number of seed comparators in a partition is set by ``SEED_SLOTS``, which
+drives most of the partition's logic area. The accepted range is 12 to 16,
+with 16 planned. Memory, records and throughput do not depend on it, because
+the banks are always sized for 16 clusters and each window gives 16 records.
+
+.. note::
+
+   SEED_SLOTS is 16. The value is set from the cell count of the first
+   full-size synthesis of the partition.
+
+The ports, registers, word formats and ordering rules are defined in the
+Sundowner-SDF interface specification, which takes precedence over this
+document where the two differ.
+
+2. Framing and formats
+======================
+
+2.1 Windows
+-----------
+
+Every stream works in fixed windows of 150 cycles, opened by ``start`` and
+closed 149 cycles later in the end cycle. Each cycle carries up to two 48-bit
+words (lane 0 and lane 1), so a window holds at most 300 words. Seed words
+lead the window, and a lane-0 seed may share a cycle with a lane-1 cell.
+Both lanes carry cells in ascending layer order and stay within one layer of
+each other. This is the lane rule, on which the queue sizing of section 3.3
+rests. The framing faults and their outcomes are listed in the interface
+specification, section 5.1.
+
+Processing is scheduled from the window and not from the data, so each
+latency in this document counts from the end cycle at the port, and the
+latency of the block is fixed.
+
+2.2 Formats and widths
+----------------------
+
+The stream word, profile word, result record and candidate word are defined
+in the interface specification, sections 4.1 to 4.4. The widths of the
+profile word follow from a full window of 300 cells, as shown below.
+
+==================  ============================  ==========  =====
+Field               Largest value                 Needs       Width
+==================  ============================  ==========  =====
+count               300                           9 bits      9
+esum                300 x 16,383 = 4,914,900      23 bits     23
+energy-time term    (16,383 x 255 + 16) >> 5      17 bits     17
+                    = 130,552
+et                  300 x 130,552 = 39,165,600    26 bits     26
+==================  ============================  ==========  =====
+
+The 58 bits fit the 64-bit macro word with 6 bits to spare, written as zero.
+
+2.3 Energy-time rounding
+------------------------
+
+Each cell adds ``(energy * time + 16) >> 5`` to the energy-time sum. A
+truncated term (without the 16) loses 15.5/32 of a unit on average, which
+biases the weighted time low by about 15.5 divided by the mean cell energy,
+more than one time count for cells of energy 12. The rounded term has an
+error within half a unit either way and no such bias. The rounding costs no
+width, as the table above shows.
+
+2.4 Time saturation
+-------------------
+
+The time field is ``512 * ET4 / E4`` in 8.4 fixed point, 12 bits. Rounding can
+lift the ratio above the largest cell time. A single cell of energy 1 at time
+255 adds a term of ``(255 + 16) >> 5 = 8``, and ``512 * 8 / 1 = 4096``, which
+would wrap to 0 and report the latest shower as the earliest. 256.0 is the
+largest value that the ratio can reach, so the quotient saturates at 4095
+(255.9375).
+
+3. Partition
+============
+
+3.1 Units
+---------
+
+The partition's units are listed below in data-flow order.
+
+=======================  ===================================================
+Unit                     Function
+=======================  ===================================================
+Stream input             Registers the stream at the pins. Tracks the window
+                         and the event parity, which selects buffer 0 or 1.
+                         At an accepted ``start`` it copies the live
+                         configuration for that buffer and pulses
+                         ``sts_accept``.
+Configuration            Shadow set, written from the configuration bus, and
+                         live set, loaded from the shadow set on a commit.
+Seed loader              Loads up to ``SEED_SLOTS`` seeds (u, v) in arrival
+                         order, lane 0 first.
+Association              Compares each cell with every loaded seed, both
+                         lanes in parallel, one stage after the seed load.
+                         The lowest-numbered matching seed wins.
+Lane merge               Joins two updates to one cluster and layer into one
+                         (sums added, count 2).
+Bank crossbar            Sends each update to slice
+                         ``(layer + cluster) mod 4`` of the active buffer.
+Bank queues (x4)         Eight entries, two write ports, one read port. An
+                         update to an address that already waits is added
+                         into that entry.
+Bank slices (x4)         Two macros, one per buffer, at address
+                         ``{cluster, layer[4:2]}``, with the
+                         read-modify-write pipeline and the scanner's read
+                         and clear port.
+Profile scanners (x4)    Scanner s reads clusters s, s+4, s+8 and s+12, one
+                         layer per cycle, and finds the start layer, the
+                         fraction numerator and the four-layer sums.
+Divider                  One pipelined divider for the four scanners, one
+                         quotient per cycle, fed by a queue that carries
+                         each cluster's latched fields.
+Result emitter           Forms one 48-bit record per seed slot and drives
+                         the partition's record port.
+=======================  ===================================================
+
+At layer L, scanner s reads slice ``(L + s) mod 4``, so the four scanners
+do not meet on a slice. Each word is written back as zero in the cycle after
+its read, which clears the buffer for its next event without a separate pass.
+
+After a reset the partition clears both buffers in 128 cycles and raises
+``sts_ready`` only when the clear is done and a commit has arrived. Windows
+that start before that are dropped without an acceptance pulse.
+
+3.2 Read-modify-write pipeline
+------------------------------
+
+Each slice updates its macro in three stages. In R the queue head's address
+is applied to the macro. In A the read data pass a three-way forwarding
+select and the three adders (9, 23 and 26 bits), and the sum is registered.
+In W the sum is written. An update one behind its predecessor on the same
+address takes the operand from the W register, and one two behind from a
+register that holds the last written word, because the macro's read in the
+cycle of a write to the same address is not used. Address compares are made
+in R and include the buffer bit, so that A holds only the select and the
+adders.
+
+The A stage is the loop that must close every cycle beside the macros. Its
+budget at the slow corner is derived below.
+
+======================================================  ========
+Item                                                    ps
+======================================================  ========
+Clock period                                            1,000
+Macro clock-to-output, 218 typical with 10% derate      -240
+Setup uncertainty                                       -30
+Setup at the capture register, at the macro's figure    -50
+Left for select, 26-bit add and wire                    680
+After 5% OCV on the data path (680 / 1.05)              about 650
+======================================================  ========
+
+The macro figures come from a typical-only Liberty and are estimates. The
+budget assumes that the macro clock pins and the A register are balanced in
+the clock tree. Each slice's logic is placed in the channel at its macro pins
+to keep the wire short (section 7.2).
+
+3.3 Bank queues and the lane rule
+---------------------------------
+
+A slice retires one update per cycle and can receive two. Under the lane rule
+two updates of one cluster on adjacent layers go to different slices, and two
+updates of one cluster on the same layer are merged. Two clusters that differ
+by 4, 8 or 12 on the same layer reach the same slice at different addresses.
+With lane 0 on cluster 0 and lane 1 on cluster 4 of one layer, a plain queue
+grows by one entry per cycle and overflows in clean traffic.
+
+The coalescing queue removes that case. An update whose address matches a
+waiting entry is added into it at full width (the head, which leaves in that
+cycle, is not matched, and the pipeline forwards to it instead). The queue
+then holds at most one waiting entry per address, and the clusters 0 and 4
+case settles at two entries. While both lanes stay on one layer, a slice has
+only four addresses of that layer, so it holds at most four entries from it.
+
+The lane rule does not bound the number of new addresses, and a burst of new
+distinct addresses into one slice can still overflow the queue. The worst
+case puts the lanes on alternate layers (lane 0 on layer L, lane 1 on
+L + 1, then L + 2 and L + 3), each sending one cell to each of the four
+clusters that map to the chosen slice on its layer. Every update is then a new
+address. The queue gains one entry per cycle, holds all eight after the
+seventh cycle, and drops one update in each later cycle of the burst. With
+all 16 clusters seeded, the 32 layers allow such a burst to last 64 cycles,
+with 57 updates dropped. Four clusters, one of each residue modulo 4, still
+give 16 cycles and 9 drops. Such updates are counted in
+``QUEUE_DROPS`` and set ``truncated`` in all 16 records of the window. A
+deeper queue is not used, because its drain time would come out of the
+buffer-reuse margin of section 5.3.
+
+3.4 Scan, division and records
+------------------------------
+
+The scanners work in four rounds of 32 layers, one cluster each per round.
+With ``C(L)`` the cumulative energy, the start layer ``L*`` is the first with
+``C(L*) > T_START``, so that ``E(L*)`` is nonzero and the fraction numerator
+``T_START - C(L*-1)`` is smaller than ``E(L*)``. The time window runs from
+``L*`` to ``min(L* + 3, 31)``, so it does not reach into the next cluster and
+its sum ``E4`` contains ``E(L*)``. The formulas are in the interface
+specification, section 5.3.
+
+Each found cluster needs two divisions, the start fraction and the time. At
+the end of each cluster's scan the scanner latches its found and qualifying
+flags, the fraction numerator, the four-layer sums, the energy and the
+window's truncation flag, and these travel with the divisions through the
+divider queue to the emitter. The reason is that an event's configuration
+copy belongs to its buffer and is replaced when the event two later on the
+same stream starts, at end + 151 at the earliest, while the event's last
+divisions complete at end + 168 (both counted at the partition, section
+5.3).
+
+The emitter sends the 16 records in four groups of four consecutive cycles,
+one group per round, at fixed offsets from the end cycle.
+
+4. Top
+======
+
+4.1 Units
+---------
+
+The units of the top are listed below.
+
+=======================  ===================================================
+Unit                     Function
+=======================  ===================================================
+Stream stations          A port register at the north edge and one station
+                         for each stream bit, so that each partition's
+                         input register is 3 cycles from the port.
+Tower bus                Two flop stages, the first within 20 um of the west
+                         edge and the second within 20 um of the east edge.
+Result stations          One register stage on each record bus, in the
+                         spine.
+Sorters (x6)             A top-4 insertion sorter per partition over the
+                         qualifying records, deepest first and ties to the
+                         lower slot, beside that partition's record pins.
+Order queue and output   A queue of partition numbers, pushed by the
+                         acceptance pulses, that sends each event's four
+                         words in start order over one candidate bus.
+AHB-Lite port            Registers, counters and the configuration transfer
+                         in the ``hclk`` domain.
+Reset and test control   Reset synchronizers for both clocks, reset
+                         stretching and the registered fan-out to the
+                         partitions.
+=======================  ===================================================
+
+4.2 Merger sizing
+-----------------
+
+Because the order queue is pushed by acceptance pulses, a window that a
+partition drops is not waited for. An entry lives from the acceptance pulse
+(about start + 5 at the top) until the event's last word (start + 149 + 181 =
+start + 330). Windows on one stream start at least 150 cycles apart, so at
+most three events of one stream are in flight, and the queue needs 18
+entries. At full rate 14 are used.
+
+A sorter holds one event at a time. The first record group of an event
+leaves at least 57 cycles after its end (3 + 20 + 32 + 2), and the next event
+of the same partition ends at least 150 cycles later, so its first record
+reaches the sorter after end + 207, well after the earlier event's last word
+at end + 181.
+
+5. Latency and throughput
+=========================
+
+5.1 Latency
+-----------
+
+The path from the end cycle at the port to the event's last candidate word
+is scheduled as below. The right-hand column gives the cycle, counted from the
+end cycle at the port, at which each step is complete.
+
+===============================================================  ======  =====
+Step                                                             Cycles  Cycle
+===============================================================  ======  =====
+Port register, station and partition input register              3       3
+Association, merge, queue drain and read-modify-write            20      23
+Scan, 4 rounds of 32 layers with a read latency of 2             130     153
+Last divisions, queued and pipelined                             18      171
+Emitter and partition output register                            3       174
+Result station, sorter, merger and four output words             7       181
+===============================================================  ======  =====
+
+The 181 cycles stay within the limit of 200. The steps are derived as
+follows.
+
+* **Port to partition.** The port register and the station are in the top,
+  and the partition's input register is the third stage. All six streams have
+  the same three stages, within the limit of 5.
+* **Allowance of 20.** Every update of the window must be written before the
+  first scan read. The last update can wait behind up to seven others in its
+  queue and then takes R, A and W, 10 cycles from its queue write to its
+  write. The association, merge and crossbar stages therefore have at most 9
+  cycles from the input register to the queue write.
+* **Scan.** Four rounds of 32 layers give 128 reads, and the last data return
+  2 cycles after the last read.
+* **Last divisions.** In the worst case all four clusters of the last round
+  start at layer 28 or later, so their eight divisions become ready together
+  when layer 31 is read. They leave the divider queue one per cycle, and the
+  last quotient must arrive within 18 cycles of the last read data. The
+  divider may therefore take up to 10 cycles from issue to quotient.
+* **Emitter.** The last record is formed and leaves through the partition's
+  output register in 3 cycles.
+* **Top.** The last record passes the result station and enters its sorter in
+  2 cycles. The merger starts the event's words one cycle later, and the four
+  words leave on consecutive cycles.
+
+The fixed latency holds when no two windows on different streams start
+within 4 cycles of each other, which the 25-cycle rotation at full rate
+gives. Windows that start closer share the candidate bus, and a later event
+waits up to 4 cycles for each event ahead of it. Six windows that start in
+one cycle put the last of them at 181 + 20 = 201 cycles, one over the limit.
+This case is open.
+
+5.2 Latency from the last cell
+------------------------------
+
+Counted from an event's actual last cell instead of the end cycle, the
+latency ranges from 181 to 149 + 181 = 330 cycles, and the limit of 200 is not
+met. No event-ordered output can meet it with a 128-cycle scan. With windows
+25 cycles apart, an event whose cells all arrive in the first cycle of its
+window ends 149 - 25 = 124 cycles before the event ahead of it, which still
+needs its full scan, so the short event waits at least 124 + 128 = 252
+cycles. The testbench prints this figure, and it is listed as not met.
+
+5.3 Throughput and buffer reuse
+-------------------------------
+
+Six streams in rotation 25 cycles apart give one event per 25 cycles, and
+each partition takes one window per 150 cycles. An event occupies its
+partition from its start until its last record at end + 171 (partition
+cycles are counted here from the end cycle at the partition), 320 cycles,
+so two events overlap and the partition has two buffers. Events on
+one stream alternate between them, and event n + 2 reuses the buffer of
+event n.
+
+The margin on that reuse is derived below.
+
+* Event n's buffer is read from end + 20 to end + 147, and its last data
+  return at end + 149, so the scan is over by end + 150. Each word is
+  cleared in the cycle after its read.
+* Event n + 2 starts at least 300 cycles after event n started, at
+  end + 151. Its first cell, in the first cycle at the earliest, passes the
+  association stage, the queue and the R and A stages before its write, so
+  the first write into the buffer comes no earlier than end + 155.
+* The margin is 5 cycles. Any cycle added to the allowance of 20 or to the
+  scan is taken from it, which fixes the queue depth and the read latency.
+
+The shared divider has a margin of its own. Event n's last quotient arrives
+at end + 168. Event n + 1 ends at least 150 cycles after event n, and its
+first read data return at end + 172 at the earliest, so the divider does not
+hold two events at once.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks and modes
+--------------------
+
+The block has two functional clocks and two modes, listed below. The names
+are used by the constraints and the sign-off limits.
+
+=========  ===================================================  ========  ========
+Name       Use                                                  func      shift
+=========  ===================================================  ========  ========
+clk        trigger clock, all units but the AHB-Lite port       1.0 ns    10 ns
+hclk       AHB-Lite fabric clock, asynchronous to clk           2.5 ns    10 ns
+=========  ===================================================  ========  ========
+
+In mode ``func``, ``scan_en`` and ``test_mode`` are low. In mode ``shift`` both
+are high and scan data move at 100 MHz on both clocks. The setup uncertainty
+is 30 ps for ``clk`` and 75 ps for ``hclk``, and the hold uncertainty is 8 ps.
+
+6.2 Resets
+----------
+
+``rst_n`` and ``hresetn`` are asserted asynchronously and released
+synchronously. Each is synchronized into both clocks by a two-stage
+synchronizer with asynchronous assertion. In its own domain a reset may
+assert asynchronously, because all registers there are being reset. The other
+domain keeps running, so there two ordinary flops follow the synchronizer
+before any register, and the reset asserts and releases on that domain's
+clock edges. Every functional register has a synchronous reset. Only the
+synchronizer stages keep an asynchronous reset.
+
+The top stretches each reset internally so that everything it must clear is
+cleared before any of it leaves reset. For ``rst_n`` this covers the
+registered fan-out to the partitions, the acceptance pulses on their way back
+to the order queue, and the ``hclk`` side of the configuration handshake. The
+merger leaves reset last, after the partitions' reset and the pulse return
+path, so that a pulse sent before the reset cannot leave an entry in the
+order queue. The minimum reset lengths at the ports, the reset outcomes and
+the access rules during reset are given in the interface specification,
+sections 7.1 and 7.2. In ``test_mode`` the synchronizers are bypassed and
+both resets are driven from the ports.
+
+``STATUS.READY`` is set within 200 ``clk`` cycles of both resets being
+released. The partitions' 128-cycle clear runs alongside the transfer of the
+six configuration words and the commit, each taking up to about 14 ns (two
+to three ``clk`` cycles for the request toggle, one to capture, two to three
+``hclk`` cycles for the acknowledgement and one to start the next), about
+100 ns for seven. The ready status then passes a two-stage synchronizer into
+``hclk``, which adds up to 7.5 ns.
+
+6.3 Configuration transfer
+--------------------------
+
+Configuration moves from ``hclk`` to ``clk`` one word at a time by a toggle
+handshake with held data. The ``hclk`` side sets the address and data
+register and flips a request toggle. The ``clk`` side sees the toggle after
+its two synchronizer stages, captures the held word, drives it on the
+configuration bus for one cycle and flips an acknowledge toggle, which
+returns through two ``hclk`` stages before the next word may be set. The
+held word is not synchronized. Its path is constrained with a maximum delay
+of one period of the receiving clock, which is shorter than the two
+synchronizer stages that the toggle passes. Counter reads use the same
+scheme in the other direction, with the value held in the ``clk`` domain.
+
+Each partition writes the words into a shadow set, and the commit word copies
+the whole set into the live set in one cycle. An event that starts while
+words are still arriving keeps using the old live set, so no event samples a
+mix of old and new values.
+
+6.4 Clock gating and scan
+-------------------------
+
+Clock gates are the kit's ICG cells (``ICGx*_ASAP7_75t_*``) behind a wrapper,
+with the cell's scan enable on ``scan_en``, so that gated registers shift in
+mode ``shift``. SRAMs and synchronizers are also behind wrappers.
+
+Each partition has four scan chains of ``clk`` registers, about 1,100 flops
+each for an estimated 4,500 scan flops. The top stitches them into eight
+chains at its ports. Chain k (0 to 5) runs through the four chains of
+partition k in series, chain 6 holds the top's ``clk`` registers and chain 7
+its ``hclk`` registers. Each chain holds registers of one clock only, and the
+synchronizer stages stay out of the chains.
+
+7. Floorplan
+============
+
+7.1 Die and regions
+-------------------
+
+The die is 488 x 194 um (2.52:1), between the tower builder on the west and
+the link serializer on the east. Partitions 0 to 2 form the north row in
+orientation R0 and partitions 3 to 5 the south row in MX, so that the record,
+configuration, clock and scan pins of all six face the spine. The master's
+stream pins are on its north edge, which faces the die's south edge in the
+south row. The regions are listed below from north to south.
+
+==============  ============  ======================================================
+Region          Size (um)     Contents
+==============  ============  ======================================================
+North strip     488 x 4       stream port registers, stations of streams 0 to 2
+North row       3 x 152 x 78  partitions 0 to 2, 12 um channels between them
+Spine           488 x 30      tower stages, result stations, sorters, order queue,
+                              AHB-Lite port, reset control, clock root
+South row       3 x 152 x 78  partitions 3 to 5, 12 um channels between them
+South strip     488 x 4       stations of streams 3 to 5
+==============  ============  ======================================================
+
+The heights add to 4 + 78 + 30 + 78 + 4 = 194 um. Across, three partitions
+and two channels take 480 um and leave 4 um at each side. The pins of the
+south edge (AHB-Lite, clocks, resets and scan) reach the spine on M7 over the
+south row.
+
+7.2 Partition
+-------------
+
+The macro (8.36 x 33.6 um) has its signal pins on M4 along one long edge and
+blocks M1 to M4. The eight macros form a band along the master's spine edge.
+Each slice is a facing pair, one macro in MY and one in R0, with their pin
+edges toward a channel that holds the slice's read-modify-write logic and the
+hold buffers of the macro inputs. Neighbouring pairs abut back to back, and
+the outer macros are flush with the core edge. Across 152 um this leaves
+(152 - 8 x 8.36) / 4 = 21.3 um per channel. Rows narrower than 14 um beside a
+macro get no tap cells, so no channel is made narrower than 15 um. Macros are
+placed on the placement grid, and soft blockages cover the mouths of the
+channels.
+
+The association and crossbar sit near the stream edge, and the scanners,
+divider and emitter between them and the macro band. Routes from the logic to
+the spine-edge pins pass over the macros on M5 and M6.
+
+Besides the 2,247 um2 of macros, the 152 x 78 um outline leaves about
+9,600 um2 for cells. At 53% starting utilization this allows a mean cell area
+of about 0.196 um2 for the planned 26,000 cells. The utilization is measured
+at the first floorplan and the outline is set from it.
+
+7.3 Power
+---------
+
+The partition's grid has rails on M1 and M2 and straps on M5 and M6, with its
+supply pins on M6. The M5 straps cross the macros and connect to their M4
+supply pins. The top routes signals up to M7 and carries power on M8 and M9,
+which connect down to the partitions' M6 straps and to the top's own rows.
+
+Static IR drop is limited to 3% per rail from the chip's M9 grid. The drops
+of the two levels add, so the limit is split as 1% inside a partition and 2%
+in the top. Each macro is counted at 2 mW, an estimate given by integration.
+The kit's macro Liberty charges 1.345 pJ on each edge of both macro clocks,
+about 5.4 mW at 1 GHz, and sign-off adds the 2 mW on top. The flow therefore
+reads a run-time view of that Liberty without internal power, made outside
+the repository.
+
+7.4 Bus plan
+------------
+
+The long buses are summarized below. Their stations, layers, feedthroughs and
+track counts cut by cut are given in the Sundowner-SDF bus plan.
+
+================  ========  ===================================================
+Bus               Bits      Route and stations
+================  ========  ===================================================
+Streams 0 to 2    3 x 100   port register and station in the north strip,
+                            into the partition's north edge
+Streams 3 to 5    3 x 100   port register in the north strip, M7 over the north
+                            row and the spine, station in the south strip
+Records           6 x 49    partition spine edge to its result station and
+                            sorter beside it
+Configuration     24        one registered bus along the spine to all six
+                            partitions
+Tower bus         288       spine on M4 and M6, west and east stages
+Candidates        66        spine to the output register at the east edge
+================  ========  ===================================================
+
+No repeater or station of a top-level bus is placed inside a partition,
+because anything there exists in all six placements. M2 carries rails, so
+horizontal wiring in the spine uses M4 (48 nm pitch) and M6 (64 nm pitch),
+about 1,090 tracks across 30 um, of which about 820 are taken as usable. A
+cut of the spine may use at most 60% of them, 492 tracks. At the worst cut
+the tower bus, candidate bus and configuration bus need 288 + 66 + 24 = 378
+tracks. Adding the status pulses of all six partitions (9 bits each) gives
+432, 53% of the usable tracks. The record buses run from each partition to
+its station and sorter beside it and cross no distant cut.
+
+8. Budgets
+==========
+
+8.1 Port timing
+---------------
+
+Every partition port is registered next to its pin. Partition inputs must
+arrive by 40% of the period (400 ps) and outputs must leave by 40%, in all six
+placements, so one constraint set serves all six instances. Each side of a
+partition boundary then has 570 ps after the 30 ps uncertainty.
+
+The top's external budgets are listed below with the time left inside the
+block after the setup uncertainty.
+
+=================  =========  =========  ===========
+Interface          Delay      Period     Left inside
+=================  =========  =========  ===========
+Stream inputs      400 ps     1.0 ns     570 ps
+Tower bus in       500 ps     1.0 ns     470 ps
+Tower bus out      500 ps     1.0 ns     470 ps
+Candidates out     450 ps     1.0 ns     520 ps
+AHB-Lite in, out   1.1 ns     2.5 ns     1,325 ps
+=================  =========  =========  ===========
+
+Setup is checked at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and
+hold at the slow and fast corners.
+
+8.2 Cell mix
+------------
+
+SLVT cells are at most 32% of the cells of each level. LVT is unrestricted.
+Flops and clock buffers use LVT.
+
+9. Verification
+===============
+
+A reference model in SystemVerilog computes the records and candidate words
+of each window from the stream words and the configuration, following the
+interface specification. The self-checking top-level testbench drives all six
+streams and the AHB-Lite port, checks each record and candidate word against
+the model, and tests all six partitions in place. The macros are simulated
+with a two-port model that matches their Liberty, because the platform's
+behavioural model is single-port and ORs each write into the old word, so a
+written zero clears nothing.
+
+The testbench runs are listed below.
+
+==========  ============================================================
+Run         Contents
+==========  ============================================================
+workload    sustained traffic at full rate under the lane rule, which
+            measures the event rate and latencies and gives the activity
+            for power
+hazards     revisits at distance 1 to 4, queue bursts and overflow
+protocol    framing faults, seed order, odd seed counts, full windows
+resets      each reset alone and both together in mid-traffic and at the
+            minimum length, with an access in the first cycle after each
+ahb         register map, responses, wait states and counter reads
+review      one case for each fault of the design review that a
+            testbench can show
+==========  ============================================================
+
+The runs print the figures below. Sign-off reads the three limited figures
+and compares them with the specification's limits.
+
+=================  ========  =====================================================
+Figure             Limit     Measured as
+=================  ========  =====================================================
+event_interval     25        mean cycles between events' last candidate words in
+                             the workload run
+event_latency      200       largest count from the end cycle to the event's last
+                             candidate word, over all runs
+tower_latency      2         cycles from ``tower_in`` to ``tower_out``, smallest
+                             and largest over all runs
+last_cell_latency  none      largest count from an event's last cell to its last
+                             candidate word (section 5.2)
+=================  ========  =====================================================
+
+Sign-off is the installed ``signoff`` command, configured for each level in
+the project's sign-off directory. It checks the testbench on RTL and
+netlists, coverage and mutants, equivalence, clock-domain crossings, timing in
+both modes at the slow and fast corners, the physical checks, the power grid
+and static IR drop, DRC and LVS. The project's own scripts measure what it
+does not: the stream latency to the partitions' input registers, utilization,
+clock skew and insertion delay, the cell mix, a shift simulation through
+every scan chain, a four-state simulation in which no control output is
+unknown after reset, and flat timing across both levels. Timing figures that
+involve the macros rest on a typical-only Liberty and are estimates. Results
+are recorded with the runs, not in this document.

@@ -1,0 +1,125 @@
+// ======================================================================
+// sdf_sorter.sv  Top-four insertion sorter for one partition
+// ======================================================================
+
+module sdf_sorter
+  import sdf_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+
+  input  logic                         rec_valid,
+  input  logic [RECORD_BITS-1:0]       rec_data,
+
+  input  logic                         consume,
+  output logic                         list_valid,
+  output logic                         list_truncated,
+  output cand_entry_t [CAND_KEEP-1:0]  list_entry
+);
+
+  // ----------------------------------------------------------------------
+  // Record fields
+  // ----------------------------------------------------------------------
+  result_record_t record;
+  cand_entry_t    incoming;
+  logic           first_slot;
+  logic           last_slot;
+
+  assign record            = rec_data;
+  assign incoming.valid    = 1'b1;
+  assign incoming.slot     = record.slot;
+  assign incoming.depth    = record.depth;
+  assign incoming.time_q   = record.time_q;
+  assign incoming.energy   = record.energy;
+  assign first_slot        = record.slot == 4'd0;
+  assign last_slot         = record.slot == 4'd15;
+
+  // ----------------------------------------------------------------------
+  // Insertion
+  // ----------------------------------------------------------------------
+  // Records arrive in slot order, so an entry of equal depth already holds
+  // the lower slot and stays ahead of the new record.
+  cand_entry_t [CAND_KEEP-1:0] working;
+  cand_entry_t [CAND_KEEP-1:0] base;
+  cand_entry_t [CAND_KEEP-1:0] shifted;
+  cand_entry_t [CAND_KEEP-1:0] inserted;
+  logic        [CAND_KEEP-1:0] ahead;
+  logic        [CAND_KEEP-1:0] ahead_before;
+
+  assign base         = first_slot ? '0 : working;
+  assign shifted      = {base[CAND_KEEP-2:0], incoming};
+  assign ahead_before = {ahead[CAND_KEEP-2:0], 1'b1};
+
+  always_comb begin
+    for (int i = 0; i < CAND_KEEP; i++) begin
+      ahead[i] = base[i].valid && (base[i].depth >= record.depth);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < CAND_KEEP; i++) begin
+      if (!record.qualifying || ahead[i]) begin
+        inserted[i] = base[i];
+      end else if (ahead_before[i]) begin
+        inserted[i] = incoming;
+      end else begin
+        inserted[i] = shifted[i];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Working list and holding register
+  // ----------------------------------------------------------------------
+  // Both lists are loaded only on records, so their clocks are gated. The
+  // gates open during reset so that the synchronous reset takes effect.
+  logic working_clk;
+  logic holding_clk;
+  logic hand_off;
+
+  assign hand_off = rec_valid && last_slot;
+
+  sdf_clock_gate u_working_gate (
+    .clk       (clk),
+    .enable    (rec_valid || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (working_clk)
+  );
+
+  sdf_clock_gate u_holding_gate (
+    .clk       (clk),
+    .enable    (hand_off || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (holding_clk)
+  );
+
+  always_ff @(posedge working_clk) begin
+    if (!rst_n) begin
+      working <= '0;
+    end else begin
+      working <= inserted;
+    end
+  end
+
+  always_ff @(posedge holding_clk) begin
+    if (!rst_n) begin
+      list_entry     <= '0;
+      list_truncated <= 1'b0;
+    end else begin
+      list_entry     <= inserted;
+      list_truncated <= record.truncated;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_valid <= 1'b0;
+    end else if (hand_off) begin
+      list_valid <= 1'b1;
+    end else if (consume) begin
+      list_valid <= 1'b0;
+    end
+  end
+
+endmodule
