@@ -337,7 +337,8 @@ most one layer apart. Traffic outside these rules is processed with the queue
 limit of section 5.2.
 
 The partition handles framing faults as below. Each is counted as a framing
-error, and nothing else is changed.
+error, and nothing else is changed. A cycle with two faults (a ``start``
+inside a window and an early ``end``) counts once.
 
 .. list-table::
    :header-rows: 1
@@ -650,9 +651,10 @@ clocks. The effect of each reset alone is listed below.
 
 No port accepts a transfer while the logic behind it is in reset.
 
-The AHB-Lite port leaves reset on the second rising edge of ``hclk`` at which
-``hresetn`` is high, and accepts a transfer from that edge on. Before it, the
-port ignores every transfer and drives ``hreadyout`` high, ``hresp`` low and
+The AHB-Lite port leaves reset through a two-stage synchronizer. It ignores
+the transfers sampled at the first two rising edges of ``hclk`` at which
+``hresetn`` is high, and accepts a transfer from the third such edge on.
+Before it, the port ignores every transfer and drives ``hreadyout`` high, ``hresp`` low and
 ``hrdata`` zero. The ``clk`` domain counts as in reset for the AHB-Lite port
 until the release of ``rst_n`` has passed its ``hclk`` synchronizer, 2 to 3
 ``hclk`` cycles after ``rst_n`` rises. ``STATUS.TRIGGER_RESET`` shows it, and

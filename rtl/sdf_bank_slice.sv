@@ -11,6 +11,7 @@ module sdf_bank_slice
   // Updates from the crossbar
   input  logic [1:0]                   push_valid,
   input  logic [1:0][7:0]              push_address,
+  input  logic [1:0][7:0]              push_address_next,
   input  logic [1:0][UPDATE_BITS-1:0]  push_update,
   output logic                         queue_drop,
 
@@ -33,15 +34,16 @@ module sdf_bank_slice
   logic [ENTRY_BITS-1:0]   head_update;
 
   sdf_bank_queue u_queue (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .push_valid   (push_valid),
-    .push_address (push_address),
-    .push_update  (push_update),
-    .head_valid   (head_valid),
-    .head_address (head_address),
-    .head_update  (head_update),
-    .drop         (queue_drop)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .push_valid        (push_valid),
+    .push_address      (push_address),
+    .push_address_next (push_address_next),
+    .push_update       (push_update),
+    .head_valid        (head_valid),
+    .head_address      (head_address),
+    .head_update       (head_update),
+    .drop              (queue_drop)
   );
 
   // ----------------------------------------------------------------------
@@ -64,6 +66,10 @@ module sdf_bank_slice
   logic                    scan_valid;
   logic                    scan_buffer;
   logic [6:0]              scan_address;
+  logic [1:0]              scan_clear;
+  logic [1:0]              update_write;
+  logic                    clear_pending;
+  logic [6:0]              clear_address;
 
   // ----------------------------------------------------------------------
   // R stage: hazard compares
@@ -147,7 +153,30 @@ module sdf_bank_slice
       scan_buffer  <= rd_buffer;
       scan_address <= rd_addr;
       if (scan_valid) begin
-        rd_data <= memory_read_data[scan_buffer][PROFILE_BITS-1:0];
+        rd_data <= scan_buffer ? memory_read_data[1][PROFILE_BITS-1:0] : memory_read_data[0][PROFILE_BITS-1:0];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Write port selects
+  // ----------------------------------------------------------------------
+  // The selects of both write ports are registered beside the W stage, so
+  // that only a small mux sits between a flop and each macro pin. The
+  // clear after reset is taken one cycle late for the same reason.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+      clear_address <= '0;
+      scan_clear    <= '0;
+      update_write  <= '0;
+    end
+    else begin
+      clear_pending <= clear_valid;
+      clear_address <= clear_addr;
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        scan_clear[buffer]   <= rd_valid && (rd_buffer == buffer[0]);
+        update_write[buffer] <= add_valid && (add_address[7] == buffer[0]) && !clear_valid && !(rd_valid && (rd_buffer == buffer[0]));
       end
     end
   end
@@ -160,8 +189,6 @@ module sdf_bank_slice
     logic        update_read;
     logic        read_enable;
     logic [6:0]  read_address;
-    logic        scan_clear;
-    logic        update_write;
     logic        write_enable;
     logic [6:0]  write_word_address;
     logic [63:0] write_word;
@@ -173,23 +200,13 @@ module sdf_bank_slice
     assign read_address = scan_read ? rd_addr : head_address[6:0];
 
     // Write port: clear after reset, then scanner clear, then update
-    assign scan_clear   = scan_valid && (scan_buffer == buffer[0]);
-    assign update_write = write_valid && (write_address[7] == buffer[0]) && !clear_valid && !scan_clear;
-    assign write_enable = clear_valid || scan_clear || update_write;
+    assign write_enable = clear_pending || scan_clear[buffer] || update_write[buffer];
 
-    always_comb begin
-      if (clear_valid) begin
-        write_word_address = clear_addr;
-      end
-      else if (scan_clear) begin
-        write_word_address = scan_address;
-      end
-      else begin
-        write_word_address = write_address[6:0];
-      end
-    end
+    assign write_word_address = clear_pending      ? clear_address
+                              : scan_clear[buffer] ? scan_address
+                              : write_address[6:0];
 
-    assign write_word = {{(64 - PROFILE_BITS){1'b0}}, write_data & {PROFILE_BITS{update_write}}};
+    assign write_word = {{(64 - PROFILE_BITS){1'b0}}, write_data & {PROFILE_BITS{update_write[buffer]}}};
 
     sdf_sram u_sram (
       .clk           (clk),
@@ -204,9 +221,9 @@ module sdf_bank_slice
     // The schedule keeps the scanner and the update pipeline on
     // different buffers, and the clear ahead of the first window.
     assert property (@(posedge clk) disable iff (!rst_n) !(scan_read && update_read));
-    assert property (@(posedge clk) disable iff (!rst_n) !(scan_clear && write_valid && (write_address[7] == buffer[0])));
+    assert property (@(posedge clk) disable iff (!rst_n) !(scan_clear[buffer] && write_valid && (write_address[7] == buffer[0])));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(clear_valid && (head_valid || add_valid || write_valid || rd_valid)));
+  assert property (@(posedge clk) disable iff (!rst_n) !((clear_valid || clear_pending) && (head_valid || add_valid || write_valid || rd_valid)));
 
 endmodule

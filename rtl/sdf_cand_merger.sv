@@ -78,14 +78,14 @@ module sdf_cand_merger
   logic                 truncated;
   logic [CAND_BITS-1:0] word;
 
-  localparam int ENTRY_BITS = 1 + 4 + DEPTH_BITS + TIME_Q_BITS + CAND_ENERGY_BITS;
+  localparam int LIST_ENTRY_BITS = 1 + 4 + DEPTH_BITS + TIME_Q_BITS + CAND_ENERGY_BITS;
 
-  logic [STREAMS*CAND_KEEP*ENTRY_BITS-1:0] list_flat;
+  logic [STREAMS*CAND_KEEP*LIST_ENTRY_BITS-1:0] list_flat;
   logic [4:0]                              entry_index;
 
   assign list_flat   = list_entry;
   assign entry_index = {select_partition, select_index};
-  assign entry       = list_flat[entry_index*ENTRY_BITS +: ENTRY_BITS];
+  assign entry       = list_flat[entry_index*LIST_ENTRY_BITS +: LIST_ENTRY_BITS];
 
   assign truncated = entry.valid && list_truncated[select_partition];
   assign word      = {entry.valid, select_partition, tag, entry.slot, truncated,

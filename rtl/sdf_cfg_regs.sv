@@ -85,6 +85,14 @@ module sdf_cfg_regs
   // ----------------------------------------------------------------------
   // Live set
   // ----------------------------------------------------------------------
+  logic [3:0][COORD_BITS-1:0] shadow_wu;
+  logic [3:0][COORD_BITS-1:0] shadow_wv;
+
+  for (genvar g = 0; g < 4; g++) begin : g_window
+    assign shadow_wu[g] = shadow[CFG_WINDOW0 + g][COORD_BITS-1:0];
+    assign shadow_wv[g] = shadow[CFG_WINDOW0 + g][2*COORD_BITS-1:COORD_BITS];
+  end
+
   logic live_clk;
 
   sdf_clock_gate u_live_gate (
@@ -104,10 +112,8 @@ module sdf_cfg_regs
     else begin
       live_t_start <= shadow[CFG_T_START][THRESHOLD_BITS-1:0];
       live_t_cand  <= shadow[CFG_T_CAND][THRESHOLD_BITS-1:0];
-      for (int g = 0; g < 4; g++) begin
-        live_wu[g] <= shadow[int'(CFG_WINDOW0) + g][COORD_BITS-1:0];
-        live_wv[g] <= shadow[int'(CFG_WINDOW0) + g][2*COORD_BITS-1:COORD_BITS];
-      end
+      live_wu      <= shadow_wu;
+      live_wv      <= shadow_wv;
     end
   end
 

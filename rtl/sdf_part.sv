@@ -75,6 +75,7 @@ module sdf_part
   logic [1:0]                  take;
   logic [1:0][WORD_BITS-1:0]   word;
   logic                        window_start;
+  logic                        window_last;
   logic                        take_buffer;
   logic [3:0][COORD_BITS-1:0]  window_wu;
   logic [3:0][COORD_BITS-1:0]  window_wv;
@@ -105,6 +106,7 @@ module sdf_part
     .take              (take),
     .word              (word),
     .window_start      (window_start),
+    .window_last       (window_last),
     .take_buffer       (take_buffer),
     .window_wu         (window_wu),
     .window_wv         (window_wv),
@@ -134,6 +136,7 @@ module sdf_part
     .take          (take),
     .word          (word),
     .window_start  (window_start),
+    .window_last   (window_last),
     .slot_valid    (slot_valid),
     .slot_u        (slot_u),
     .slot_v        (slot_v),
@@ -173,44 +176,46 @@ module sdf_part
   // ----------------------------------------------------------------------
   // Lane merge and crossbar
   // ----------------------------------------------------------------------
-  logic [1:0]                            merged_valid;
   logic [1:0][7:0]                       merged_address;
-  logic [1:0][1:0]                       merged_slice;
-  logic [1:0][1:0]                       merged_count;
+  logic [1:0][7:0]                       merged_address_next;
+  logic [1:0][SLICES-1:0]                merged_slice;
+  logic                                  merged_pair;
   logic [1:0][ENERGY_MSB-ENERGY_LSB+1:0] merged_esum;
   logic [1:0][TERM_BITS:0]               merged_et;
 
   sdf_lane_merge u_lane_merge (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .update_valid   (update_valid),
-    .update_buffer  (update_buffer),
-    .update_cluster (update_cluster),
-    .update_layer   (update_layer),
-    .update_energy  (update_energy),
-    .update_term    (update_term),
-    .merged_valid   (merged_valid),
-    .merged_address (merged_address),
-    .merged_slice   (merged_slice),
-    .merged_count   (merged_count),
-    .merged_esum    (merged_esum),
-    .merged_et      (merged_et)
+    .clk                 (clk),
+    .rst_n               (reset_n),
+    .update_valid        (update_valid),
+    .update_buffer       (update_buffer),
+    .update_cluster      (update_cluster),
+    .update_layer        (update_layer),
+    .update_energy       (update_energy),
+    .update_term         (update_term),
+    .merged_address      (merged_address),
+    .merged_address_next (merged_address_next),
+    .merged_slice        (merged_slice),
+    .merged_pair         (merged_pair),
+    .merged_esum         (merged_esum),
+    .merged_et           (merged_et)
   );
 
   logic [SLICES-1:0][1:0]                push_valid;
   logic [1:0][7:0]                       push_address;
+  logic [1:0][7:0]                       push_address_next;
   logic [1:0][UPDATE_BITS-1:0]           push_update;
 
   sdf_crossbar u_crossbar (
-    .merged_valid   (merged_valid),
-    .merged_address (merged_address),
-    .merged_slice   (merged_slice),
-    .merged_count   (merged_count),
-    .merged_esum    (merged_esum),
-    .merged_et      (merged_et),
-    .push_valid     (push_valid),
-    .push_address   (push_address),
-    .push_update    (push_update)
+    .merged_address      (merged_address),
+    .merged_address_next (merged_address_next),
+    .merged_slice        (merged_slice),
+    .merged_pair         (merged_pair),
+    .merged_esum         (merged_esum),
+    .merged_et           (merged_et),
+    .push_valid          (push_valid),
+    .push_address        (push_address),
+    .push_address_next   (push_address_next),
+    .push_update         (push_update)
   );
 
   // ----------------------------------------------------------------------
@@ -226,18 +231,19 @@ module sdf_part
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     sdf_bank_slice u_slice (
-      .clk          (clk),
-      .rst_n        (reset_n),
-      .push_valid   (push_valid[slice]),
-      .push_address (push_address),
-      .push_update  (push_update),
-      .queue_drop   (slice_drop[slice]),
-      .rd_valid     (rd_valid[slice]),
-      .rd_buffer    (rd_buffer[slice]),
-      .rd_addr      (rd_addr[slice]),
-      .rd_data      (rd_data[slice]),
-      .clear_valid  (clear_valid),
-      .clear_addr   (clear_addr)
+      .clk               (clk),
+      .rst_n             (reset_n),
+      .push_valid        (push_valid[slice]),
+      .push_address      (push_address),
+      .push_address_next (push_address_next),
+      .push_update       (push_update),
+      .queue_drop        (slice_drop[slice]),
+      .rd_valid          (rd_valid[slice]),
+      .rd_buffer         (rd_buffer[slice]),
+      .rd_addr           (rd_addr[slice]),
+      .rd_data           (rd_data[slice]),
+      .clear_valid       (clear_valid),
+      .clear_addr        (clear_addr)
     );
   end
 

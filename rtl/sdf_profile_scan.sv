@@ -31,6 +31,7 @@ module sdf_profile_scan
   output logic [RECORD_BITS-1:0]             res_data
 );
 
+  // Time dividend is 512 * ET4
   localparam int DIVIDEND_BITS = ET_BITS + 9;
   localparam int SCAN_CYCLES   = CLUSTERS * LAYERS / SLICES;
 

@@ -82,7 +82,7 @@ module sdf_scanner
   logic [1:0]                sum_round;
   logic [ESUM_BITS-1:0]      sum_esum;
   logic [ET_BITS-1:0]        sum_et;
-  logic [THRESHOLD_BITS-1:0] sum_prior;
+  logic [THRESHOLD_BITS-1:0] sum_margin;
   logic                      sum_over;
   logic [ESUM_BITS-1:0]      cumulative;
   logic [ESUM_BITS:0]        remaining;
@@ -100,7 +100,7 @@ module sdf_scanner
       sum_round  <= '0;
       sum_esum   <= '0;
       sum_et     <= '0;
-      sum_prior  <= '0;
+      sum_margin <= '0;
       sum_over   <= 1'b0;
       cumulative <= '0;
       remaining  <= '0;
@@ -112,7 +112,7 @@ module sdf_scanner
       sum_esum  <= take_esum;
       sum_et    <= take_et;
       if (take_valid) begin
-        sum_prior  <= remaining[THRESHOLD_BITS-1:0];
+        sum_margin <= remaining[THRESHOLD_BITS-1:0];
         sum_over   <= next_remaining[ESUM_BITS];
         cumulative <= take_first ? take_esum : next_total;
       end
@@ -129,7 +129,7 @@ module sdf_scanner
   // ----------------------------------------------------------------------
   logic                      found;
   logic [4:0]                start_layer;
-  logic [THRESHOLD_BITS-1:0] start_prior;
+  logic [THRESHOLD_BITS-1:0] start_margin;
   logic [ESUM_BITS-1:0]      start_esum;
   logic [ESUM_BITS-1:0]      window_esum;
   logic [ET_BITS-1:0]        window_et;
@@ -146,38 +146,39 @@ module sdf_scanner
   // the next cluster clears it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      found       <= 1'b0;
-      start_layer <= '0;
-      start_prior <= '0;
-      start_esum  <= '0;
-      window_esum <= '0;
-      window_et   <= '0;
-      window_left <= '0;
+      found        <= 1'b0;
+      start_layer  <= '0;
+      start_margin <= '0;
+      start_esum   <= '0;
+      window_esum  <= '0;
+      window_et    <= '0;
+      window_left  <= '0;
     end else if (sum_valid) begin
       if (hit) begin
-        found       <= 1'b1;
-        start_layer <= sum_layer;
-        start_prior <= sum_prior;
-        start_esum  <= sum_esum;
-        window_esum <= sum_esum;
-        window_et   <= sum_et;
-        window_left <= 2'd3;
+        found        <= 1'b1;
+        start_layer  <= sum_layer;
+        start_margin <= sum_margin;
+        start_esum   <= sum_esum;
+        window_esum  <= sum_esum;
+        window_et    <= sum_et;
+        window_left  <= 2'd3;
       end else if (left_before != 2'd0) begin
-        window_esum <= window_esum + sum_esum;
-        window_et   <= window_et + sum_et;
-        window_left <= left_before - 2'd1;
+        window_esum  <= window_esum + sum_esum;
+        window_et    <= window_et + sum_et;
+        window_left  <= left_before - 2'd1;
       end else if (sum_first) begin
-        found       <= 1'b0;
-        start_layer <= '0;
-        start_prior <= '0;
-        start_esum  <= '0;
-        window_esum <= '0;
-        window_et   <= '0;
-        window_left <= '0;
+        found        <= 1'b0;
+        start_layer  <= '0;
+        start_margin <= '0;
+        start_esum   <= '0;
+        window_esum  <= '0;
+        window_et    <= '0;
+        window_left  <= '0;
       end
     end
   end
 
+  // Cluster end
   logic                 end_valid;
   logic [1:0]           end_round;
   logic [ESUM_BITS-1:0] end_total;
@@ -197,11 +198,11 @@ module sdf_scanner
   // ----------------------------------------------------------------------
   // Cluster result
   // ----------------------------------------------------------------------
-  logic [3:0]                    slot;
-  logic                          slot_seeded;
-  logic                          keep;
-  logic                          qualifying;
-  logic [CAND_ENERGY_BITS-1:0]   energy;
+  logic [3:0]                  slot;
+  logic                        slot_seeded;
+  logic                        keep;
+  logic                        qualifying;
+  logic [CAND_ENERGY_BITS-1:0] energy;
 
   assign slot        = {end_round, 2'(SCANNER)};
   assign slot_seeded = seeded[slot];
@@ -245,7 +246,7 @@ module sdf_scanner
       time_divisor       <= '0;
       carry              <= '0;
     end else begin
-      fraction_numerator <= start_prior;
+      fraction_numerator <= start_margin;
       fraction_divisor   <= start_esum;
       time_numerator     <= window_et;
       time_divisor       <= window_esum;

@@ -12,6 +12,7 @@ module sdf_seed_loader
   input  logic [1:0]                          take,
   input  logic [1:0][WORD_BITS-1:0]           word,
   input  logic                                window_start,
+  input  logic                                window_last,
 
   output logic [SEED_SLOTS-1:0]               slot_valid,
   output logic [SEED_SLOTS-1:0][COORD_BITS-1:0] slot_u,
@@ -20,67 +21,58 @@ module sdf_seed_loader
   output logic [1:0]                          sts_seed_drop
 );
 
-  // Holds SEED_SLOTS, which is at most 16
-  localparam int COUNT_WIDTH = 5;
-
   // ----------------------------------------------------------------------
   // Seed order
   // ----------------------------------------------------------------------
-  // Any word that is not a seed closes the seed phase of its window,
-  // a lane-0 cell beside a lane-1 seed included.
-  logic [COUNT_WIDTH-1:0] seed_count;
-  logic                   cell_seen;
+  // The next free slot is kept one-hot, with bit SEED_SLOTS set once every
+  // slot is taken. Any word that is not a seed closes the seed phase of
+  // its window, a lane-0 cell beside a lane-1 seed included. Both are
+  // reset in the end cycle, so that the next start finds them ready.
+  logic [SEED_SLOTS:0]   free_slot;
+  logic                  cell_seen;
 
-  logic [COUNT_WIDTH-1:0] base_count;
-  logic                   base_cell_seen;
-  logic [1:0]             is_seed;
-  logic [1:0]             is_cell;
-  logic [1:0]             load;
-  logic [1:0]             drop;
-  logic [COUNT_WIDTH-1:0] second_count;
+  logic [SEED_SLOTS:0]   second_slot;
+  logic [1:0]            is_seed;
+  logic [1:0]            is_cell;
+  logic [1:0]            load;
+  logic [1:0]            drop;
+  logic [SEED_SLOTS-1:0] write_lane0;
+  logic [SEED_SLOTS-1:0] write_lane1;
 
-  assign base_count     = window_start ? '0 : seed_count;
-  assign base_cell_seen = window_start ? 1'b0 : cell_seen;
-
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      is_seed[lane] = take[lane] && (word[lane][LAYER_MSB:LAYER_LSB] == SEED_LAYER);
-      is_cell[lane] = take[lane] && (word[lane][LAYER_MSB:LAYER_LSB] != SEED_LAYER);
-    end
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    assign is_seed[lane] = take[lane] && (word[lane][LAYER_MSB:LAYER_LSB] == SEED_LAYER);
+    assign is_cell[lane] = take[lane] && (word[lane][LAYER_MSB:LAYER_LSB] != SEED_LAYER);
   end
 
-  assign second_count = base_count + COUNT_WIDTH'(load[0]);
-
-  assign load[0] = is_seed[0] && !base_cell_seen && (base_count < COUNT_WIDTH'(SEED_SLOTS));
-  assign load[1] = is_seed[1] && !base_cell_seen && !is_cell[0] && (second_count < COUNT_WIDTH'(SEED_SLOTS));
-  assign drop    = is_seed & ~load;
+  assign load[0]     = is_seed[0] && !cell_seen && !free_slot[SEED_SLOTS];
+  assign second_slot = load[0] ? {free_slot[SEED_SLOTS-1:0], 1'b0} : free_slot;
+  assign load[1]     = is_seed[1] && !cell_seen && !is_cell[0] && !second_slot[SEED_SLOTS];
+  assign drop        = is_seed & ~load;
+  assign write_lane0 = free_slot[SEED_SLOTS-1:0] & {SEED_SLOTS{load[0]}};
+  assign write_lane1 = second_slot[SEED_SLOTS-1:0] & {SEED_SLOTS{load[1]}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seed_count    <= '0;
+      free_slot     <= (SEED_SLOTS + 1)'(1);
       cell_seen     <= 1'b0;
       sts_seed_drop <= '0;
     end
     else begin
-      seed_count    <= second_count + COUNT_WIDTH'(load[1]);
-      cell_seen     <= base_cell_seen || (|is_cell);
       sts_seed_drop <= {drop[0] && drop[1], drop[0] ^ drop[1]};
+      if (window_last) begin
+        free_slot <= (SEED_SLOTS + 1)'(1);
+        cell_seen <= 1'b0;
+      end
+      else begin
+        free_slot <= load[1] ? {second_slot[SEED_SLOTS-1:0], 1'b0} : second_slot;
+        cell_seen <= cell_seen || (|is_cell);
+      end
     end
   end
 
   // ----------------------------------------------------------------------
   // Slots
   // ----------------------------------------------------------------------
-  logic [SEED_SLOTS-1:0] write_lane0;
-  logic [SEED_SLOTS-1:0] write_lane1;
-
-  always_comb begin
-    for (int k = 0; k < SEED_SLOTS; k++) begin
-      write_lane0[k] = load[0] && (base_count == COUNT_WIDTH'(k));
-      write_lane1[k] = load[1] && (second_count == COUNT_WIDTH'(k));
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;

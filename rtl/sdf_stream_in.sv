@@ -28,6 +28,7 @@ module sdf_stream_in
   output logic [1:0]                    take,
   output logic [1:0][WORD_BITS-1:0]     word,
   output logic                          window_start,
+  output logic                          window_last,
   output logic                          take_buffer,
   output logic [3:0][COORD_BITS-1:0]    window_wu,
   output logic [3:0][COORD_BITS-1:0]    window_wv,
@@ -83,6 +84,7 @@ module sdf_stream_in
   logic [7:0] position;
   logic       window_accepted;
   logic       window_ended;
+  logic       window_taking;
   logic       next_buffer;
   logic       window_buffer;
 
@@ -112,6 +114,7 @@ module sdf_stream_in
       position        <= '0;
       window_accepted <= 1'b0;
       window_ended    <= 1'b0;
+      window_taking   <= 1'b0;
       next_buffer     <= 1'b0;
       window_buffer   <= 1'b0;
     end
@@ -120,6 +123,7 @@ module sdf_stream_in
       position        <= position_now + 8'd1;
       window_accepted <= accepted_now;
       window_ended    <= (ended_now || early_end) && !end_cycle;
+      window_taking   <= active && accepted_now && !ended_now && !early_end && !end_cycle;
       if (accept) begin
         next_buffer   <= !next_buffer;
         window_buffer <= next_buffer;
@@ -130,9 +134,11 @@ module sdf_stream_in
   // ----------------------------------------------------------------------
   // Words taken into the accepted window
   // ----------------------------------------------------------------------
-  // Words of the early end cycle itself are kept.
+  // Words of the early end cycle itself are kept. The taking flag is
+  // registered so that the word enables are two gates from a flop.
   assign window_start = accept;
-  assign take         = in_valid & {2{active && accepted_now && !ended_now}};
+  assign window_last  = end_cycle;
+  assign take         = in_valid & {2{window_taking || accept}};
   assign take_buffer  = accept ? next_buffer : window_buffer;
 
   // ----------------------------------------------------------------------
