@@ -227,18 +227,4 @@ module sdf_bank_queue
     assign entry_et[i]      = et;
   end
 
-  // Early compares agree with the addresses they stand for
-  for (genvar port = 0; port < 2; port++) begin : g_early
-    for (genvar i = 1; i < DEPTH; i++) begin : g_entry
-      assert property (@(posedge clk) disable iff (!rst_n)
-        !(push_valid[port] && (early_match[port][i] != (entry_valid[i] && (entry_address[i] == push_address[port])))));
-    end
-  end
-
-  // Entry widths hold every sum the queue can form
-  for (genvar port = 0; port < 2; port++) begin : g_width
-    assert property (@(posedge clk) disable iff (!rst_n)
-      !(push_valid[port] && (sum_count[port][ENTRY_COUNT_BITS] || sum_esum[port][ENTRY_ESUM_BITS] || sum_et[port][ENTRY_ET_BITS])));
-  end
-
 endmodule

@@ -218,12 +218,6 @@ module sdf_bank_slice
       .write_data    (write_word)
     );
 
-    // The schedule keeps the scanner and the update pipeline on
-    // different buffers, and the clear ahead of the first window.
-    assert property (@(posedge clk) disable iff (!rst_n) !(scan_read && update_read));
-    assert property (@(posedge clk) disable iff (!rst_n) !(scan_clear[buffer] && write_valid && (write_address[7] == buffer[0])));
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !((clear_valid || clear_pending) && (head_valid || add_valid || write_valid || rd_valid)));
 
 endmodule

@@ -8,7 +8,7 @@ package sdf_pkg;
   // Sizing
   // ----------------------------------------------------------------------
   // Seed comparators per partition; memory is always sized for 16 clusters
-  localparam int SEED_SLOTS     = 16;
+  localparam int SEED_SLOTS     = 12;
   localparam int CLUSTERS       = 16;
   localparam int LAYERS         = 32;
   localparam int STREAMS        = 6;

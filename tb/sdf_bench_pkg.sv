@@ -89,7 +89,10 @@ package sdf_bench_pkg;
 
     function void put(longint cycle, sdf_beat_t value);
       sdf_beat_t merged;
-      merged = beat.exists(cycle) ? beat[cycle] : '0;
+      // An if, not ?:, since a read of a missing key adds it
+      merged = '0;
+      if (beat.exists(cycle))
+        merged = beat[cycle];
       merged.start |= value.start;
       merged.stop  |= value.stop;
       if (value.valid[0]) begin
@@ -180,9 +183,14 @@ package sdf_bench_pkg;
     int      spread_v;
     int      u;
     int      v;
+    int      skew;
     bit      close;
 
     plan = new();
+
+    // Now and then the window opens with lane 0 idle, so that seed slots
+    // and lanes pair the other way round
+    skew = random.chance(30) ? 1 : 0;
 
     // Seed positions, apart from each other by more than any window
     for (int k = 0; k < seeds; k++) begin
@@ -198,16 +206,16 @@ package sdf_bench_pkg;
       peak[k]        = random.range(150, 2500);
       base_time[k]   = random.range(10, 190);
       weight[k]      = random.range(1, 10);
-      plan.seed(k / 2, k % 2, seed_u[k], seed_v[k]);
+      plan.seed((k + skew) / 2, (k + skew) % 2, seed_u[k], seed_v[k]);
     end
     weight_total = 0;
     for (int k = 0; k < seeds; k++)
       weight_total += weight[k];
 
-    // Cell slots after the seeds; an odd seed count leaves lane 1 free
-    first_cycle = seeds / 2;
+    // Cell slots after the seeds; an odd word count leaves lane 1 free
+    first_cycle = (seeds + skew) / 2;
     span        = sdf_clamp(span, first_cycle + 1, WINDOW_CYCLES);
-    slots       = 2 * (span - first_cycle) - (seeds % 2);
+    slots       = 2 * (span - first_cycle) - ((seeds + skew) % 2);
     needed      = sdf_clamp(words - seeds, 0, slots);
     lane_offset = random.range(0, 1);
 

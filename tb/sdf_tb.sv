@@ -1,7 +1,8 @@
-`timescale 1ns/1ps
 // ======================================================================
 // sdf_tb.sv  Self-checking testbench of sdf_top
 // ======================================================================
+
+`timescale 1ns/1ps
 
 module sdf_tb;
 
@@ -281,7 +282,7 @@ module sdf_tb;
   end
 
   // ----------------------------------------------------------------------
-  // Configuration helpers
+  // Configuration values
   // ----------------------------------------------------------------------
   function automatic sdf_config_t make_config(int t_start, int t_cand, int window);
     sdf_config_t cfg;
@@ -1069,10 +1070,10 @@ module sdf_tb;
   // ----------------------------------------------------------------------
   // Traffic
   // ----------------------------------------------------------------------
-  function automatic sdf_plan workload_plan(sdf_config_t cfg, bit allow_short);
+  function automatic sdf_plan workload_plan(sdf_config_t cfg, bit allow_short, int most_seeds = 6);
     int seeds;
     int words;
-    seeds = random.range(2, 6);
+    seeds = random.range(2, most_seeds);
     if (allow_short && random.chance(12))
       return sdf_shower(random, cfg, seeds, random.range(24, 60), random.range(14, 30));
     words = random.chance(25) ? 300 : random.range(150, 299);
@@ -1080,10 +1081,12 @@ module sdf_tb;
   endfunction
 
   // Six streams 25 cycles apart, one window per stream every 150 cycles
-  task automatic schedule_rotation(longint first_start, int rounds, sdf_config_t cfg, bit allow_short);
+  task automatic schedule_rotation(longint first_start, int rounds, sdf_config_t cfg, bit allow_short,
+                                   int most_seeds = 6);
     for (int r = 0; r < rounds; r++)
       for (int s = 0; s < STREAMS; s++)
-        schedule[s].window(first_start + ROTATION * s + WINDOW_CYCLES * r, workload_plan(cfg, allow_short));
+        schedule[s].window(first_start + ROTATION * s + WINDOW_CYCLES * r,
+                           workload_plan(cfg, allow_short, most_seeds));
   endtask
 
   // ----------------------------------------------------------------------
@@ -1146,9 +1149,10 @@ module sdf_tb;
     return plan;
   endfunction
 
-  // Both lanes feed slice 0 with a new address every cycle, twice its
-  // service rate, so its queue must overflow
-  function automatic sdf_plan stress_plan();
+  // Both lanes feed one slice with a new address every cycle, twice its
+  // service rate, so its queue must overflow. The first 64 cycles keep the
+  // lane rules; the addresses then wrap and the layers fall.
+  function automatic sdf_plan stress_plan(int slice);
     sdf_plan plan;
     int      cluster [$];
     int      layer [$];
@@ -1157,7 +1161,7 @@ module sdf_tb;
     put_seeds(plan, 16);
     for (int l = 0; l < LAYERS; l++)
       for (int k = 0; k < CLUSTERS; k++)
-        if ((l + k) % SLICES == 0) begin
+        if ((l + k) % SLICES == slice) begin
           cluster.push_back(k);
           layer.push_back(l);
         end
@@ -1168,6 +1172,49 @@ module sdf_tb;
                   random.range(100, 600), random.range(0, 255));
         index = (index + 1) % cluster.size();
       end
+    return plan;
+  endfunction
+
+  // Both lanes cycle through the eight addresses of one slice on layers 9
+  // and 10, so the queue fills with distinct addresses and every later
+  // update must coalesce into a waiting entry
+  function automatic sdf_plan coalesce_plan(int slice);
+    sdf_plan plan;
+    int      cluster [8];
+    int      layer [8];
+    int      index;
+    plan = new();
+    put_seeds(plan, 16);
+    index = 0;
+    for (int l = 9; l <= 10; l++)
+      for (int k = 0; k < CLUSTERS; k++)
+        if ((l + k) % SLICES == slice) begin
+          cluster[index] = k;
+          layer[index]   = l;
+          index++;
+        end
+    index = 0;
+    for (int c = 8; c < WINDOW_CYCLES; c++)
+      for (int lane = 0; lane < 2; lane++) begin
+        plan.add_cell(c, lane, layer[index], seed_u(cluster[index]), seed_v(cluster[index]),
+                      random.range(1, 400), random.range(0, 255));
+        index = (index + 1 + ((c % 7 == 0) ? 1 : 0)) % 8;
+      end
+    return plan;
+  endfunction
+
+  // Lane 0 on layer 8 + p and lane 1 on layer 12 + p of cluster 1, in four
+  // phases p, outside the lane rules
+  function automatic sdf_plan four_apart_plan();
+    sdf_plan plan;
+    int      phase;
+    plan = new();
+    put_seeds(plan, 3);
+    for (int c = 2; c < WINDOW_CYCLES; c++) begin
+      phase = (c - 2) / 37;
+      plan.add_cell(c, 0, 8 + phase, seed_u(1), seed_v(1), random.range(50, 700), random.range(0, 255));
+      plan.add_cell(c, 1, 12 + phase, seed_u(1), seed_v(1), random.range(50, 700), random.range(0, 255));
+    end
     return plan;
   endfunction
 
@@ -1241,6 +1288,7 @@ module sdf_tb;
     longint      start;
     logic [31:0] data;
     int          waits;
+    int          errors_before;
 
     cfg = make_config(2000, 100, 4);
     start_up(cfg, 30.0);
@@ -1250,24 +1298,53 @@ module sdf_tb;
     wait_drain();
 
     // Two lanes on one slice
+    errors_before = errors;
     schedule[2].window(cycle + 10, slice_pair_plan());
     wait_drain();
     reg_read(REG_QUEUE_DROPS, data, waits);
     if (data != 0)
       fail($sformatf("QUEUE_DROPS %0d after two lanes on one slice", data));
+    review_result("s1_two_lanes_clusters_0_4", errors_before);
 
-    // Queue overflow outside the lane rules; the next window of the
-    // stream must come out clean
+    // One cluster, lanes four layers apart: two addresses of one slice,
+    // which coalesce, so every cell still lands
+    errors_before = errors;
+    schedule[4].window(cycle + 10, four_apart_plan());
+    wait_drain();
+    reg_read(REG_QUEUE_DROPS, data, waits);
+    if (data != 0)
+      fail($sformatf("QUEUE_DROPS %0d with lanes four layers apart", data));
+    review_result("r11_lanes_four_layers_apart", errors_before);
+
+    // Eight addresses per slice fill the queue without a drop, in every
+    // slice of every partition
+    errors_before = errors;
+    start = cycle + 10;
+    for (int r = 0; r < SLICES; r++)
+      for (int s = 0; s < STREAMS; s++)
+        schedule[s].window(start + ROTATION * s + WINDOW_CYCLES * r, coalesce_plan((s + r) % SLICES));
+    wait_drain();
+    reg_read(REG_QUEUE_DROPS, data, waits);
+    if (data != 0)
+      fail($sformatf("QUEUE_DROPS %0d with eight addresses per slice", data));
+    review_result("s1_eight_addresses_coalesce", errors_before);
+
+    // Burst of new addresses into one slice on every stream; the next
+    // window of each stream must come out clean
+    errors_before  = errors;
     truncated_seen = 0;
     start = cycle + 10;
-    schedule[3].window(start, stress_plan());
-    schedule[3].window(start + 2 * WINDOW_CYCLES, revisit_plan(1, 0));
+    for (int s = 0; s < STREAMS; s++) begin
+      schedule[s].window(start + ROTATION * s, stress_plan(s % SLICES));
+      schedule[s].window(start + ROTATION * s + 2 * WINDOW_CYCLES, revisit_plan(1, s % 3));
+    end
     wait_drain();
-    if (truncated_seen == 0)
-      fail("overflow stress shows no truncated flag");
+    if (truncated_seen < STREAMS)
+      fail($sformatf("address burst shows the truncated flag in %0d of %0d windows", truncated_seen, STREAMS));
     reg_read(REG_QUEUE_DROPS, data, waits);
     if (data == 0)
-      fail("QUEUE_DROPS stays 0 after the overflow stress");
+      fail("QUEUE_DROPS stays 0 after the address burst");
+    review_result("s1_distinct_address_burst", errors_before);
 
     // Revisit-rich traffic at full rate
     start = cycle + 10;
@@ -1315,12 +1392,24 @@ module sdf_tb;
     return plan;
   endfunction
 
-  function automatic sdf_plan seed_after_cell_plan();
+  // Seeds after cells: after the first cell of the window on lane 0 or
+  // lane 1, beside a lane-0 cell, and in later cycles. Cells at the dropped
+  // seeds' points are dropped too.
+  function automatic sdf_plan seed_after_cell_plan(int first_lane = 1);
     sdf_plan plan;
     plan = new();
-    put_seeds(plan, 3);
-    for (int c = 2; c < 40; c++)
-      plan.add_cell(c, c % 2, c / 5, seed_u(c % 3), seed_v(c % 3), 900, 80);
+    put_seeds(plan, 2);
+    if (first_lane == 1) begin
+      plan.add_cell(1, 1, 0, seed_u(1), seed_v(1), 900, 80);
+    end else begin
+      plan.add_cell(1, 0, 0, seed_u(0), seed_v(0), 900, 80);
+      plan.seed(1, 1, seed_u(5), seed_v(5));
+    end
+    plan.seed(2, 0, seed_u(6), seed_v(6));
+    plan.add_cell(2, 1, 0, seed_u(6), seed_v(6), 3000, 20);
+    plan.add_cell(3, 1, 0, seed_u(5), seed_v(5), 3000, 20);
+    for (int c = 4; c < 40; c++)
+      plan.add_cell(c, c % 2, c / 5, seed_u(c % 2), seed_v(c % 2), 900, 80);
     plan.seed(40, 0, seed_u(7), seed_v(7));
     plan.add_cell(41, 0, 9, seed_u(0), seed_v(0), 500, 90);
     plan.seed(41, 1, seed_u(8), seed_v(8));
@@ -1435,10 +1524,12 @@ module sdf_tb;
     sdf_config_t cfg_b;
     sdf_plan     plan;
     longint      base;
+    int          errors_before;
 
     cfg_a = make_config(300, 500, 10);
     cfg_b = make_config(0, 0, 10);
     start_up(cfg_a, 30.0);
+    errors_before = errors;
     base = cycle + 10;
 
     // Start inside a window
@@ -1472,14 +1563,21 @@ module sdf_tb;
     schedule[4].window(base + 300, tie_plan());
     wait_drain();
     check_counters();
+    review_result("r4_odd_seeds_full_window", errors_before);
+    review_result("r4_seed_after_cell", errors_before);
 
-    // T_START = 0 and the time saturation
+    // T_START = 0, rounding, and on every stream the time saturation and
+    // seeds after cells
     configure(cfg_b);
     base = cycle + 10;
     schedule[0].window(base, zero_threshold_plan());
-    schedule[1].window(base + 25, time_saturation_plan());
-    schedule[2].window(base + 50, rounding_plan());
-    schedule[3].window(base + 75, sdf_shower(random, cfg_b, 5, 300));
+    schedule[1].window(base + 25, rounding_plan());
+    schedule[2].window(base + 50, sdf_shower(random, cfg_b, 5, 300));
+    for (int s = 0; s < STREAMS; s++) begin
+      schedule[s].window(base + 160 + ROTATION * s, time_saturation_plan());
+      schedule[s].window(base + 320 + ROTATION * s, seed_after_cell_plan(s % 2));
+      schedule[s].window(base + 480 + ROTATION * s, seed_after_cell_plan(1 - s % 2));
+    end
     wait_drain();
     check_counters();
   endtask
@@ -1496,6 +1594,8 @@ module sdf_tb;
     ahb_response_t responses [$];
     ahb_request_t  request;
     logic [11:0]   unmapped [8];
+    int            errors_before;
+    longint        start;
 
     cfg    = make_config(700, 2500, 9);
     mirror = sdf_reset_config();
@@ -1518,10 +1618,12 @@ module sdf_tb;
     for (int a = 0; a < 5; a++)
       reg_expect_error(1'b0, REG_EVENTS + 12'(4 * a));
 
-    // Trigger domain out of reset: counters read zero after wait states
+    // Trigger domain out of reset: the first counter access after it is
+    // served, and counters read zero after wait states
+    errors_before = errors;
     @(negedge clk);
     rst_n = 1'b1;
-    repeat (6) @(posedge hclk);
+    first_access_after_trigger_reset();
     for (int a = 0; a < 5; a++) begin
       reg_read(REG_EVENTS + 12'(4 * a), data, waits);
       if (data != 0)
@@ -1635,6 +1737,10 @@ module sdf_tb;
     mirror_write(REG_T_START, 32'h0000_0321);
     reg_expect(REG_CONTROL, 32'h0);
 
+    // Fabric reset alone, first access after it
+    first_access_after_fabric_reset(reset_min);
+    review_result("r3_first_access_after_reset", errors_before);
+
     // Traffic for the figures and the counters, then CLEAR
     configure(cfg);
     schedule_rotation(cycle + 10, 1, cfg, 1'b0);
@@ -1650,6 +1756,16 @@ module sdf_tb;
     schedule[1].window(cycle + 10, seed_after_cell_plan());
     wait_drain();
     check_counters();
+
+    // CELL_DROPS saturates: 37 rounds of windows without seeds drop 66,600
+    // cells, which would wrap to 1,064
+    start = cycle + 10;
+    for (int r = 0; r < 37; r++)
+      for (int s = 0; s < STREAMS; s++)
+        schedule[s].window(start + ROTATION * s + WINDOW_CYCLES * r, sdf_shower(random, cfg, 0, 300));
+    wait_drain();
+    check_counters();
+    reg_expect(REG_CELL_DROPS, 32'd65535);
   endtask
 
   // ----------------------------------------------------------------------
@@ -1689,40 +1805,49 @@ module sdf_tb;
       fail("STATUS.TRIGGER_RESET still high 8 reads after release");
   endtask
 
-  // The port ignores a transfer at the first hclk edge with hresetn high
-  // and accepts one at the second.
+  // The port ignores the transfers at the first two hclk edges with hresetn
+  // high and accepts one at the third. Transfers follow back to back from
+  // the first edge on, so the responses show the first edge that is served.
   task automatic first_access_after_fabric_reset(real length_ns);
-    ahb_response_t response;
+    ahb_request_t  requests [$];
+    ahb_response_t responses [$];
+    int            first_served;
+
     @(negedge clk);
     #(clk_period * 0.1);
     hresetn = 1'b0;
     fabric_reset_seen();
     #(length_ns);
+
+    requests.push_back(ahb_transfer(1'b1, REG_T_CAND, 32'h0000_0ABC));
+    for (int i = 0; i < 3; i++)
+      requests.push_back(ahb_transfer(1'b0, REG_ID, '0));
+    requests.push_back(ahb_transfer(1'b0, REG_T_CAND, '0));
     @(posedge hclk);
-    #(HCLK_PERIOD * 0.3);
-    hresetn = 1'b1;
-    hsel   = 1'b1;
-    htrans = HTRANS_NONSEQ;
-    hwrite = 1'b1;
-    haddr  = REG_T_CAND;
-    hsize  = 3'd2;
-    ahb_active = 1'b1;
-    @(posedge hclk);
-    #(DRIVE_DELAY);
-    hwdata = 32'h0000_0ABC;
-    hwrite = 1'b0;
-    haddr  = REG_ID;
-    @(posedge hclk);
-    if (hreadyout !== 1'b1 || hresp !== 1'b0)
-      fail("transfer at the first edge after hresetn is answered");
-    #(DRIVE_DELAY);
-    ahb_present('0);
-    do @(posedge hclk); while (hreadyout !== 1'b1);
-    if (hresp !== 1'b0 || hrdata !== ID_VALUE)
-      fail($sformatf("ID read at the second edge after hresetn gives %08h", hrdata));
-    ahb_active = 1'b0;
-    reg_expect(REG_T_CAND, 32'h0000_0400);
-    repeat (6) @(posedge hclk);
+    #(HCLK_PERIOD - 0.5);
+    fork
+      ahb_sequence(requests, responses);
+      begin
+        #(0.5 + HCLK_PERIOD * 0.3);
+        hresetn = 1'b1;
+      end
+    join
+
+    if (responses.size() != 5) begin
+      fail("first access after hresetn: missing responses");
+    end else begin
+      first_served = -1;
+      for (int i = 3; i >= 1; i--)
+        if (responses[i].rdata == ID_VALUE && !responses[i].error)
+          first_served = i + 1;
+      if (responses[0].error)
+        fail("transfer at the first edge after hresetn is answered with ERROR");
+      if (first_served != 3)
+        fail($sformatf("first transfer served after hresetn is the one at edge %0d, not 3", first_served));
+      if (responses[4].rdata != 32'h0000_0400)
+        fail($sformatf("write at the first edge after hresetn is not ignored, T_CAND %08h", responses[4].rdata));
+    end
+    repeat (10) @(posedge hclk);
   endtask
 
   task automatic trigger_reset_during_read();
@@ -1753,22 +1878,40 @@ module sdf_tb;
     sdf_config_t cfg;
     longint      first_start;
     int          errors_before;
+    int          seen_before;
 
     cfg = make_config(1200, 4000, 8);
     start_up(cfg, random_start ? reset_min : 30.0);
     first_start = cycle + 10;
-    schedule_rotation(first_start, 20, cfg, 1'b1);
+    schedule_rotation(first_start, 28, cfg, 1'b1, SEED_SLOTS);
 
-    // Trigger reset alone, with a counter read waiting
+    // Trigger reset alone, with a counter read waiting; names are printed
+    // once events from after the reset have come out
     wait_clk(random.range(300, 420));
+    errors_before = errors;
+    seen_before   = events_seen;
     trigger_reset_during_read();
+    wait_clk(EVENT_TIMEOUT + 200);
+    if (events_seen - seen_before < 6)
+      fail($sformatf("%0d events after the trigger reset", events_seen - seen_before));
+    review_result("r1_trigger_reset_mid_traffic", errors_before);
+    review_result("r3_reset_in_handshake", errors_before);
+    review_result("s2_trigger_reset_alone", errors_before);
 
     // Fabric reset alone; windows before it keep the old configuration
     wait_clk(random.range(100, 200));
+    errors_before = errors;
+    seen_before   = events_seen;
     first_access_after_fabric_reset(reset_min + real'(random.range(0, 20)));
     settle_config();
+    wait_clk(EVENT_TIMEOUT + 200);
+    if (events_seen - seen_before < 12)
+      fail($sformatf("%0d events after the fabric reset", events_seen - seen_before));
+    review_result("s2_fabric_reset_alone", errors_before);
+    review_result("s6_fabric_reset_mid_traffic", errors_before);
 
     // Minimum lengths, alone and together, at full rate
+    errors_before = errors;
     wait_clk(random.range(250, 350));
     pulse_reset(1'b1, 1'b0, reset_min);
     expect_ready();
@@ -1777,10 +1920,14 @@ module sdf_tb;
     pulse_reset(1'b0, 1'b1, reset_min);
     settle_config();
     wait_clk(random.range(100, 200));
+    seen_before = events_seen;
     pulse_reset(1'b1, 1'b1, reset_min);
     expect_ready();
     settle_config();
     wait_drain();
+    if (events_seen - seen_before < 6)
+      fail($sformatf("%0d events after both resets", events_seen - seen_before));
+    review_result("s5_minimum_length_pulse", errors_before);
 
     // Counters from a CLEAR at a quiet point
     configure(cfg);
@@ -1811,21 +1958,6 @@ module sdf_tb;
     cfg = make_config(900, 1500, 8);
     start_up(cfg, 30.0);
 
-    // Trigger reset in each cycle of a word (and a commit) crossing over
-    for (int k = 0; k < 12; k++) begin
-      value = 500 + 173 * k;
-      reg_write(REG_T_START, 32'(value));
-      if (k % 3 == 1)
-        reg_write(REG_CONTROL, 32'h1);
-      wait_clk(2 * k);
-      pulse_reset(1'b1, 1'b0, reset_min);
-      expect_ready();
-      settle_config();
-      reg_expect(REG_T_START, 32'(value));
-      schedule[k % STREAMS].window(cycle + 5, threshold_probe_plan());
-      wait_drain();
-    end
-
     // Fabric reset in each cycle of a word crossing over; the partitions
     // keep running and end with the reset values
     for (int k = 0; k < 12; k++) begin
@@ -1841,6 +1973,25 @@ module sdf_tb;
       schedule[k % STREAMS].window(cycle + 5, threshold_probe_plan());
     end
     wait_drain();
+
+    // The counters live in the clk domain and keep counting through hresetn
+    check_counters();
+
+
+    // Trigger reset in each cycle of a word (and a commit) crossing over
+    for (int k = 0; k < 12; k++) begin
+      value = 500 + 173 * k;
+      reg_write(REG_T_START, 32'(value));
+      if (k % 3 == 1)
+        reg_write(REG_CONTROL, 32'h1);
+      wait_clk(2 * k);
+      pulse_reset(1'b1, 1'b0, reset_min);
+      expect_ready();
+      settle_config();
+      reg_expect(REG_T_START, 32'(value));
+      schedule[k % STREAMS].window(cycle + 5, threshold_probe_plan());
+      wait_drain();
+    end
 
     // Both together
     for (int k = 0; k < 4; k++) begin
@@ -1859,57 +2010,42 @@ module sdf_tb;
   // ----------------------------------------------------------------------
   // Review findings
   // ----------------------------------------------------------------------
+  // Deep showers in slots 12 to 15, so that the last scan round decides
+  // the candidates
+  function automatic sdf_plan last_round_plan();
+    sdf_plan  plan;
+    sdf_cells cells;
+    int       start_layer;
+    plan  = new();
+    cells = new();
+    put_seeds(plan, 16);
+    for (int k = 12; k < 16; k++) begin
+      start_layer = random.range(22, 28);
+      for (int l = 0; l < start_layer; l++)
+        cells.add(l, seed_u(k), seed_v(k), 20, 40);
+      for (int l = start_layer; l < LAYERS; l++)
+        cells.add(l, seed_u(k), seed_v(k), random.range(700, 1600), random.range(50, 220));
+    end
+    for (int k = 0; k < 12; k++)
+      for (int l = 0; l < 4; l++)
+        cells.add(l, seed_u(k), seed_v(k), 600, 30);
+    cells.place(plan, 8, 0);
+    return plan;
+  endfunction
+
   task automatic test_review();
     sdf_config_t cfg;
     sdf_config_t cfg_raised;
     longint      start;
     int          errors_before;
-    int          seen_before;
-    logic [31:0] data;
-    int          waits;
 
     cfg        = make_config(1000, 3000, 8);
     cfg_raised = make_config(1400, 12000, 8);
     start_up(cfg, 30.0);
 
-    // R4: 15 seeds and 285 cells, seed after a cell
+    // R5: T_START and T_CAND raised while windows run back to back
     errors_before = errors;
-    start  = cycle + 10;
-    schedule[0].window(start, largest_plan(15));
-    schedule[1].window(start + 25, seed_after_cell_plan());
-    wait_drain();
-    review_result("R4 odd_seeds_full_window", errors_before);
-
-    // R6: late starts at 29 to 31 here, T_START = 0 further down
-    errors_before = errors;
-    schedule[2].window(cycle + 10, largest_plan(16));
-    wait_drain();
-    review_result("R6 late_start_layers", errors_before);
-
-    // R11 and two lanes on one slice: no drop at the stated phases
-    errors_before = errors;
-    start  = cycle + 10;
-    schedule[4].window(start, slice_pair_plan());
-    for (int s = 0; s < STREAMS; s++)
-      schedule[s].window(start + 150 + ROTATION * s, revisit_rich_plan());
-    wait_drain();
-    reg_read(REG_QUEUE_DROPS, data, waits);
-    if (data != 0)
-      fail($sformatf("QUEUE_DROPS %0d at the stated lane phases", data));
-    review_result("S5 two_lanes_one_slice", errors_before);
-
-    // R11: the stress run shows the flag and the count
-    truncated_seen = 0;
-    schedule[5].window(cycle + 10, stress_plan());
-    wait_drain();
-    reg_read(REG_QUEUE_DROPS, data, waits);
-    if (data == 0 || truncated_seen == 0)
-      fail("overflow stress shows no flag or no count");
-    review_result("R11 lane_phase_queue", errors_before);
-
-    // R5 and T_CAND raised: configuration written during back-to-back windows
-    errors_before = errors;
-    start  = cycle + 10;
+    start = cycle + 10;
     schedule_rotation(start, 3, cfg, 1'b0);
     wait_until(start + 160);
     reg_write(REG_T_START, {14'b0, cfg_raised.t_start});
@@ -1917,57 +2053,48 @@ module sdf_tb;
     reg_write(REG_CONTROL, 32'h1);
     settle_config();
     wait_drain();
-    review_result("R5 config_per_window", errors_before);
-    review_result("S1 t_cand_raised_back_to_back", errors_before);
+    review_result("r5_config_back_to_back", errors_before);
 
-    // R1 and short reset pulses: trigger reset at full rate, order resumes
+    // S3: the window two later on the same stream, which reuses the buffer,
+    // starts with new thresholds while the last round of the first one runs
     errors_before = errors;
-    start  = cycle + 10;
-    schedule_rotation(start, 6, cfg_raised, 1'b0);
-    wait_until(start + 260);
-    seen_before = events_seen;
-    pulse_reset(1'b1, 1'b0, reset_min);
-    expect_ready();
-    settle_config();
-    wait_drain();
-    if (events_seen - seen_before < 12)
-      fail($sformatf("%0d events around the trigger reset", events_seen - seen_before));
-    review_result("R1 trigger_reset_order_queue", errors_before);
-    review_result("S3 short_reset_order_queue", errors_before);
-
-    // R3 and hresetn alone at full rate
-    errors_before = errors;
-    start  = cycle + 10;
-    schedule_rotation(start, 4, cfg_raised, 1'b0);
-    wait_until(start + 200);
-    reg_write(REG_T_CAND, 32'h0000_0222);
-    first_access_after_fabric_reset(reset_min);
-    settle_config();
-    wait_drain();
-    review_result("S4 fabric_reset_full_rate", errors_before);
-    trigger_reset_during_read();
-    wait_drain();
-    review_result("R3 reset_in_handshake", errors_before);
-
-    // R6 with T_START = 0, and the time saturation
-    errors_before = errors;
-    configure(make_config(0, 0, 8));
     start = cycle + 10;
-    schedule[0].window(start, zero_threshold_plan());
-    schedule[1].window(start + 25, time_saturation_plan());
+    for (int w = 0; w < 4; w++)
+      schedule[2].window(start + WINDOW_CYCLES * w, last_round_plan());
+    wait_until(start + 5);
+    reg_write(REG_T_START, {14'b0, cfg.t_start});
+    reg_write(REG_T_CAND, {14'b0, cfg.t_cand});
+    reg_write(REG_CONTROL, 32'h1);
+    settle_config();
     wait_drain();
-    review_result("R6 zero_threshold", errors_before);
-    review_result("S2 time_saturation", errors_before);
+    review_result("s3_config_change_same_buffer", errors_before);
 
-    // R7: rounding of the energy-time term
+    // R6: starts at layers 29 to 31
+    errors_before = errors;
+    schedule[0].window(cycle + 10, largest_plan(16));
+    schedule[3].window(cycle + 35, largest_plan(15));
+    wait_drain();
+    review_result("r6_late_start_layers", errors_before);
+
+    // R6 with T_START = 0, S4 and R7 with low energies
+    configure(make_config(0, 0, 8));
+    errors_before = errors;
+    schedule[0].window(cycle + 10, zero_threshold_plan());
+    wait_drain();
+    review_result("r6_zero_start_threshold", errors_before);
+    errors_before = errors;
+    schedule[1].window(cycle + 10, time_saturation_plan());
+    wait_drain();
+    review_result("s4_time_saturation", errors_before);
     errors_before = errors;
     schedule[3].window(cycle + 10, rounding_plan());
     wait_drain();
-    review_result("R7 rounded_time_term", errors_before);
+    review_result("r7_low_energy_rounding", errors_before);
 
-    // R2: short events behind long ones
+    // R2: short events behind long ones keep the latency from the end cycle
+    configure(cfg);
     errors_before = errors;
-    start  = cycle + 10;
+    start = cycle + 10;
     last_cell_max = 0;
     for (int s = 0; s < STREAMS; s++)
       schedule[s].window(start + ROTATION * s,
@@ -1976,8 +2103,7 @@ module sdf_tb;
     wait_drain();
     if (last_cell_max <= latency_max)
       fail("short events behind long ones give no longer last-cell latency");
-    review_result("R2 fixed_latency_from_end", errors_before);
-    $display("FIGURE event_latency_last_cell %0d", last_cell_max);
+    review_result("r2_short_behind_long", errors_before);
   endtask
 
   // ----------------------------------------------------------------------
@@ -2021,6 +2147,7 @@ module sdf_tb;
       fail("no event measured");
     $display("NOTE [%s] events %0d, qualifying words %0d, loose checks %0d, crowded starts %0d, tower samples %0d",
              test_name, events_seen, valid_words, loose_events, crowded_events, tower_checked);
+    $display("FIGURE cycles %0d", cycle);
     $display("FIGURE event_latency %0d", latency_max);
     $display("FIGURE tower_latency %0d", (tower_max != TOWER_STAGES) ? tower_max : tower_min);
     if (errors == 0)
