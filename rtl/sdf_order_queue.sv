@@ -15,7 +15,7 @@ module sdf_order_queue
   output logic [2:0]         head
 );
 
-  localparam int PTR_BITS = 4;
+  localparam int PTR_BITS = 5;
 
   logic [STREAMS-1:0]                push_q;
   logic [ORDER_QUEUE_DEPTH-1:0][2:0] entry;
@@ -27,20 +27,17 @@ module sdf_order_queue
   // Push offsets
   // ----------------------------------------------------------------------
   // Pushes of one cycle take consecutive entries in ascending partition
-  // order. Pushes beyond the free space are lost.
-  logic [STREAMS-1:0][2:0]    offset;
-  logic [STREAMS-1:0]         taken;
-  logic [2:0]                 push_count;
-  logic [PTR_BITS:0]          space;
-
-  assign space = (PTR_BITS+1)'(ORDER_QUEUE_DEPTH) - count;
+  // order. The queue is not checked for space: a partition accepts at most
+  // one window per 150 cycles and each event leaves about 325 cycles after
+  // its start, so at most 18 events are ever waiting.
+  logic [STREAMS-1:0][2:0] offset;
+  logic [2:0]              push_count;
 
   always_comb begin
     push_count = '0;
     for (int c = 0; c < STREAMS; c++) begin
       offset[c]  = push_count;
-      taken[c]   = push_q[c] && ((PTR_BITS+1)'(push_count) < space);
-      push_count = push_count + 3'(taken[c]);
+      push_count = push_count + 3'(push_q[c]);
     end
   end
 
@@ -60,7 +57,7 @@ module sdf_order_queue
       entry <= '0;
     end else begin
       for (int c = 0; c < STREAMS; c++) begin
-        if (taken[c]) begin
+        if (push_q[c]) begin
           entry[write_ptr + PTR_BITS'(offset[c])] <= 3'(c);
         end
       end

@@ -106,7 +106,7 @@ package sdf_pkg;
   } cand_entry_t;
 
   localparam int CAND_KEEP         = 4;
-  localparam int ORDER_QUEUE_DEPTH = 16;
+  localparam int ORDER_QUEUE_DEPTH = 32;
 
   // ----------------------------------------------------------------------
   // Bank slice update

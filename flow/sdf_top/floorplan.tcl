@@ -1,0 +1,140 @@
+# ======================================================================
+# floorplan.tcl  Partition placement and top regions of sdf_top
+# ======================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_width  [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+
+# ----------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------
+# Partition k takes stream k. The north row holds 0 to 2 in R0 and the
+# south row 3 to 5 in MX, so that all six face the spine with their
+# record, configuration, clock and scan pins.
+set strip   4.0
+set spine  30.0
+set channel 12.0
+set row_height 0.27
+
+# Columns step on 0.432 um, a multiple of the site width and of the M5
+# pitch, so that every copy's M5 pins land on the top's tracks. The step
+# is rounded down to keep each channel within 12 um.
+set column_grid 0.432
+
+set partitions [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sdf_part"} continue
+    if {![regexp {\[(\d+)} [$inst getName] -> index]} {
+        utl::error FLW 9101 "partition [$inst getName] has no index in its name"
+    }
+    dict set partitions $index $inst
+}
+if {[dict size $partitions] != 6} {
+    utl::error FLW 9102 "expected 6 sdf_part instances, found [dict size $partitions]"
+}
+
+set master [[dict get $partitions 0] getMaster]
+set width  [expr {[$master getWidth] / double($dbu)}]
+set height [expr {[$master getHeight] / double($dbu)}]
+
+set column_step [expr {floor(($width + $channel) / $column_grid) * $column_grid}]
+set row_width   [expr {2 * $column_step + $width}]
+set west        [expr {round(($die_width - $row_width) / 2.0 / $column_grid) * $column_grid}]
+set south_y     [expr {ceil($strip / $row_height) * $row_height}]
+set north_y     [expr {round(($south_y + $height + $spine) / $row_height) * $row_height}]
+
+dict for {index inst} $partitions {
+    set column [expr {$index % 3}]
+    set x [expr {$west + $column * $column_step}]
+    if {$index < 3} {
+        set y $north_y
+        set orientation R0
+    } else {
+        set y $south_y
+        set orientation MX
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    utl::info FLW 9103 [format "%-12s %-2s at %8.3f %8.3f to %8.3f %8.3f" [$inst getName] $orientation \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+utl::info FLW 9104 [format "spine %.3f to %.3f um, channels %.3f um" \
+    [expr {$south_y + $height}] $north_y [expr {$column_step - $width}]]
+
+# ----------------------------------------------------------------------
+# Spine regions
+# ----------------------------------------------------------------------
+# Each partition's result station and sorter sit in the half of the spine
+# on its own side, centred on its record pins. The AHB-Lite port, the
+# handshake and the counters sit above the south edge's AHB-Lite pins.
+# Global placement keeps other cells out of a region, so each region is
+# only a few times the area of its units and leaves the rest of the spine
+# to the merger, the order queue and the repair buffers.
+proc spine_region {name x0 y0 x1 y1 units} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [$block getInsts] {
+        set inst_name [string map {\\ {}} [$inst getName]]
+        foreach unit $units {
+            if {[string first "$unit/" $inst_name] == 0 || [string first "$unit." $inst_name] == 0} {
+                $group addInst $inst
+                break
+            }
+        }
+    }
+    set members [llength [$group getInsts]]
+    if {$members == 0} {
+        utl::error FLW 9106 "region $name holds no cell of $units"
+    }
+    utl::info FLW 9107 [format "region %-10s %5d cells  x %7.3f to %7.3f  y %7.3f to %7.3f" \
+        $name $members $x0 $x1 $y0 $y1]
+}
+
+set halo         $::env(MACRO_ROWS_HALO_Y)
+set spine_bottom [expr {$south_y + $height + $halo}]
+set spine_top    [expr {$north_y - $halo}]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2.0}]
+set records_width 48.0
+set host_width    70.0
+
+dict for {index inst} $partitions {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[string match res_* [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            lappend pins [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        }
+    }
+    set centre [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+    set box [$inst getBBox]
+    set x0 [expr {max([$box xMin] / double($dbu), $centre - $records_width / 2)}]
+    set x1 [expr {min([$box xMax] / double($dbu), $x0 + $records_width)}]
+    if {$index < 3} {
+        spine_region "records_$index" $x0 $spine_middle $x1 $spine_top \
+            [list "u_sorter\[$index\]" "u_result_station\[$index\]"]
+    } else {
+        spine_region "records_$index" $x0 $spine_bottom $x1 $spine_middle \
+            [list "u_sorter\[$index\]" "u_result_station\[$index\]"]
+    }
+    if {$index == 3} {
+        set records_end $x1
+    }
+}
+
+# The host region starts east of partition 3's record region if the two
+# would meet.
+set west_channel [expr {([[[dict get $partitions 3] getBBox] xMax] + [[[dict get $partitions 4] getBBox] xMin]) / 2.0 / $dbu}]
+set host_x0 [expr {max($west_channel - $host_width / 2, $records_end + 2.0)}]
+spine_region host $host_x0 $spine_bottom [expr {$host_x0 + $host_width}] $spine_middle \
+    {u_ahb_port u_cfg_sender u_cfg_receiver u_counters}

@@ -1,0 +1,27 @@
+# ======================================================================
+# layout_image.tcl  Placement picture of a database
+# ======================================================================
+# Usage: openroad -exit scripts/layout_image.tcl with LAYOUT_DB and
+# LAYOUT_PNG in the environment. Power nets and routing are hidden so
+# that macros, partitions and the placed cells stand out.
+
+read_db $::env(LAYOUT_DB)
+
+set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+set resolution [expr {$height / 600.0}]
+
+set commands {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible true
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+}
+append commands "\nsave_image -resolution $resolution $::env(LAYOUT_PNG)"
+gui::show $commands false

@@ -1,0 +1,165 @@
+# ----------------------------------------------------------------------
+# sdf_top.toml  Sign-off configuration of the top level
+# ----------------------------------------------------------------------
+include  = "signoff/sdf_top.limits.toml"
+design   = "design.json"
+patience = 3
+
+# Build folders of the two levels and of the run-time register file views
+[vars]
+top   = "build/sdf_top/results/asap7/sdf_top/base"
+part  = "build/sdf_part/results/asap7/sdf_part/base"
+views = "build/views"
+
+[files]
+synth = "$top/1_2_yosys.v"
+odb   = "$top/6_final.odb"
+gds   = "$top/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+# One constraint file serves both modes: SIGNOFF_MODE selects the clock
+# periods and the case analysis of scan_en and test_mode.
+[[mode]]
+name = "func"
+sdc  = ["constraints/sdf_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sdf_top.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets outside the specification's
+# ----------------------------------------------------------------------
+# Scan data take 30% of the period on each side of the block. In shift
+# the functional ports keep their func budgets, which a 10 ns period
+# meets with room.
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.3]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["cs*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.4]
+
+[[timing.port]]
+name      = ["tower_in*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["tower_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["cand_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.1]
+
+[[timing.port]]
+name      = ["hreadyout", "hrdata*", "hresp"]
+modes     = ["shift"]
+output_ns = [0.0, 1.1]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+# The partition is hardened and signed off at its own level. Its views
+# come from its build.
+[[macro]]
+name = "sdf_part"
+lef  = "$part/sdf_part.lef"
+gds  = "$part/6_final.gds"
+lib  = { slow = "$part/sdf_part_slow.lib", typical = "$part/sdf_part_typ.lib", fast = "$part/sdf_part_fast.lib" }
+
+# The register file sits inside the partition, so it needs its entry here
+# too. Its Liberty is the run-time copy without internal power, and its
+# model is the project's two-port one.
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { slow = "$views/fakeregfile_128x64.lib", typical = "$views/fakeregfile_128x64.lib", fast = "$views/fakeregfile_128x64_fast.lib" }
+model = ["views/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "hresetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift both resets drive the reset nets from the ports and are held inactive"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hresetn"]
+modes  = ["func"]
+reason = "asynchronous reset inputs; each is caught by an asynchronously cleared synchronizer in both clocks, followed by two plain flops in the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_sender/host_hs$*", "u_cfg_sender/cfg_req$*", "u_cfg_sender/rd_req$*"]
+reason = "hclk toggles of the handshake reset, the configuration word request and the counter read request, each into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_receiver/clk_hs$*", "u_cfg_receiver/cfg_ack$*", "u_cfg_receiver/rd_ack$*"]
+reason = "clk toggles of the handshake reset and the two acknowledgements, each into a two-flop synchronizer on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ready_all$*"]
+reason = "STATUS.READY level of all six partitions into a two-flop synchronizer on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sender/cfg_req_addr*", "u_cfg_sender/cfg_req_data*", "u_cfg_sender/rd_index*"]
+reason = "configuration word and counter index held on hclk, captured on clk behind the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_receiver/rd_data*"]
+reason = "counter value held on clk, captured on hclk behind the synchronized read acknowledgement"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and the chains through the partitions and the top are stitched after synthesis; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------
+# The stream latency trace must see one extra register on one stream.
+[[fault]]
+patch   = "tests/faults/stream_extra_station.patch"
+build   = "make -f flow/top.mk top-synth"
+command = "make -f flow/top.mk top-stream-latency"
+says    = "STREAM LATENCY FAIL"
