@@ -45,17 +45,18 @@ The findings and their fixes are listed below.
      - The order queue is pushed by each partition's acceptance pulse. A
        dropped window gives neither a pulse nor records, and no window is
        accepted until the partitions are ready.
-     - ``resets:r1_trigger_reset_mid_traffic`` (not run yet)
+     - ``resets:r1_trigger_reset_mid_traffic``, also in ``random_start`` (passes)
    * - R2
      - Counted from an event's actual last cell, the 200-cycle bound cannot
        be held by an event-ordered output with a 128-cycle scan, because a
        short event can end 124 cycles before the event ahead of it.
      - high
      - The latency is fixed and counted from the end cycle of the window
-       (181 cycles). The last-cell figure is printed and listed as not met,
+       (181 cycles planned, 176 measured). The last-cell figure is printed and listed as not met,
        with this reason.
-     - ``workload``, figures ``event_latency`` and ``last_cell_latency``
-       (not run yet)
+     - ``workload``, figures ``event_latency`` (176, passes) and
+       ``event_latency_last_cell`` (311, reported, not met by design);
+       ``review:r2_short_behind_long`` (passes)
    * - R3
      - A trigger reset alone broke the configuration toggle handshake. After
        an odd number of writes it replayed old data, after an even number it
@@ -67,7 +68,7 @@ The findings and their fixes are listed below.
        with ERROR, and the whole configuration is sent once after both
        resets end.
      - ``resets:r3_reset_in_handshake``,
-       ``ahb:r3_first_access_after_reset`` (not run yet)
+       ``ahb:r3_first_access_after_reset`` (passes)
    * - R4
      - With seeds taking whole cycles, a full window with an odd seed count
        did not fit (15 seeds and 285 cells need 151 cycles). A lane-0 seed
@@ -77,7 +78,7 @@ The findings and their fixes are listed below.
        compares one stage after the seed load. A seed after a cell is
        dropped and counted.
      - ``protocol:r4_odd_seeds_full_window``,
-       ``protocol:r4_seed_after_cell`` (not run yet)
+       ``protocol:r4_seed_after_cell`` (passes)
    * - R5
      - One configuration sample at ``start`` served two events, because an
        event's scan runs into the next event's window. ``T_CAND`` was
@@ -85,7 +86,7 @@ The findings and their fixes are listed below.
      - medium
      - Each event buffer keeps its own configuration copy, and the partition
        sets the qualifying flag in each record.
-     - ``review:r5_config_back_to_back`` (not run yet)
+     - ``review:r5_config_back_to_back`` (passes)
    * - R6
      - A start at layer 29 to 31 ran the four-layer time window into the next
        cluster or never issued its division in the last round. With
@@ -95,7 +96,7 @@ The findings and their fixes are listed below.
        whose cumulative energy exceeds ``T_START``, so both divisors are
        nonzero.
      - ``review:r6_late_start_layers``,
-       ``review:r6_zero_start_threshold`` (not run yet)
+       ``review:r6_zero_start_threshold`` (passes)
    * - R7
      - Truncating each energy-time term biased the weighted time low by about
        15.5 divided by the mean cell energy, more than one count for cells of
@@ -103,7 +104,7 @@ The findings and their fixes are listed below.
      - medium
      - Each term is rounded, ``(energy * time + 16) >> 5``, with the same 17-
        and 26-bit widths.
-     - reference model and ``review:r7_low_energy_rounding`` (not run yet)
+     - reference model and ``review:r7_low_energy_rounding`` (passes)
    * - R8
      - A 20 um spine had 546 usable horizontal tracks, and its worst cut
        needed 592 before any local wiring.
@@ -137,7 +138,7 @@ The findings and their fixes are listed below.
      - The lane rule is stated (ascending layers, lanes at most one layer
        apart). Traffic outside it is counted and flagged.
      - ``workload`` (no drop), ``hazards:r11_lanes_four_layers_apart``
-       (not run yet)
+       (passes)
    * - S1
      - Within the lane rule, lane 0 on cluster 0 and lane 1 on cluster 4 of
        one layer send two updates per cycle to one slice at different
@@ -151,7 +152,9 @@ The findings and their fixes are listed below.
        counted, and no deeper queue is used because the buffer-reuse margin
        is 5 cycles.
      - ``hazards:s1_two_lanes_clusters_0_4``,
-       ``hazards:s1_distinct_address_burst`` (not run yet)
+       ``hazards:s1_eight_addresses_coalesce``,
+       ``hazards:s1_distinct_address_burst`` (pass; the burst shows the
+       flag and a nonzero count)
    * - S2
      - Each reset's synchronizer asserted asynchronously into registers of
        the other clock domain, which keeps running. A trigger reset alone
@@ -162,8 +165,8 @@ The findings and their fixes are listed below.
      - Two ordinary flops follow the asynchronously asserted stage before any
        register of a domain that keeps running.
      - ``resets:s2_trigger_reset_alone``,
-       ``resets:s2_fabric_reset_alone``, crossing check of the top's
-       sign-off (not run yet)
+       ``resets:s2_fabric_reset_alone`` (pass); crossing check of the
+       top's sign-off (not run yet, it needs the final netlist)
    * - S3
      - An event's configuration copy is replaced when the event two later on
        the same stream starts (end + 151 at the earliest), while the event's
@@ -173,14 +176,14 @@ The findings and their fixes are listed below.
      - Found and qualifying flags, the fraction numerator and the truncation
        flag are latched at the end of each cluster's scan and carried through
        the divider queue to the emitter.
-     - ``review:s3_config_change_same_buffer`` (not run yet)
+     - ``review:s3_config_change_same_buffer`` (passes)
    * - S4
      - Rounding takes the latest cluster times to 256.0 (one cell of energy
        1 at time 255), which wraps to 0 in the 12-bit field and reports the
        latest shower as the earliest.
      - medium
      - The time quotient saturates at 255.9375.
-     - ``review:s4_time_saturation`` (not run yet)
+     - ``review:s4_time_saturation`` (passes)
    * - S5
      - No minimum reset length was given. A short ``rst_n`` pulse released
        the merger while an acceptance pulse sent before the reset was still
@@ -190,7 +193,7 @@ The findings and their fixes are listed below.
      - Minimum reset lengths are specified. The merger's reset is stretched
        over the partitions' reset and the return path of the acceptance
        pulses.
-     - ``resets:s5_minimum_length_pulse`` (not run yet)
+     - ``resets:s5_minimum_length_pulse`` (passes)
    * - S6
      - After ``hresetn`` alone, the configuration words reached the
        partitions one at a time while windows were running, so events
@@ -198,4 +201,4 @@ The findings and their fixes are listed below.
      - medium
      - Partitions write the words into a shadow set, and a commit word makes
        the whole set live in one cycle.
-     - ``resets:s6_fabric_reset_mid_traffic`` (not run yet)
+     - ``resets:s6_fabric_reset_mid_traffic`` (passes)

@@ -42,8 +42,12 @@ the banks are always sized for 16 clusters and each window gives 16 records.
 
 .. note::
 
-   SEED_SLOTS is 16. The value is set from the cell count of the first
-   full-size synthesis of the partition.
+   SEED_SLOTS is 12. The first full-size synthesis of the partition, with 16
+   slots, gave 47,218 cells against the planned 26,000, and 12 slots, the
+   lowest value accepted, comes nearest. The partition stays larger than
+   planned because the coalescing bank queues (about 3,200 cells each), the
+   scan unit with its divider (about 12,400) and the synchronous reset on
+   every register were not in the plan's estimate.
 
 The ports, registers, word formats and ordering rules are defined in the
 Sundowner-SDF interface specification, which takes precedence over this
@@ -342,14 +346,19 @@ The fixed latency holds when no two windows on different streams start
 within 4 cycles of each other, which the 25-cycle rotation at full rate
 gives. Windows that start closer share the candidate bus, and a later event
 waits up to 4 cycles for each event ahead of it. Six windows that start in
-one cycle put the last of them at 181 + 20 = 201 cycles, one over the limit.
-This case is open.
+one cycle would put the last of them at 181 + 20 = 201 cycles on the plan's
+budget. The built design's records leave 5 cycles earlier than budgeted (its
+divider takes 6 stages), so its fixed latency is 176 cycles, two windows that
+start in one cycle measure 180 in the testbench, and six in one cycle give
+176 + 20 = 196 by the same rule. The six-window case is derived and has no
+directed test yet.
 
 5.2 Latency from the last cell
 ------------------------------
 
 Counted from an event's actual last cell instead of the end cycle, the
-latency ranges from 181 to 149 + 181 = 330 cycles, and the limit of 200 is not
+latency ranges from 181 to 149 + 181 = 330 cycles on the budget (the
+workload run measures up to 311 on the built design), and the limit of 200 is not
 met. No event-ordered output can meet it with a 128-cycle scan. With windows
 25 cycles apart, an event whose cells all arrive in the first cycle of its
 window ends 149 - 25 = 124 cycles before the event ahead of it, which still
@@ -632,18 +641,18 @@ review      one case for each fault of the design review that a
 The runs print the figures below. Sign-off reads the three limited figures
 and compares them with the specification's limits.
 
-=================  ========  =====================================================
-Figure             Limit     Measured as
-=================  ========  =====================================================
-event_interval     25        mean cycles between events' last candidate words in
-                             the workload run
-event_latency      200       largest count from the end cycle to the event's last
-                             candidate word, over all runs
-tower_latency      2         cycles from ``tower_in`` to ``tower_out``, smallest
-                             and largest over all runs
-last_cell_latency  none      largest count from an event's last cell to its last
-                             candidate word (section 5.2)
-=================  ========  =====================================================
+=======================  ========  =============================================
+Figure                   Limit     Measured as
+=======================  ========  =============================================
+event_interval           25        mean cycles between events' last candidate
+                                   words in the workload run
+event_latency            200       largest count from the end cycle to the
+                                   event's last candidate word, over all runs
+tower_latency            2         cycles from ``tower_in`` to ``tower_out``,
+                                   smallest and largest over all runs
+event_latency_last_cell  none      largest count from an event's last cell to
+                                   its last candidate word (section 5.2)
+=======================  ========  =============================================
 
 Sign-off is the installed ``signoff`` command, configured for each level in
 the project's sign-off directory. It checks the testbench on RTL and
