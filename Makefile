@@ -1,0 +1,238 @@
+# ======================================================================
+# Makefile  Build, flow and check targets of Sundowner-SDF
+# ======================================================================
+# Each flow stage reruns when the content of its inputs changes, not
+# their dates: a stage's hash covers its files, its settings, the tools'
+# versions and the hash of the stage before it, and is rewritten only
+# when it differs.
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+
+PROJECT_ROOT := $(CURDIR)
+FLOW_HOME    ?= /opt/orfs/flow
+NUM_CORES    ?= 4
+BUILD        := $(PROJECT_ROOT)/build
+STAMPS       := $(BUILD)/stamps
+
+export FLOW_HOME
+
+.PHONY: all views part-synth part-sdc part-floorplan part-place part-check \
+        part-sdc-run part-floorplan-run part-check-run part-check-floorplan-run \
+        part-check-placed-run part-check-vt-run part-early part-clean \
+        ci ci-part-function ci-top-function ci-part-flow ci-part-check \
+        ci-part-early ci-top-early FORCE
+
+all: part-place part-check
+
+# ----------------------------------------------------------------------
+# Run-time views
+# ----------------------------------------------------------------------
+MACRO_LIB        := $(BUILD)/views/fakeregfile_128x64.lib
+MACRO_FAST_LIB   := $(BUILD)/views/fakeregfile_128x64_fast.lib
+MACRO_KIT_LIB    := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+views: $(MACRO_LIB) $(MACRO_FAST_LIB)
+
+$(MACRO_LIB): $(STAMPS)/views.hash
+	tclsh scripts/macro_liberty.tcl $(MACRO_KIT_LIB) $@
+
+$(MACRO_FAST_LIB): $(STAMPS)/views.hash
+	tclsh scripts/macro_liberty.tcl $(MACRO_KIT_LIB) $@ fakeregfile_128x64_fast
+
+# ----------------------------------------------------------------------
+# Partition flow
+# ----------------------------------------------------------------------
+PART_WORK        := $(BUILD)/sdf_part
+PART_RESULTS     := $(PART_WORK)/results/asap7/sdf_part/base
+PART_REPORTS     := $(PART_WORK)/reports/asap7/sdf_part/base
+PART_RTL         := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/sdf_part.json)
+PART_MODES       := implementation func shift
+
+# The platform overwrites DONT_USE_CELLS, so the whole list is given here.
+# DFFHQx4 has no scan twin. SDF* stays usable so that repair can size the
+# scan flops that scan_swap.tcl puts in.
+PART_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+PART_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/sdf_part/config.mk \
+    WORK_HOME=$(PART_WORK) \
+    PROJECT_ROOT=$(PROJECT_ROOT) \
+    NUM_CORES=$(NUM_CORES) \
+    DONT_USE_CELLS="$(PART_DONT_USE)"
+
+part-synth:     $(PART_RESULTS)/1_synth.odb
+part-sdc:       $(PART_REPORTS)/sdc_check.ok
+part-floorplan: $(PART_RESULTS)/2_floorplan.odb
+part-place:     $(PART_RESULTS)/3_place.odb
+
+$(PART_RESULTS)/1_synth.odb: $(STAMPS)/part-synth.hash $(MACRO_LIB) $(MACRO_FAST_LIB)
+	$(PART_ORFS) clean_synth
+	$(PART_ORFS) synth
+	$(PART_ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=1_vt_share \
+	    VT_SHARE_DB=$(PART_RESULTS)/1_synth.odb run
+
+$(PART_REPORTS)/sdc_check.ok: $(PART_RESULTS)/1_synth.odb $(STAMPS)/part-floorplan.hash
+	$(MAKE) --no-print-directory part-sdc-run
+	touch $@
+
+$(PART_RESULTS)/2_floorplan.odb: $(STAMPS)/part-floorplan.hash $(PART_REPORTS)/sdc_check.ok
+	$(MAKE) --no-print-directory part-floorplan-run
+
+$(PART_RESULTS)/3_place.odb: $(STAMPS)/part-place.hash $(PART_RESULTS)/2_floorplan.odb
+	$(PART_ORFS) clean_place
+	$(PART_ORFS) do-place
+
+# The -run targets redo one step on what is already built, without
+# looking at dependencies.
+part-sdc-run:
+	for mode in $(PART_MODES); do \
+	    rm -f $(PART_REPORTS)/sdc_check_$$mode.ok; \
+	    $(PART_ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/sdc_check.tcl \
+	        RUN_LOG_NAME_STEM=1_sdc_check_$$mode SIGNOFF_MODE=$$mode run || exit 1; \
+	    test -f $(PART_REPORTS)/sdc_check_$$mode.ok || exit 1; \
+	done
+
+part-floorplan-run:
+	$(PART_ORFS) clean_floorplan
+	$(PART_ORFS) do-floorplan
+
+# ----------------------------------------------------------------------
+# Partition checks
+# ----------------------------------------------------------------------
+# The project's own floorplan and scan check, and the SLVT share, on the
+# floorplan and placed databases with the flow's settings. Every check
+# runs, and the target then fails if any of them failed.
+part-check: $(PART_REPORTS)/floorplan_check.ok
+
+$(PART_REPORTS)/floorplan_check.ok: $(PART_RESULTS)/3_place.odb $(STAMPS)/part-check.hash
+	rm -f $@
+	$(MAKE) --no-print-directory part-check-run
+	touch $@
+
+part-check-run:
+	$(MAKE) --no-print-directory -k part-check-floorplan-run part-check-placed-run part-check-vt-run
+
+part-check-floorplan-run:
+	rm -f $(PART_REPORTS)/floorplan_check_floorplan.pass
+	-$(PART_ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=2_floorplan_check \
+	    CHECK_DB=$(PART_RESULTS)/2_floorplan.odb CHECK_STAGE=floorplan \
+	    CHECK_MARK=$(PART_REPORTS)/floorplan_check_floorplan.pass run
+	test -f $(PART_REPORTS)/floorplan_check_floorplan.pass
+
+part-check-placed-run:
+	rm -f $(PART_REPORTS)/floorplan_check_placed.pass
+	-$(PART_ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=3_floorplan_check \
+	    CHECK_DB=$(PART_RESULTS)/3_place.odb CHECK_STAGE=placed \
+	    CHECK_MARK=$(PART_REPORTS)/floorplan_check_placed.pass run
+	test -f $(PART_REPORTS)/floorplan_check_placed.pass
+
+part-check-vt-run:
+	rm -f $(PART_REPORTS)/vt_share.pass
+	-$(PART_ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=3_vt_share \
+	    VT_SHARE_DB=$(PART_RESULTS)/3_place.odb CHECK_MARK=$(PART_REPORTS)/vt_share.pass run
+	test -f $(PART_REPORTS)/vt_share.pass
+
+part-early: $(PART_RESULTS)/3_place.odb
+	signoff run signoff/sdf_part.toml --early $(PART_RESULTS)/3_place.odb
+
+part-clean:
+	rm -rf $(PART_WORK) $(STAMPS)/part-*.hash
+
+# ----------------------------------------------------------------------
+# Stage hashes
+# ----------------------------------------------------------------------
+# config.mk is arranged by stage under ruled titles, and each stage hashes
+# only its own sections, so that a placement setting does not rerun
+# synthesis. Everything outside the later stages' sections counts for
+# synthesis.
+PART_CONFIG       := flow/sdf_part/config.mk
+LATER_SECTIONS    := Floorplan|Power grid|Placement|Clock tree and repair
+TOOL_VERSIONS      = $(shell { yosys -V; openroad -version; } 2>/dev/null)
+
+config_sections = awk -v want='$(1)' -v invert='$(2)' ' \
+    /^\# -+$$/ { rule++; next } \
+    rule % 2 == 1 && /^\# / { title = substr($$0, 3); next } \
+    { hit = title ~ ("^(" want ")$$"); if (invert ? !hit : hit) print }' $(PART_CONFIG)
+
+HASH_views          = scripts/macro_liberty.tcl $(MACRO_KIT_LIB)
+HASH_part-synth     = $(STAMPS)/views.hash designs/sdf_part.json $(PART_RTL) \
+                      constraints/sdf_part.sdc scripts/vt_share.tcl
+HASH_part-floorplan = $(STAMPS)/part-synth.hash flow/scripts/sdc_check.tcl flow/scripts/part_pins.tcl \
+                      flow/scripts/scan_swap.tcl flow/scripts/part_macros.tcl \
+                      flow/scripts/part_pdn.tcl flow/scripts/supply_check.tcl
+HASH_part-place     = $(STAMPS)/part-floorplan.hash flow/scripts/post_global_place.tcl \
+                      flow/scripts/scan_stitch.tcl flow/scripts/timing_check.tcl \
+                      flow/scripts/part_reports.tcl flow/scripts/post_detail_place.tcl
+HASH_part-check     = $(STAMPS)/part-place.hash scripts/floorplan_check.tcl scripts/vt_share.tcl
+
+SETTINGS_part-synth     = $(call config_sections,$(LATER_SECTIONS),1); echo '$(PART_DONT_USE) $(TOOL_VERSIONS)'
+SETTINGS_part-floorplan = $(call config_sections,Floorplan|Power grid,0)
+SETTINGS_part-place     = $(call config_sections,Placement,0)
+
+$(STAMPS)/part-synth.hash: $(STAMPS)/views.hash
+$(STAMPS)/part-floorplan.hash: $(STAMPS)/part-synth.hash
+$(STAMPS)/part-place.hash: $(STAMPS)/part-floorplan.hash
+$(STAMPS)/part-check.hash: $(STAMPS)/part-place.hash
+
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(HASH_$*); $(or $(SETTINGS_$*),true); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+FORCE:
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+# Independent steps run in parallel. Each records PASS or FAIL with its
+# log under build/ci, and the summary fails when any step failed.
+CI_OUT             := $(BUILD)/ci
+CI_FUNCTION_CHECKS ?= lock,design,bench
+# Both levels run the same bench in place, so mutants run once, at the top.
+CI_TOP_CHECKS      ?= lock,design,bench,mutants
+CI_STEPS           := part-function top-function part-flow part-check part-early top-early
+
+define ci_step
+	@mkdir -p $(CI_OUT)
+	@echo "ci: $(1) started"
+	@if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then echo PASS > $(CI_OUT)/$(1).result; \
+	 else echo FAIL > $(CI_OUT)/$(1).result; fi
+	@echo "ci: $(1) $$(cat $(CI_OUT)/$(1).result)"
+endef
+
+ci:
+	rm -rf $(CI_OUT)
+	$(MAKE) --no-print-directory -j4 $(addprefix ci-,$(CI_STEPS))
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    result=$$(cat $(CI_OUT)/$$step.result 2>/dev/null || echo FAIL); \
+	    echo "ci: $$result $$step"; \
+	    if [ "$$result" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
+	        tail -n 40 $(CI_OUT)/$$step.log 2>/dev/null; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-part-function:
+	$(call ci_step,part-function,signoff run signoff/sdf_part.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/signoff-part-function)
+
+ci-top-function:
+	$(call ci_step,top-function,test -f signoff/sdf_top.toml && \
+	    signoff run signoff/sdf_top.toml --only $(CI_TOP_CHECKS) --out $(CI_OUT)/signoff-top-function)
+
+ci-part-flow:
+	$(call ci_step,part-flow,$(MAKE) --no-print-directory part-place)
+
+ci-part-check: ci-part-flow
+	$(call ci_step,part-check,$(MAKE) --no-print-directory part-check-run)
+
+ci-part-early: ci-part-flow
+	$(call ci_step,part-early,signoff run signoff/sdf_part.toml --early $(PART_RESULTS)/3_place.odb \
+	    --out $(CI_OUT)/signoff-part-early)
+
+ci-top-early:
+	$(call ci_step,top-early,test -f signoff/sdf_top.toml && $(MAKE) --no-print-directory top-synth && \
+	    signoff run signoff/sdf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/signoff-top-early)
+
+-include flow/top.mk

@@ -1,0 +1,15 @@
+# ======================================================================
+# post_cts_sdc.tcl  Port budgets against the built tree
+# ======================================================================
+# The port delays count from the mean clock arrival at the registers,
+# which exists only once the tree is built, so the constraints are read
+# again here and timing is repaired against them (SKIP_CTS_REPAIR_TIMING
+# keeps the flow's own repair from running on the ideal-clock budgets).
+
+set ::clock_tree_built 1
+source $::env(PART_SDC)
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,87 @@
+# ======================================================================
+# config.mk  Partition flow settings for sdf_part
+# ======================================================================
+# Read by OpenROAD-flow-scripts through the root Makefile, which sets
+# PROJECT_ROOT, WORK_HOME and the cell lists that the platform would
+# otherwise overwrite.
+
+export PLATFORM               = asap7
+export DESIGN_NAME            = sdf_part
+export DESIGN_NICKNAME        = sdf_part
+
+export PART_SCRIPTS           = $(PROJECT_ROOT)/flow/scripts
+export MACRO_VIEWS            = $(PROJECT_ROOT)/build/views
+
+# ----------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------
+PART_RTL                     := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/sdf_part.json)
+export VERILOG_FILES         ?= $(addprefix $(PROJECT_ROOT)/,$(PART_RTL))
+export SDC_FILE               = $(PROJECT_ROOT)/constraints/sdf_part.sdc
+export PART_SDC               = $(SDC_FILE)
+
+# ----------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------
+export ASAP7_USE_VT           = LVT SLVT
+export CORNER                 = WC
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(MACRO_VIEWS)/fakeregfile_128x64_fast.lib
+
+export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS        = $(MACRO_VIEWS)/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY        = fake.*
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M6
+
+# The plan's 152 x 78 um outline on the site grid. The core spans the
+# full width and 287 rows. It is inset by one row height at the north and
+# south edges, since the outer rails' vias must lie inside the die.
+export DIE_AREA               = 0 0 152.064 78.030
+export CORE_AREA              = 0 0.270 152.064 77.760
+
+export FOOTPRINT_TCL          = $(PART_SCRIPTS)/part_pins.tcl
+export POST_FLOORPLAN_TCL     = $(PART_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL    = $(PART_SCRIPTS)/part_macros.tcl
+export MACRO_ROWS_HALO_X      = 2
+export MACRO_ROWS_HALO_Y      = 2
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+# part_pins.tcl keeps the signal pins clear of the M5 straps.
+export PDN_TCL                = $(PART_SCRIPTS)/part_pdn.tcl
+export POST_PDN_TCL           = $(PART_SCRIPTS)/supply_check.tcl
+export PDN_STRAP_PITCH        = 5.4
+export PDN_M5_OFFSET          = 0.300
+export PDN_M5_WIDTH           = 0.120
+export PDN_M5_SPACING         = 0.072
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+# The density follows the cell area: the lower bound plus a margin.
+export PLACE_DENSITY_LB_ADDON = 0.05
+export POST_GLOBAL_PLACE_TCL  = $(PART_SCRIPTS)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(PART_SCRIPTS)/post_detail_place.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------
+export HOLD_SLACK_MARGIN      = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PART_SCRIPTS)/post_cts_sdc.tcl
