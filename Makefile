@@ -231,8 +231,11 @@ ci-part-early: ci-part-flow
 	$(call ci_step,part-early,signoff run signoff/sdf_part.toml --early $(PART_RESULTS)/3_place.odb \
 	    --out $(CI_OUT)/signoff-part-early)
 
+# The top's synthesis leaves the partitions as black boxes. In CI it
+# reads the estimated partition views, so that it never waits for, or
+# rebuilds, the partition's placement that runs beside it.
 ci-top-early:
-	$(call ci_step,top-early,test -f signoff/sdf_top.toml && $(MAKE) --no-print-directory top-synth && \
+	$(call ci_step,top-early,test -f signoff/sdf_top.toml && $(MAKE) --no-print-directory top-synth TOP_PART_VIEWS=$(TOP_ESTIMATE) && \
 	    signoff run signoff/sdf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/signoff-top-early)
 
 -include flow/top.mk

@@ -100,7 +100,9 @@ set detail    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" 
 if {$stage eq "floorplan"} {
     item utilization [expr {abs($util_pct - $target_pct) <= $tolerance_pct}] "$detail, target $target_pct% +/- $tolerance_pct"
 } else {
-    item utilization 1 "$detail at placement, for the record"
+    # Judged at the floorplan only; after placement it is printed as a note
+    # so that a pending row for the floorplan's figure does not apply here.
+    puts [format "floorplan_check: %-4s %-22s %s" NOTE utilization "$detail at placement, for the record"]
 }
 
 # ----------------------------------------------------------------------

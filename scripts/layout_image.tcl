@@ -3,18 +3,23 @@
 # ======================================================================
 # Usage: openroad -exit scripts/layout_image.tcl with LAYOUT_DB and
 # LAYOUT_PNG in the environment. Power nets and routing are hidden so
-# that macros, partitions and the placed cells stand out.
+# that macros, partitions and the placed cells stand out. LAYOUT_HEIGHT
+# sets the picture's height in pixels (default 600).
 
 read_db $::env(LAYOUT_DB)
 
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-set resolution [expr {$height / 600.0}]
+set pixels [expr {[info exists ::env(LAYOUT_HEIGHT)] ? $::env(LAYOUT_HEIGHT) : 600}]
+set resolution [expr {$height / double($pixels)}]
 
 set commands {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible true
+  gui::set_display_controls "Instances/StdCells/*/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Nets/*" visible false

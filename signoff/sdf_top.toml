@@ -7,9 +7,10 @@ patience = 3
 
 # Build folders of the two levels and of the run-time register file views
 [vars]
-top   = "build/sdf_top/results/asap7/sdf_top/base"
-part  = "build/sdf_part/results/asap7/sdf_part/base"
-views = "build/views"
+top      = "build/sdf_top/results/asap7/sdf_top/base"
+part     = "build/sdf_part/results/asap7/sdf_part/base"
+views    = "build/views"
+abstract = "build/sdf_top/part_views"
 
 [files]
 synth = "$top/1_2_yosys.v"
@@ -88,13 +89,15 @@ output_ns = [0.0, 1.1]
 # ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
-# The partition is hardened and signed off at its own level. Its views
-# come from its build.
+# The partition is hardened and signed off at its own level. Its LEF
+# and Liberty are written from its placed database by make top-views, one
+# corner per session, from its constraints without the driving cell and
+# the derates, which the top applies itself.
 [[macro]]
 name = "sdf_part"
-lef  = "$part/sdf_part.lef"
+lef  = "$abstract/sdf_part.lef"
 gds  = "$part/6_final.gds"
-lib  = { slow = "$part/sdf_part_slow.lib", typical = "$part/sdf_part_typ.lib", fast = "$part/sdf_part_fast.lib" }
+lib  = { slow = "$abstract/sdf_part_slow.lib", typical = "$abstract/sdf_part_typ.lib", fast = "$abstract/sdf_part_fast.lib" }
 
 # The register file sits inside the partition, so it needs its entry here
 # too. Its Liberty is the run-time copy without internal power, and its

@@ -12,9 +12,10 @@ export PLATFORM        = asap7
 # ----------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------
-# The partition is a hardened block at this level. Until its placed
-# abstract exists, top.mk passes the estimated views in PART_VIEWS.
-PART_VIEWS ?= $(TOP_ROOT)/build/sdf_top/estimate
+# The partition is a hardened block at this level. top.mk passes the
+# views written from its placed database in PART_VIEWS, or the estimate
+# while that database is missing.
+PART_VIEWS ?= $(TOP_ROOT)/build/sdf_top/part_views
 export PART_LEF      = $(PART_VIEWS)/sdf_part.lef
 export PART_LIB_SLOW = $(PART_VIEWS)/sdf_part_slow.lib
 export PART_LIB_FAST = $(PART_VIEWS)/sdf_part_fast.lib
@@ -69,6 +70,8 @@ export PDN_TCL             = $(TOP_HOOKS)/pdn.tcl
 export IO_PLACER_H      = M4 M6
 export IO_PLACER_V      = M5 M7
 export PLACE_DENSITY    = 0.60
+# The scan chains are stitched by location after global placement.
+export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/scan_stitch.tcl
 # The detailed improver stops on cells of the inclusive regions (DPL-0400),
 # so placement ends with the legalizer and mirroring.
 export ENABLE_DPO       = 0

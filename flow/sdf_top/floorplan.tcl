@@ -2,6 +2,10 @@
 # floorplan.tcl  Partition placement and top regions of sdf_top
 # ======================================================================
 
+# The scan swap comes first, because it recreates the flops and the
+# regions below collect instances.
+source [file join [file dirname [info script]] scan_swap.tcl]
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]

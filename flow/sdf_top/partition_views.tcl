@@ -1,0 +1,78 @@
+# ======================================================================
+# partition_views.tcl  Placed sdf_part abstract and timing model
+# ======================================================================
+#
+# Run through the flow's run target with the partition's configuration and
+# one corner in CORNERS, so that each Liberty view sees one corner only.
+# With several corners loaded, the fast view gets the slow clock-to-output.
+
+set view_corner $::env(CORNERS)
+set views    $::env(VIEWS_DIR)
+set database $::env(VIEWS_DB)
+
+if {[llength $view_corner] != 1} {
+    error "partition_views: one corner per session, got '$view_corner'"
+}
+file mkdir $views
+
+# ----------------------------------------------------------------------
+# Libraries and database
+# ----------------------------------------------------------------------
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $database
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+# write_timing_model adds the input driver into every arc, so the
+# partition's constraints are read without set_driving_cell, and the top
+# drives the pins with its own cells. The derates are left out as well,
+# because the top derates the model's arcs once more. Every port is
+# registered, so the register file's own derate never reaches an arc.
+set source [open $::env(PART_SDC)]
+set lines  [split [read $source] "\n"]
+close $source
+
+set model_sdc $views/sdf_part_model.sdc
+set sink [open $model_sdc w]
+set drivers 0
+set derates 0
+foreach line $lines {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+        incr drivers
+        continue
+    }
+    if {[regexp {^\s*set_timing_derate\M} $line]} {
+        incr derates
+        continue
+    }
+    puts $sink $line
+}
+close $sink
+if {$drivers != 1 || $derates == 0} {
+    error "partition_views: expected one set_driving_cell and some set_timing_derate in $::env(PART_SDC), found $drivers and $derates"
+}
+read_sdc $model_sdc
+
+# ----------------------------------------------------------------------
+# Parasitics and clocks
+# ----------------------------------------------------------------------
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The partition's clock is ideal at placement. The model then carries no
+# insertion delay, and the top's tree supplies it.
+set_clock_latency -source 0 [all_clocks]
+
+# ----------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------
+write_timing_model -library_name sdf_part_$view_corner $views/sdf_part_$view_corner.lib
+if {$view_corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/sdf_part.lef
+}
+
+report_checks -path_delay max -group_path_count 1
+report_checks -path_delay min -group_path_count 1
+puts "partition_views: $view_corner view of $database written to $views"

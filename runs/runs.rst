@@ -1,0 +1,27 @@
+.. ======================================================================
+.. runs.rst  Table of the implementation runs
+.. ======================================================================
+
+====================
+Sundowner-SDF runs
+====================
+
+Each run that decided something has a record in this folder. Timing is at
+the slow corner with 5% OCV and the specified uncertainty, with ideal
+clocks until a clock tree is built. Hold is at the fast corner. Overflow
+and DRC counts need global and detailed routing, which no run has reached.
+
+The runs are listed below in order.
+
+==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
+Run             Level     Stage reached     WNS (ps)    TNS (ns)   Hold (ps)   Overflow  DRC    Cells and area
+==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
+part_synth_1    sdf_part  synthesis         n/a         n/a        n/a         n/a       n/a    47,218 cells (16 slots);
+                                                                                                 44,018 with 12 slots
+part_place_1    sdf_part  detailed place    +159.0      0          -2.1 [1]_   n/a       n/a    42,395 cells, 72.7% at floorplan
+top_place_1     sdf_top   global place      -228        -6.04      +4.4        n/a       n/a    16,518 own logic cells
+top_place_2     sdf_top   detailed place    +34.5       0          +8.9        n/a       n/a    22,251 own cells at synthesis
+==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
+
+.. [1] At the macro write-address pins, which need 50 ps of hold; left for
+   hold repair after the clock tree.
