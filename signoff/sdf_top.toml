@@ -166,3 +166,4 @@ patch   = "tests/faults/stream_extra_station.patch"
 build   = "make -f flow/top.mk top-synth"
 command = "make -f flow/top.mk top-stream-latency"
 says    = "STREAM LATENCY FAIL"
+needs   = ["build/sdf_part/results/asap7/sdf_part/base/1_2_yosys.v", "build/views/fakeregfile_128x64.lib"]
