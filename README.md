@@ -76,7 +76,7 @@ generated under `build/` by `make views`; no kit file is kept here.
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | SDC for both levels, both modes |
 | `flow/` | flow settings by stage and the project's Tcl hooks |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and the picture script |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the runs table, run records, pictures |
