@@ -15,8 +15,8 @@ east through exactly two flop stages.
 
 The picture is the top after global placement (run top_place_2). The
 partition after placement is in `runs/part_place.png` (run part_place_1).
-Figures and pictures in this README come from the commit that adds this
-text; each run record in `runs/` names its own.
+The figures and pictures in this README come from the RTL, constraints
+and flow of commit c8a7989; each run record in `runs/` describes its run.
 
 ## Targets and results
 
