@@ -350,8 +350,8 @@ one cycle would put the last of them at 181 + 20 = 201 cycles on the plan's
 budget. The built design's records leave 5 cycles earlier than budgeted (its
 divider takes 6 stages), so its fixed latency is 176 cycles, two windows that
 start in one cycle measure 180 in the testbench, and six in one cycle give
-176 + 20 = 196 by the same rule. The six-window case is derived and has no
-directed test yet.
+176 + 20 = 196 by the same rule, which the testbench measures
+(``review:latency_six_starts_one_cycle``).
 
 5.2 Latency from the last cell
 ------------------------------

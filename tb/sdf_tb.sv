@@ -2104,6 +2104,16 @@ module sdf_tb;
     if (last_cell_max <= latency_max)
       fail("short events behind long ones give no longer last-cell latency");
     review_result("r2_short_behind_long", errors_before);
+
+    // Six full windows that start in one cycle share the candidate bus
+    errors_before = errors;
+    start = cycle + 10;
+    for (int s = 0; s < STREAMS; s++)
+      schedule[s].window(start, sdf_shower(random, cfg, 4, 300));
+    wait_drain();
+    if (latency_max > 200)
+      fail($sformatf("six windows in one cycle: latency %0d over 200", latency_max));
+    review_result("latency_six_starts_one_cycle", errors_before);
   endtask
 
   // ----------------------------------------------------------------------

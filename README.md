@@ -28,7 +28,7 @@ measured it; `runs/runs.rst` lists the runs.
 | Trigger clock, partition placed WNS (slow corner, 5% OCV, 30 ps) | 1.0 GHz, WNS >= -50 ps at placement | +159 ps | part_place_1 |
 | Trigger clock, top placed WNS | 1.0 GHz, WNS >= -50 ps at placement | +34.5 ps (`hclk` +725.9 ps) | top_place_2 |
 | Event interval, sustained workload | <= 25 cycles | 25.00 | bench `workload` |
-| End cycle to last candidate word | <= 200 cycles | 176 (180 for two windows starting together) | bench, all runs |
+| End cycle to last candidate word | <= 200 cycles | 176; 196 for six windows starting in one cycle | bench, all runs |
 | Last cell to last candidate word | <= 200 (requirements) | 311: not met, by design (see specification section 5.2) | bench `workload` |
 | Tower bus latency | exactly 2 cycles | 2 | bench, all runs |
 | Stream port to partition first register | <= 5, equal for all six | 3 for all 600 bits | stream-latency trace, top_place_1 |
