@@ -104,9 +104,12 @@ Open, each listed in `signoff/pending` or below with its figure:
 - Both levels are larger than planned: the partition 44,018 cells
   against 26,000 and the top 22,251 of its own against 14,000, within the
   specification's cell limits (52,000 and 28,000).
-- Four mutants survive at the top (hit-count bits, the depth of records
-  without a start, an always-on SRAM read enable, the divider's saturation
-  flag); none changes a port of the block under any stream the
-  specification allows, so the bench has no way to observe them.
+- Mutant survivors in the last run (the bars are met): the divider's
+  saturation flag at stage 3, an order-queue entry write forced on (it
+  only writes past the tail), an always-on SRAM read enable, the lane
+  merge's hit count, a slice's read enable and a scanner's sum-valid
+  forced on. None of them changes a port of the block under any stream
+  the specification allows, as far as the reasons above go; no proof was
+  run, so they stand as survivors.
 - Not run yet: clock trees, routing, GDS, the whole sign-off at either
   level, flat timing, IR drop, the bus plan. The design is not signed off.
