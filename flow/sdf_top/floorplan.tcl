@@ -4,7 +4,7 @@
 
 # The scan swap comes first, because it recreates the flops and the
 # regions below collect instances.
-source [file join [file dirname [info script]] scan_swap.tcl]
+source [file join [file dirname [info script]] .. scripts scan_swap.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
