@@ -17,7 +17,7 @@ STAMPS       := $(BUILD)/stamps
 
 export FLOW_HOME
 
-.PHONY: all views part-synth part-sdc part-floorplan part-place part-check \
+.PHONY: all views part-synth part-sdc part-floorplan part-place part-cts part-route part-final part-check \
         part-sdc-run part-floorplan-run part-check-run part-check-floorplan-run \
         part-check-placed-run part-check-vt-run part-early part-clean \
         ci ci-part-function ci-top-function ci-part-flow ci-part-check \
@@ -65,6 +65,9 @@ part-synth:     $(PART_RESULTS)/1_synth.odb
 part-sdc:       $(PART_REPORTS)/sdc_check.ok
 part-floorplan: $(PART_RESULTS)/2_floorplan.odb
 part-place:     $(PART_RESULTS)/3_place.odb
+part-cts:       $(PART_RESULTS)/4_cts.odb
+part-route:     $(PART_RESULTS)/5_route.odb
+part-final:     $(PART_RESULTS)/6_final.gds
 
 $(PART_RESULTS)/1_synth.odb: $(STAMPS)/part-synth.hash $(MACRO_LIB) $(MACRO_FAST_LIB)
 	$(PART_ORFS) clean_synth
@@ -82,6 +85,19 @@ $(PART_RESULTS)/2_floorplan.odb: $(STAMPS)/part-floorplan.hash $(PART_REPORTS)/s
 $(PART_RESULTS)/3_place.odb: $(STAMPS)/part-place.hash $(PART_RESULTS)/2_floorplan.odb
 	$(PART_ORFS) clean_place
 	$(PART_ORFS) do-place
+
+$(PART_RESULTS)/4_cts.odb: $(STAMPS)/part-cts.hash $(PART_RESULTS)/3_place.odb
+	$(PART_ORFS) clean_cts
+	$(PART_ORFS) do-cts
+
+$(PART_RESULTS)/5_route.odb: $(STAMPS)/part-route.hash $(PART_RESULTS)/4_cts.odb
+	$(PART_ORFS) clean_route
+	$(PART_ORFS) do-route
+
+$(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/5_route.odb
+	$(PART_ORFS) clean_finish
+	$(PART_ORFS) do-finish
+	$(PART_ORFS) do-gds
 
 # The -run targets redo one step on what is already built, without
 # looking at dependencies.
@@ -147,7 +163,7 @@ part-clean:
 # synthesis. Everything outside the later stages' sections counts for
 # synthesis.
 PART_CONFIG       := flow/sdf_part/config.mk
-LATER_SECTIONS    := Floorplan|Power grid|Placement|Clock tree and repair
+LATER_SECTIONS    := Floorplan|Power grid|Placement|Clock tree and repair|Routing
 TOOL_VERSIONS      = $(shell { yosys -V; openroad -version; } 2>/dev/null)
 
 config_sections = awk -v want='$(1)' -v invert='$(2)' ' \
@@ -164,15 +180,22 @@ HASH_part-floorplan = $(STAMPS)/part-synth.hash flow/scripts/sdc_check.tcl flow/
 HASH_part-place     = $(STAMPS)/part-floorplan.hash flow/scripts/post_global_place.tcl \
                       flow/scripts/scan_stitch.tcl flow/scripts/timing_check.tcl \
                       flow/scripts/part_reports.tcl flow/scripts/post_detail_place.tcl
+HASH_part-cts       = $(STAMPS)/part-place.hash flow/scripts/pre_cts.tcl flow/scripts/sram_clocks.tcl \
+                      flow/scripts/post_cts_sdc.tcl
+HASH_part-route     = $(STAMPS)/part-cts.hash flow/scripts/post_global_route.tcl
 HASH_part-check     = $(STAMPS)/part-place.hash scripts/floorplan_check.tcl scripts/vt_share.tcl
 
 SETTINGS_part-synth     = $(call config_sections,$(LATER_SECTIONS),1); echo '$(PART_DONT_USE) $(TOOL_VERSIONS)'
 SETTINGS_part-floorplan = $(call config_sections,Floorplan|Power grid,0)
 SETTINGS_part-place     = $(call config_sections,Placement,0)
+SETTINGS_part-cts       = $(call config_sections,Clock tree and repair,0)
+SETTINGS_part-route     = $(call config_sections,Routing,0)
 
 $(STAMPS)/part-synth.hash: $(STAMPS)/views.hash
 $(STAMPS)/part-floorplan.hash: $(STAMPS)/part-synth.hash
 $(STAMPS)/part-place.hash: $(STAMPS)/part-floorplan.hash
+$(STAMPS)/part-cts.hash: $(STAMPS)/part-place.hash
+$(STAMPS)/part-route.hash: $(STAMPS)/part-cts.hash
 $(STAMPS)/part-check.hash: $(STAMPS)/part-place.hash
 
 $(STAMPS)/%.hash: FORCE
@@ -189,8 +212,9 @@ FORCE:
 # log under build/ci, and the summary fails when any step failed.
 CI_OUT             := $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench
-# Both levels run the same bench in place, so mutants run once, at the top.
-CI_TOP_CHECKS      ?= lock,design,bench,mutants
+# Both levels run the same bench in place, so coverage and mutants run once,
+# at the top.
+CI_TOP_CHECKS      ?= lock,design,bench,coverage,mutants
 CI_STEPS           := part-function top-function part-flow part-check part-early top-early
 
 define ci_step

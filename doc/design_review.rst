@@ -119,10 +119,10 @@ The findings and their fixes are listed below.
        flops, not 53%, and reached about 60% after hold repair at the macro
        inputs.
      - medium
-     - The partition is 152 x 78 um with channels of about 20 um at the
-       macro pins. Utilization is measured at the first floorplan and the
-       outline set from it.
-     - utilization check at the partition's first floorplan (not run yet)
+     - Utilization is measured at the first floorplan and the outline set
+       from it: 177.98 x 91.26 um, with channels of 27.8 um at the macro
+       pins.
+     - utilization check at the partition's first floorplan: 53.1%
    * - R10
      - The kit's macro Liberty charges about 5.4 mW per macro at 1 GHz, and
        sign-off adds the specified 2 mW on top, so the IR-drop split was

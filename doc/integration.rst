@@ -9,7 +9,7 @@ Sundowner-SDF integration notes
 1. Block
 ========
 
-Sundowner-SDF is one hard block of 488 x 194 um, placed three times on the
+Sundowner-SDF is one hard block of 566 x 220.86 um, placed three times on the
 trigger ASIC, one per endcap sector. It sits between the tower builder on the
 west and the link serializer on the east. The block routes signals on M1 to
 M7 and carries its power grid on M8 and M9, which connect to the chip's M9
@@ -26,8 +26,8 @@ South      AHB-Lite, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``,
            ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
 =========  ===============================================================
 
-The tower and candidate pins lie within the span of the block's spine, 82 to
-112 um from its south edge, where the tower bus stages are placed. Port
+The tower and candidate pins lie within the span of the block's spine, 95 to
+125 um from its south edge, where the tower bus stages are placed. Port
 names, directions and functions are given in the Sundowner-SDF interface
 specification, section 2.
 

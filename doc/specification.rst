@@ -483,28 +483,33 @@ synchronizer stages stay out of the chains.
 7.1 Die and regions
 -------------------
 
-The die is 488 x 194 um (2.52:1), between the tower builder on the west and
-the link serializer on the east. Partitions 0 to 2 form the north row in
+The die is 566 x 220.86 um (2.56:1), between the tower builder on the west
+and the link serializer on the east. Partitions 0 to 2 form the north row in
 orientation R0 and partitions 3 to 5 the south row in MX, so that the record,
 configuration, clock and scan pins of all six face the spine. The master's
 stream pins are on its north edge, which faces the die's south edge in the
 south row. The regions are listed below from north to south.
 
-==============  ============  ======================================================
-Region          Size (um)     Contents
-==============  ============  ======================================================
-North strip     488 x 4       stream port registers, stations of streams 0 to 2
-North row       3 x 152 x 78  partitions 0 to 2, 12 um channels between them
-Spine           488 x 30      tower stages, result stations, sorters, order queue,
-                              AHB-Lite port, reset control, clock root
-South row       3 x 152 x 78  partitions 3 to 5, 12 um channels between them
-South strip     488 x 4       stations of streams 3 to 5
-==============  ============  ======================================================
+==============  ==================  ================================================
+Region          Size (um)           Contents
+==============  ==================  ================================================
+North strip     566 x 4.32          stream port registers, stations of streams 0
+                                    to 2
+North row       3 x 177.98 x 91.26  partitions 0 to 2, 11.66 um channels between
+                                    them
+Spine           566 x 29.97         tower stages, result stations, sorters, order
+                                    queue, AHB-Lite port, reset control, clock root
+South row       3 x 177.98 x 91.26  partitions 3 to 5, 11.66 um channels between
+                                    them
+South strip     566 x 4.05          stations of streams 3 to 5
+==============  ==================  ================================================
 
-The heights add to 4 + 78 + 30 + 78 + 4 = 194 um. Across, three partitions
-and two channels take 480 um and leave 4 um at each side. The pins of the
-south edge (AHB-Lite, clocks, resets and scan) reach the spine on M7 over the
-south row.
+The heights add to 4.05 + 91.26 + 29.97 + 91.26 + 4.32 = 220.86 um, with the
+rows on the 0.27 um row grid. Across, the partitions step by 189.648 um, a
+multiple of the 0.432 um column grid that keeps every copy's M5 pins on the
+top's tracks, so three partitions and two channels take 557.28 um and leave
+4.32 um at each side. The pins of the south edge (AHB-Lite, clocks, resets
+and scan) reach the spine on M7 over the south row.
 
 7.2 Partition
 -------------
@@ -514,20 +519,21 @@ blocks M1 to M4. The eight macros form a band along the master's spine edge.
 Each slice is a facing pair, one macro in MY and one in R0, with their pin
 edges toward a channel that holds the slice's read-modify-write logic and the
 hold buffers of the macro inputs. Neighbouring pairs abut back to back, and
-the outer macros are flush with the core edge. Across 152 um this leaves
-(152 - 8 x 8.36) / 4 = 21.3 um per channel. Rows narrower than 14 um beside a
-macro get no tap cells, so no channel is made narrower than 15 um. Macros are
-placed on the placement grid, and soft blockages cover the mouths of the
-channels.
+the outer macros are flush with the core edge. Across 177.98 um this leaves
+(177.98 - 8 x 8.36) / 4 = 27.8 um per channel. Rows narrower than 14 um
+beside a macro get no tap cells, so no channel is made narrower than 15 um.
+Macros are placed on the placement grid, and soft blockages cover the mouths
+of the channels.
 
 The association and crossbar sit near the stream edge, and the scanners,
 divider and emitter between them and the macro band. Routes from the logic to
 the spine-edge pins pass over the macros on M5 and M6.
 
-Besides the 2,247 um2 of macros, the 152 x 78 um outline leaves about
-9,600 um2 for cells. At 53% starting utilization this allows a mean cell area
-of about 0.196 um2 for the planned 26,000 cells. The utilization is measured
-at the first floorplan and the outline is set from it.
+The outline is set from the utilization measured at the first floorplan. The
+scan netlist with 12 seed slots has 6,324 um2 of cells and taps besides the
+2,247 um2 of macros, against the 26,000 cells of about 0.2 um2 that the
+plan's 152 x 78 um outline was sized for. The core of 177.98 x 90.72 um (336
+rows) gives 53.1%. Its width is a multiple of the top's column grid.
 
 7.3 Power
 ---------

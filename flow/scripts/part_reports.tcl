@@ -2,14 +2,17 @@
 # part_reports.tcl  Timing and area reports of a partition stage
 # ======================================================================
 
-proc part_reports {stage} {
+proc part_reports {stage {parasitics placement}} {
     set file $::env(REPORTS_DIR)/$stage.timing.rpt
 
-    estimate_parasitics -placement
+    if {$parasitics ne "loaded"} {
+        estimate_parasitics -$parasitics
+    }
 
     report_units
     report_design_area
     report_worst_slack -max
+    report_worst_slack -min
     report_tns
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
         -format full_clock_expanded > $file

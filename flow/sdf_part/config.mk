@@ -48,11 +48,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M6
 
-# The plan's 152 x 78 um outline on the site grid. The core spans the
-# full width and 287 rows. It is inset by one row height at the north and
-# south edges, since the outer rails' vias must lie inside the die.
-export DIE_AREA               = 0 0 152.064 78.030
-export CORE_AREA              = 0 0.270 152.064 77.760
+# The outline gives 53% utilization at the first floorplan: cells and
+# macros of 8,561 um2 (the scan netlist with SEED_SLOTS = 12) over a core
+# of 177.984 x 90.720 um. The width is a multiple of 0.432 um, the top's
+# column grid, and the core holds 336 rows. It is inset by one row height
+# at the north and south edges, since the outer rails' vias must lie
+# inside the die.
+export DIE_AREA               = 0 0 177.984 91.260
+export CORE_AREA              = 0 0.270 177.984 90.990
 
 export FOOTPRINT_TCL          = $(PART_SCRIPTS)/part_pins.tcl
 export POST_FLOORPLAN_TCL     = $(PART_SCRIPTS)/scan_swap.tcl
@@ -82,6 +85,13 @@ export POST_DETAIL_PLACE_TCL  = $(PART_SCRIPTS)/post_detail_place.tcl
 # ----------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(PART_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL           = $(PART_SCRIPTS)/post_cts_sdc.tcl
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL  = $(PART_SCRIPTS)/post_global_route.tcl
