@@ -98,7 +98,10 @@ module sdf_reset_ctrl
     end
   end
 
-  assign merger_rst_n = stretch[MERGER_STRETCH-1];
+  // Only the release is stretched. The assertion reaches the merger with
+  // the rest of the clk domain, whatever the stretch register holds at
+  // power-up.
+  assign merger_rst_n = clk_rst_n && stretch[MERGER_STRETCH-1];
 
   // ----------------------------------------------------------------------
   // Partition reset fan-out

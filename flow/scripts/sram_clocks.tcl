@@ -79,37 +79,40 @@ proc sram_clocks_leaves {root} {
 proc sram_clocks_attach {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
-    set roots [dict create]
-    foreach entry $::sram_clock_pins {
-        lassign $entry inst_name pin_name net_name
-        dict set roots $net_name 1
-    }
-    foreach net_name [dict keys $roots] {
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} {
-            utl::error FLW 9203 "sram_clocks: clock net $net_name is gone after the tree"
-        }
-        dict set roots $net_name [sram_clocks_leaves $net]
-        if {[llength [dict get $roots $net_name]] == 0} {
-            utl::error FLW 9204 "sram_clocks: no ungated leaf net below $net_name"
-        }
+    set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+    if {$buffer_master eq "NULL"} {
+        utl::error FLW 9206 "sram_clocks: no master $::env(SRAM_CLOCK_BUFFER)"
     }
 
+    # Pins by macro
+    set macros [dict create]
     foreach entry $::sram_clock_pins {
         lassign $entry inst_name pin_name net_name
-        set inst  [$block findInst $inst_name]
-        set iterm [$inst findITerm $pin_name]
-        set box   [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        lassign [$iterm getAvgXY] found px py
-        if {$found} {
-            set x $px
-            set y $py
+        dict lappend macros $inst_name [list $pin_name $net_name]
+    }
+
+    set leaves [dict create]
+    set index 0
+    dict for {inst_name pins} $macros {
+        set net_name [lindex $pins 0 1]
+        if {![dict exists $leaves $net_name]} {
+            set root [$block findNet $net_name]
+            if {$root eq "NULL"} {
+                utl::error FLW 9203 "sram_clocks: clock net $net_name is gone after the tree"
+            }
+            dict set leaves $net_name [sram_clocks_leaves $root]
+            if {[llength [dict get $leaves $net_name]] == 0} {
+                utl::error FLW 9204 "sram_clocks: no ungated leaf net below $net_name"
+            }
         }
+
+        set inst [$block findInst $inst_name]
+        lassign [[$inst findITerm [lindex $pins 0 0]] getAvgXY] found x y
+
+        # Nearest leaf net of the register tree
         set best ""
         set best_distance 0
-        foreach leaf [dict get $roots $net_name] {
+        foreach leaf [dict get $leaves $net_name] {
             lassign $leaf net lx ly
             set distance [expr {abs($lx - $x) + abs($ly - $y)}]
             if {$best eq "" || $distance < $best_distance} {
@@ -117,8 +120,53 @@ proc sram_clocks_attach {} {
                 set best_distance $distance
             }
         }
-        $iterm connect $best
-        utl::info FLW 9205 [format "sram_clocks: %s/%s on %s, %.1f um from its registers" \
-            $inst_name $pin_name [$best getName] [expr {double($best_distance) / $dbu}]]
+
+        # The macro's two clock pins load a leaf buffer far more than its
+        # registers do, so each macro gets a leaf buffer of its own, driven
+        # from the net that drives the nearest leaf buffer. Its arrival is
+        # then that of a register leaf.
+        set parent $best
+        foreach iterm [$best getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+                foreach input [$driver getITerms] {
+                    if {[[$input getMTerm] getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+                        set parent [$input getNet]
+                    }
+                }
+            }
+        }
+
+        set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
+        set leaf   [odb::dbNet_create $block "clknet_sram_$index"]
+        $leaf setSigType CLOCK
+        foreach iterm [$buffer getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$mterm getIoType] eq "INPUT"} {
+                $iterm connect $parent
+            } elseif {[$mterm getIoType] eq "OUTPUT"} {
+                $iterm connect $leaf
+            }
+        }
+        set box [$inst getBBox]
+        set offset [expr {2 * $dbu}]
+        if {$x - [$box xMin] < [$box xMax] - $x} {
+            set bx [expr {[$box xMin] - $offset - [$buffer_master getWidth]}]
+        } else {
+            set bx [expr {[$box xMax] + $offset}]
+        }
+        $buffer setLocation $bx $y
+        $buffer setPlacementStatus PLACED
+
+        foreach pin $pins {
+            [$inst findITerm [lindex $pin 0]] connect $leaf
+        }
+        utl::info FLW 9205 [format "sram_clocks: %s on clkbuf_sram_%d from %s, %.1f um from the nearest leaf's registers" \
+            $inst_name $index [$parent getName] [expr {double($best_distance) / $dbu}]]
+        incr index
     }
+    global_connect
 }

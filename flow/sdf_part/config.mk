@@ -88,6 +88,7 @@ export POST_DETAIL_PLACE_TCL  = $(PART_SCRIPTS)/post_detail_place.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER      = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(PART_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL           = $(PART_SCRIPTS)/post_cts_sdc.tcl
 
