@@ -22,9 +22,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "sdf_tb",
     "files": [
@@ -49,13 +57,36 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_part[0]",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hazards",
+      "+test=protocol",
+      "+test=ahb",
+      "+test=resets",
+      "+test=random_start +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=handshake",
+      "+test=review"
+    ],
+    "seconds": 40
   },
   "spec": "doc/specification.rst",
   "model": "model/sdf_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sdf_part/config.mk", "sdc": ["constraints/sdf_part.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sdf_part/config.mk",
+    "sdc": [
+      "constraints/sdf_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
