@@ -18,6 +18,7 @@ STAMPS       := $(BUILD)/stamps
 export FLOW_HOME
 
 .PHONY: all views part-synth part-sdc part-floorplan part-place part-cts part-route part-final part-check \
+        part-eco-run part-final-checks part-scan-run part-clock-report-run part-vt-final-run \
         part-sdc-run part-floorplan-run part-check-run part-check-floorplan-run \
         part-check-placed-run part-check-vt-run part-early part-clean \
         ci ci-part-function ci-top-function ci-part-flow ci-part-check \
@@ -93,6 +94,13 @@ $(PART_RESULTS)/4_cts.odb: $(STAMPS)/part-cts.hash $(PART_RESULTS)/3_place.odb
 $(PART_RESULTS)/5_route.odb: $(STAMPS)/part-route.hash $(PART_RESULTS)/4_cts.odb
 	$(PART_ORFS) clean_route
 	$(PART_ORFS) do-route
+	$(MAKE) --no-print-directory part-eco-run
+
+# The ECO patches the routed database in place, before the finishing
+# stage reads it.
+part-eco-run:
+	$(PART_ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_DB=$(PART_RESULTS)/5_route.odb run
 
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/5_route.odb
 	$(PART_ORFS) clean_finish
@@ -149,6 +157,39 @@ part-check-vt-run:
 	    VT_SHARE_DB=$(PART_RESULTS)/3_place.odb CHECK_MARK=$(PART_REPORTS)/vt_share.pass run
 	test -f $(PART_REPORTS)/vt_share.pass
 
+# ----------------------------------------------------------------------
+# Partition checks on the final layout
+# ----------------------------------------------------------------------
+# What the sign-off command does not measure: the scan chains shifted in
+# simulation, the clock tree's insertion delay and skew at both corners,
+# and the VT mix with the tree in.
+PART_SCAN_NETLIST ?= $(PART_RESULTS)/6_final.v
+PART_CLOCK_DB     ?= $(PART_RESULTS)/6_final.odb
+PART_CLOCK_SPEF   ?= $(PART_RESULTS)/6_final.spef
+SCAN_LIBERTY      := --liberty '$(FLOW_HOME)/platforms/asap7/lib/NLDM/*_LVT_SS_*' \
+                     --liberty '$(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SLVT_SS_*' \
+                     --liberty $(MACRO_LIB) --model views/fakeregfile_128x64.sv
+
+part-final-checks:
+	$(MAKE) --no-print-directory -k part-scan-run part-clock-report-run part-vt-final-run
+
+part-scan-run: $(MACRO_LIB)
+	python3 scripts/scan_shift_sim.py --top sdf_part --balanced 0-3 \
+	    --stitch-log $(PART_WORK)/logs/asap7/sdf_part/base/3_3_place_gp.log $(SCAN_LIBERTY) \
+	    --jobs $(NUM_CORES) --work $(BUILD)/scan/sdf_part $(PART_SCAN_NETLIST)
+
+part-clock-report-run:
+	for corner in slow fast; do \
+	    $(PART_ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report_$$corner \
+	        CORNERS=$$corner CLOCK_DB=$(PART_CLOCK_DB) CLOCK_SPEF=$(PART_CLOCK_SPEF) run || exit 1; \
+	done
+
+part-vt-final-run:
+	rm -f $(PART_REPORTS)/vt_share_final.pass
+	-$(PART_ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=6_vt_share \
+	    VT_SHARE_DB=$(PART_RESULTS)/6_final.odb CHECK_MARK=$(PART_REPORTS)/vt_share_final.pass run
+	test -f $(PART_REPORTS)/vt_share_final.pass
+
 part-early: $(PART_RESULTS)/3_place.odb
 	signoff run signoff/sdf_part.toml --early $(PART_RESULTS)/3_place.odb
 
@@ -182,7 +223,7 @@ HASH_part-place     = $(STAMPS)/part-floorplan.hash flow/scripts/post_global_pla
                       flow/scripts/part_reports.tcl flow/scripts/post_detail_place.tcl
 HASH_part-cts       = $(STAMPS)/part-place.hash flow/scripts/pre_cts.tcl flow/scripts/sram_clocks.tcl \
                       flow/scripts/post_cts_sdc.tcl
-HASH_part-route     = $(STAMPS)/part-cts.hash flow/scripts/post_global_route.tcl
+HASH_part-route     = $(STAMPS)/part-cts.hash flow/scripts/post_global_route.tcl flow/scripts/part_eco.tcl
 HASH_part-check     = $(STAMPS)/part-place.hash scripts/floorplan_check.tcl scripts/vt_share.tcl
 
 SETTINGS_part-synth     = $(call config_sections,$(LATER_SECTIONS),1); echo '$(PART_DONT_USE) $(TOOL_VERSIONS)'

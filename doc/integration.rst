@@ -9,7 +9,7 @@ Sundowner-SDF integration notes
 1. Block
 ========
 
-Sundowner-SDF is one hard block of 566 x 220.86 um, placed three times on the
+Sundowner-SDF is one hard block of 565.92 x 221.13 um, placed three times on the
 trigger ASIC, one per endcap sector. It sits between the tower builder on the
 west and the link serializer on the east. The block routes signals on M1 to
 M7 and carries its power grid on M8 and M9, which connect to the chip's M9

@@ -483,7 +483,7 @@ synchronizer stages stay out of the chains.
 7.1 Die and regions
 -------------------
 
-The die is 566 x 220.86 um (2.56:1), between the tower builder on the west
+The die is 565.92 x 221.13 um (2.56:1), between the tower builder on the west
 and the link serializer on the east. Partitions 0 to 2 form the north row in
 orientation R0 and partitions 3 to 5 the south row in MX, so that the record,
 configuration, clock and scan pins of all six face the spine. The master's
@@ -493,18 +493,18 @@ south row. The regions are listed below from north to south.
 ==============  ==================  ================================================
 Region          Size (um)           Contents
 ==============  ==================  ================================================
-North strip     566 x 4.32          stream port registers, stations of streams 0
+North strip     565.92 x 4.59       stream port registers, stations of streams 0
                                     to 2
 North row       3 x 177.98 x 91.26  partitions 0 to 2, 11.66 um channels between
                                     them
-Spine           566 x 29.97         tower stages, result stations, sorters, order
+Spine           565.92 x 29.97      tower stages, result stations, sorters, order
                                     queue, AHB-Lite port, reset control, clock root
 South row       3 x 177.98 x 91.26  partitions 3 to 5, 11.66 um channels between
                                     them
-South strip     566 x 4.05          stations of streams 3 to 5
+South strip     565.92 x 4.05       stations of streams 3 to 5
 ==============  ==================  ================================================
 
-The heights add to 4.05 + 91.26 + 29.97 + 91.26 + 4.32 = 220.86 um, with the
+The heights add to 4.05 + 91.26 + 29.97 + 91.26 + 4.59 = 221.13 um, with the
 rows on the 0.27 um row grid. Across, the partitions step by 189.648 um, a
 multiple of the 0.432 um column grid that keeps every copy's M5 pins on the
 top's tracks, so three partitions and two channels take 557.28 um and leave

@@ -1,0 +1,33 @@
+# ======================================================================
+# scan_sync_end.tcl  Deliberate test bug: chain ends on a synchronizer
+# ======================================================================
+# Drives the top's scan_out[6] from the first stage of the trigger reset
+# synchronizer instead of the last flop of chain 6. The scan check must
+# find chain 6 broken at that asynchronously reset stage and its flops
+# on no chain. The faulty netlist goes to build/faults/scan_sync_end.v.
+# FAULT_DB and FAULT_NETLIST can name another database and netlist.
+
+set database [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/sdf_top/results/asap7/sdf_top/base/3_place.odb"}]
+set netlist  [expr {[info exists ::env(FAULT_NETLIST)] ? $::env(FAULT_NETLIST) : "build/faults/scan_sync_end.v"}]
+read_db $database
+set block [ord::get_db_block]
+
+set stage ""
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_reset_ctrl\.u_trigger_sync_clk\.stage\[0\]\$} $name]
+        && [string match DFF* [[$inst getMaster] getName]]} {
+        set stage $inst
+    }
+}
+if {$stage eq ""} {
+    error "scan_sync_end: no first stage of u_trigger_sync_clk"
+}
+
+set port [$block findBTerm "scan_out\[6\]"]
+$port disconnect
+$port connect [[$stage findITerm QN] getNet]
+
+file mkdir [file dirname $netlist]
+write_verilog $netlist
+puts "scan_sync_end: scan_out\[6\] driven by [$stage getName], netlist in $netlist"

@@ -1,0 +1,56 @@
+# ======================================================================
+# scan_sync_in_chain.tcl  Deliberate test bug: synchronizer in a chain
+# ======================================================================
+# Makes the first stage of the top's u_ready_sync a scan flop and puts
+# it at the head of chain 7, as a scan swap that missed the synchronizer
+# would. The chain still shifts, so the scan check must fail on the
+# synchronizer stage by name. The faulty netlist goes to
+# build/faults/scan_sync_in_chain.v. FAULT_DB and FAULT_NETLIST can name
+# another database and netlist.
+
+set database [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/sdf_top/results/asap7/sdf_top/base/3_place.odb"}]
+set netlist  [expr {[info exists ::env(FAULT_NETLIST)] ? $::env(FAULT_NETLIST) : "build/faults/scan_sync_in_chain.v"}]
+read_db $database
+set block [ord::get_db_block]
+
+set stage ""
+foreach inst [$block getInsts] {
+    if {[regexp {^u_ready_sync\.stage1} [string map {\\ {}} [$inst getName]]]} {
+        set stage $inst
+    }
+}
+if {$stage eq ""} {
+    error "scan_sync_in_chain: no u_ready_sync first stage"
+}
+
+# Scan twin in the same place and on the same nets
+set name   [$stage getName]
+set clock  [[$stage findITerm CLK] getNet]
+set data   [[$stage findITerm D] getNet]
+set output [[$stage findITerm QN] getNet]
+odb::dbInst_destroy $stage
+set stage [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] $name]
+[$stage findITerm CLK] connect $clock
+[$stage findITerm D]   connect $data
+[$stage findITerm QN]  connect $output
+[$stage findITerm SE]  connect [[$block findBTerm scan_en] getNet]
+
+# Head of chain 7, behind the port buffer if there is one
+set head [[$block findBTerm "scan_in\[7\]"] getNet]
+foreach iterm [$head getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        set head [[$inst findITerm Y] getNet]
+    }
+}
+foreach iterm [$head getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+        $iterm disconnect
+        $iterm connect $output
+    }
+}
+[$stage findITerm SI] connect $head
+
+file mkdir [file dirname $netlist]
+write_verilog $netlist
+puts "scan_sync_in_chain: $name at the head of chain 7, netlist in $netlist"
