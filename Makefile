@@ -19,6 +19,7 @@ export FLOW_HOME
 
 .PHONY: all views part-synth part-sdc part-floorplan part-place part-cts part-route part-final part-check \
         part-eco-run part-final-checks part-scan-run part-clock-report-run part-vt-final-run \
+        reset-x reset-x-rtl ci-reset-x \
         part-sdc-run part-floorplan-run part-check-run part-check-floorplan-run \
         part-check-placed-run part-check-vt-run part-early part-clean \
         ci ci-part-function ci-top-function ci-part-flow ci-part-check \
@@ -190,6 +191,17 @@ part-vt-final-run:
 	    VT_SHARE_DB=$(PART_RESULTS)/6_final.odb CHECK_MARK=$(PART_REPORTS)/vt_share_final.pass run
 	test -f $(PART_REPORTS)/vt_share_final.pass
 
+# ----------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------
+# Icarus Verilog on the RTL and on the synthesized and final netlists of
+# both levels: no control output may be unknown after reset.
+reset-x-rtl:
+	python3 scripts/reset_x_check.py --level rtl --work $(BUILD)/reset_x_rtl
+
+reset-x:
+	python3 scripts/reset_x_check.py --jobs 2 --work $(BUILD)/reset_x
+
 part-early: $(PART_RESULTS)/3_place.odb
 	signoff run signoff/sdf_part.toml --early $(PART_RESULTS)/3_place.odb
 
@@ -256,7 +268,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench
 # Both levels run the same bench in place, so coverage and mutants run once,
 # at the top.
 CI_TOP_CHECKS      ?= lock,design,bench,coverage,mutants
-CI_STEPS           := part-function top-function part-flow part-check part-early top-early
+CI_STEPS           := part-function top-function part-flow part-check part-early top-early reset-x
 
 define ci_step
 	@mkdir -p $(CI_OUT)
@@ -285,6 +297,9 @@ ci-part-function:
 ci-top-function:
 	$(call ci_step,top-function,test -f signoff/sdf_top.toml && \
 	    signoff run signoff/sdf_top.toml --only $(CI_TOP_CHECKS) --out $(CI_OUT)/signoff-top-function)
+
+ci-reset-x:
+	$(call ci_step,reset-x,$(MAKE) --no-print-directory reset-x-rtl)
 
 ci-part-flow:
 	$(call ci_step,part-flow,$(MAKE) --no-print-directory part-place)

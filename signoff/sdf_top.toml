@@ -167,3 +167,8 @@ build   = "make -f flow/top.mk top-synth"
 command = "make -f flow/top.mk top-stream-latency"
 says    = "STREAM LATENCY FAIL"
 needs   = ["build/sdf_part/results/asap7/sdf_part/base/1_2_yosys.v", "build/views/fakeregfile_128x64.lib"]
+
+[[fault]]
+patch   = "tests/faults/reset_x_hreadyout.patch"
+command = "make reset-x-rtl"
+says    = "reset_x_check: FAIL"
