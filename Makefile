@@ -19,7 +19,7 @@ export FLOW_HOME
 
 .PHONY: all views part-synth part-sdc part-floorplan part-place part-cts part-route part-final part-check \
         part-eco-run part-final-checks part-scan-run part-clock-report-run part-vt-final-run \
-        reset-x reset-x-rtl ci-reset-x \
+        reset-x reset-x-rtl ci-reset-x flat-timing bus-tracks \
         part-sdc-run part-floorplan-run part-check-run part-check-floorplan-run \
         part-check-placed-run part-check-vt-run part-early part-clean \
         ci ci-part-function ci-top-function ci-part-flow ci-part-check \
@@ -201,6 +201,20 @@ reset-x-rtl:
 
 reset-x:
 	python3 scripts/reset_x_check.py --jobs 2 --work $(BUILD)/reset_x
+
+# ----------------------------------------------------------------------
+# Flat timing and bus tracks
+# ----------------------------------------------------------------------
+# Both final netlists in one sta session a corner, with every copy of the
+# partition read with its own SPEF, and the top's wires counted across the
+# cuts of the bus plan.
+flat-timing:
+	tclsh scripts/flat_timing.tcl $(BUILD)/flat_timing
+	grep -Eq '^slow\.result +PASS$$' $(BUILD)/flat_timing/summary.txt
+	grep -Eq '^fast\.result +PASS$$' $(BUILD)/flat_timing/summary.txt
+
+bus-tracks:
+	python3 scripts/bus_tracks.py $(TOP_RESULTS)/6_final.def --output $(BUILD)/bus_tracks/tracks.txt
 
 part-early: $(PART_RESULTS)/3_place.odb
 	signoff run signoff/sdf_part.toml --early $(PART_RESULTS)/3_place.odb

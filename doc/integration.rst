@@ -147,4 +147,4 @@ with the project's runs.
 
 The bus plan, with the stations, layers, feedthroughs and track counts of
 every stream, record and tower bus segment, is a separate document, the
-Sundowner-SDF bus plan. It is not yet written.
+Sundowner-SDF bus plan.

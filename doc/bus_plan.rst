@@ -1,0 +1,287 @@
+.. ======================================================================
+.. bus_plan.rst  Stations, layers and tracks of the top-level buses
+.. ======================================================================
+
+======================
+Sundowner-SDF bus plan
+======================
+
+1. Buses
+========
+
+The top of Sundowner-SDF carries six cell streams, six record buses, one
+configuration bus, the candidate bus and the tower bus between its pins and
+the six partitions. Every bus is registered at each end of a segment, and no
+repeater or station of a top-level bus is placed inside a partition, since
+anything there exists in all six placements. The buses are listed below with
+their stations.
+
+==============  =======  ==================================  ===============================
+Bus             Bits     Stations                            Route
+==============  =======  ==================================  ===============================
+Streams 0 to 2  3 x 100  port register and station, both in  into the north row's stream
+                         the north strip                     pins
+Streams 3 to 5  3 x 100  port register in the north strip,   M7 over the north row, the
+                         station in the south strip          spine and the south row
+Records         6 x 49   result station and sorter, in the   partition spine edge to its
+                         spine beside the record pins        own spine region
+Status          6 x 9    result station                      to the counters and the order
+                                                             queue
+Configuration   24       receiver register in the spine      along the spine to all six
+                                                             partitions
+Sorter lists    6 x 179  sorter and merger registers         each sorter to the merger
+Candidates      66       merger output register              spine to the east edge
+Tower bus       288      west stage, east stage              spine on M4 and M6
+==============  =======  ==================================  ===============================
+
+A stream bus holds two 48-bit words, two valid bits, ``start`` and ``end``.
+A record bus holds ``res_valid`` and the 48-bit record. The status bits are
+``sts_ready``, ``sts_accept``, ``sts_frame_error`` and the three 2-bit drop
+counts. The configuration bus holds ``cfg_valid``, ``cfg_addr[2:0]`` and
+``cfg_data[19:0]``. A sorter list holds four 44-bit candidate entries, its
+valid and truncation bits, and the ``consume`` return.
+
+2. Floorplan
+============
+
+The figures below come from the top's floorplan settings and scripts, which
+follow the Sundowner-SDF specification, section 7.1. The die is 565.92 x
+221.13 um, with its core inset by one row height at the north and south
+edges. The partitions step by 189.648 um, so the three columns and the
+channels between them lie at the x positions listed below.
+
+===========================  ==================  ==========
+Region                       x (um)              Width (um)
+===========================  ==================  ==========
+West margin                  0 to 4.32           4.32
+Column 0 (partitions 0, 3)   4.32 to 182.30      177.98
+Channel 0-1                  182.30 to 193.97    11.66
+Column 1 (partitions 1, 4)   193.97 to 371.95    177.98
+Channel 1-2                  371.95 to 383.62    11.66
+Column 2 (partitions 2, 5)   383.62 to 561.60    177.98
+East margin                  561.60 to 565.92    4.32
+===========================  ==================  ==========
+
+The rows lie at the heights below, from south to north.
+
+=============  ==================  ===========
+Region         y (um)              Height (um)
+=============  ==================  ===========
+South strip    0 to 4.05           4.05
+South row      4.05 to 95.31       91.26
+Spine          95.31 to 125.28     29.97
+North row      125.28 to 216.54    91.26
+North strip    216.54 to 221.13    4.59
+=============  ==================  ===========
+
+Every partition pin is on M5. Seen in the master, the stream pins lie on its
+north edge and all other signal pins on its south edge, which faces the
+spine in both rows. The pin groups are listed below in the master's own x.
+
+=========================================  ===============
+Pins                                       x (um)
+=========================================  ===============
+``cfg_*``                                  2.93 to 45.94
+``sts_*``                                  47.81 to 62.78
+``scan_out``                               64.66 to 70.27
+``rst_n``, ``scan_en``                     72.14 to 74.02
+``scan_in``                                76.27 to 81.65
+``clk``                                    83.38
+``res_*``                                  85.25 to 175.06
+``cs_word0``                               2.88 to 84.62
+``cs_valid``, ``cs_start``, ``cs_end``     86.35 to 91.58
+``cs_word1``                               93.31 to 175.10
+=========================================  ===============
+
+The partition's own routing uses M1 to M6 and its abstract blocks those
+layers over the whole outline. The top therefore crosses a partition only on
+M7, which runs vertically, and M8 and M9 carry the power grid. Horizontal
+top wiring exists only in the spine, the strips and the channels.
+
+3. Routes and stations
+======================
+
+3.1 Streams
+-----------
+
+Stream k has its pins on the north edge above column k mod 3, so streams k
+and k+3 share the column of partitions k and k+3. Each port register and
+station is fixed before global placement at the x of the partition pin that
+its bit feeds, and the partition's input register is the third stage, as
+required by the Sundowner-SDF specification, section 5.1.
+
+Streams 0 to 2 stay in the north strip. The port registers fill rows 3 and 4
+of the strip, counted from the partition edge, and the stations rows 0 and
+1, next to the stream pins.
+
+Streams 3 to 5 have their port registers in rows 6 and 7 of the north
+strip, above their partner in the north row. From there each bit runs
+straight down on M7 over partition k, the spine and partition k+3 to its
+station in rows 0 and 1 of the south strip, where the south row's stream
+pins face the die's south edge after the MX mirror. This is the longest
+segment of the design, about 214 um, and it has one full cycle. No
+feedthrough is used.
+
+3.2 Records and status
+----------------------
+
+Each partition's record pins face the spine. Its result station and sorter
+are placed in a region of the spine 48 um wide on the partition's own side
+of the spine centre line, centred on the ``res_*`` pins. The record bus
+therefore crosses only the half of the spine next to its partition and no
+cut of section 4.
+
+The status bits leave the result station for the status counters in the
+host region and, for ``sts_accept``, for the order queue. The host region is
+70 um wide and lies in the south half of the spine over channel 0-1, starting
+just east of partition 3's record region. It holds the AHB-Lite port, the
+configuration sender and receiver and the counters.
+
+3.3 Configuration
+-----------------
+
+The configuration receiver registers ``cfg_valid``, ``cfg_addr`` and
+``cfg_data`` in the host region. The 24 wires fan out to the ``cfg_*`` pins
+of all six partitions, which lie at the west end of each partition's spine
+edge.
+
+3.4 Tower bus
+-------------
+
+The west stage is fixed within 20 um of the west edge and the east stage
+within 20 um of the east edge, three flops to a spine row at 2, 8 and 14 um
+from the edge, with bit 0 lowest and 96 rows in all. Between them the 288 wires run the full width of the spine
+on M4 and M6, about 540 um in one cycle. The ``tower_in`` and ``tower_out``
+pins are on M4 and M6 within the spine's span on the west and east edges.
+
+3.5 Candidates
+--------------
+
+The merger reads the four entries of each sorter's list and drives the 66
+candidate wires (``cand_valid``, ``cand_last``, ``cand_data``) from its
+output registers to the pins on the east edge. The merger and order queue
+are placed by global placement without a region. The planned figures of
+section 4 assume the merger in the spine of column 1, the position that the
+sorter lists pull it to.
+
+4. Tracks
+=========
+
+4.1 Spine
+---------
+
+Across the 29.97 um spine, M4 has 624 tracks at its 48 nm pitch and M6 has
+468 at its 64 nm pitch, 1,092 in all. About 820 of them are taken as usable
+for long wires, since the cells of the spine need part of M4. A cut may use
+at most 60% of them, 492 tracks. M2 carries the rails and is not counted.
+
+The horizontal wires that cross each vertical cut of the spine are planned
+below, one track each. The sorter lists are given at their full width (179
+wires for each sorter on the far side of the merger). The reset, scan and
+clock trunks are an allowance of 18 wires.
+
+=============================  ======  =====  =====  =====  =====  =====  =====  =======
+Cut (x in um)                  Tower   Lists  Cand.  Conf.  Stat.  Other  Total  Share
+=============================  ======  =====  =====  =====  =====  =====  =====  =======
+Column 0 west edge (4.32)      288     0      0      0      0      0      288    35%
+Column 0 east edge (182.30)    288     358    0      24     18     18     706    86%
+Channel 0-1 centre (188.14)    288     358    0      24     18     18     706    86%
+Column 1 west edge (193.97)    288     358    0      24     18     18     706    86%
+Column 1 east edge (371.95)    288     358    66     24     18     18     772    94%
+Channel 1-2 centre (377.78)    288     358    66     24     18     18     772    94%
+Column 2 west edge (383.62)    288     358    66     24     18     18     772    94%
+Column 2 east edge (561.60)    288     0      66     0      0      0      354    43%
+=============================  ======  =====  =====  =====  =====  =====  =====  =======
+
+The six inner cuts exceed the limit of 492 tracks. The track count of the
+Sundowner-SDF specification, section 7.4, gives 432 at the worst cut because
+it leaves out the sorter lists, which carry all four 44-bit entries of every
+sorter to the merger. Even if global placement puts each sorter's first
+multiplexer stage beside the sorter, so that about 49 wires of each list
+cross a cut, the cuts at channel 1-2 need 288 + 98 + 66 + 24 + 18 + 18 = 512
+tracks, 62%. The plan as built therefore does not meet the cut limit, and the
+measured figures below decide how far it misses.
+
+The measured counts are the signal segments of the routed top on each layer
+whose x-range spans the cut inside the spine, read from the routed DEF by
+``scripts/bus_tracks.py``. A net is assigned to a bus through its chain of
+buffers and inverters. They are pending the routed run of the top at the
+full floorplan.
+
+=============================  ===========  ===========  ===========  =========
+Cut                            M4           M6           Total        Share
+=============================  ===========  ===========  ===========  =========
+All eight cuts                 pending the  pending the  pending the  pending
+                               routed run   routed run   routed run
+=============================  ===========  ===========  ===========  =========
+
+4.2 Over the north row
+----------------------
+
+Over each partition of the north row the top has M7 only. A column of
+177.98 um holds 2,781 M7 tracks at the 64 nm pitch. The top's M7 power
+straps (0.544 um wide, in pairs every 10.8 um) block about 10 tracks each,
+which leaves about 2,450 usable tracks and a limit of 1,470 at 60%. The
+planned use of a horizontal cut through the north row is listed below.
+
+=========  =====================  =======  =====
+Column     Wires                  Planned  Share
+=========  =====================  =======  =====
+0          stream 3               100      4.1%
+1          stream 4               100      4.1%
+2          stream 5               100      4.1%
+=========  =====================  =======  =====
+
+The same 100 wires cross the spine and the south row of their column on
+M7. Over the south row, the AHB-Lite, clock, reset and scan pins of the
+south edge add at most 108 wires, which lie under the two channels of the
+south row and can reach the spine without crossing a partition. The
+measured M7 counts, read by the same script, are pending the routed run.
+
+5. Segment timing
+=================
+
+Every segment below starts and ends at a register or a port and has one
+clock cycle. Its slack comes from the flat timing of both levels, which reads
+the top's and the six partitions' final netlists and extracted parasitics
+together with the top's functional constraints, at the slow and the fast
+corner (``scripts/flat_timing.tcl``). The segment names are the keys of that
+script's summary.
+
+================================================  ====================================  =================  =================
+Segment                                           From, to                              Setup slack        Hold slack
+================================================  ====================================  =================  =================
+``streamK.port_in`` (K = 0 to 5)                  ``csK_*`` pins, port registers        pending the        pending the
+                                                                                        routed run         routed run
+``streamK.port_to_station``                       port registers, stations              pending the        pending the
+                                                                                        routed run         routed run
+``streamK.station_to_partition``                  stations, partition input register    pending the        pending the
+                                                                                        routed run         routed run
+``recordsK.partition_to_station``                 partition ``res_*``, ``sts_*``,       pending the        pending the
+                                                  result station                        routed run         routed run
+``recordsK.station_to_sorter``                    result station, sorter                pending the        pending the
+                                                                                        routed run         routed run
+``records.stations_to_order_queue``               result stations, order queue          pending the        pending the
+                                                                                        routed run         routed run
+``config.sender_to_receiver``                     ``hclk`` sender, ``clk`` receiver     pending the        none, crossing
+                                                                                        routed run
+``config.receiver_to_partitionK``                 receiver, partition ``cfg_*``         pending the        pending the
+                                                                                        routed run         routed run
+``reset.partitionK``                              reset control, partition ``rst_n``    pending the        pending the
+                                                                                        routed run         routed run
+``tower.port_in``                                 ``tower_in``, west stage              pending the        pending the
+                                                                                        routed run         routed run
+``tower.west_to_east``                            west stage, east stage                pending the        pending the
+                                                                                        routed run         routed run
+``tower.port_out``                                east stage, ``tower_out``             pending the        pending the
+                                                                                        routed run         routed run
+``candidates.sorters_to_merger``                  sorters and order queue, merger       pending the        pending the
+                                                                                        routed run         routed run
+``candidates.port_out``                           merger, ``cand_*``                    pending the        pending the
+                                                                                        routed run         routed run
+================================================  ====================================  =================  =================
+
+The configuration handshake into the ``clk`` domain is bounded by a maximum
+delay of one ``clk`` period and has no hold check, as set in the top's
+constraints. Every other segment must show positive setup and hold slack at
+both corners.
