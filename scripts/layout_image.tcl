@@ -3,8 +3,9 @@
 # ======================================================================
 # Usage: openroad -exit scripts/layout_image.tcl with LAYOUT_DB and
 # LAYOUT_PNG in the environment. Power nets and routing are hidden so
-# that macros, partitions and the placed cells stand out. LAYOUT_HEIGHT
-# sets the picture's height in pixels (default 600).
+# that macros, partitions and the placed cells stand out; LAYOUT_ROUTING=1
+# shows the signal and clock wires as well. LAYOUT_HEIGHT sets the
+# picture's height in pixels (default 600).
 
 read_db $::env(LAYOUT_DB)
 
@@ -27,6 +28,13 @@ set commands {
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+}
+if {[info exists ::env(LAYOUT_ROUTING)] && $::env(LAYOUT_ROUTING)} {
+  append commands {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+  }
 }
 append commands "\nsave_image -resolution $resolution $::env(LAYOUT_PNG)"
 gui::show $commands false
