@@ -27,6 +27,8 @@ export FLOW_HOME
 
 all: part-place part-check
 
+.PHONY: signoff part-signoff top-signoff
+
 # ----------------------------------------------------------------------
 # Run-time views
 # ----------------------------------------------------------------------
@@ -271,6 +273,25 @@ $(STAMPS)/%.hash: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
 FORCE:
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+# Both levels from a clean checkout to GDS, the sign-off command on each,
+# and the project's own checks. Each step runs even when one before it
+# failed, unless it needs that one's result, and the target fails if any
+# step failed.
+SIGNOFF_STEPS := part-signoff part-final-checks top-signoff top-final-checks \
+                 flat-timing bus-tracks reset-x
+
+signoff:
+	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
+
+part-signoff: part-final
+	signoff run signoff/sdf_part.toml
+
+top-signoff: part-final top-final
+	signoff run signoff/sdf_top.toml
 
 # ----------------------------------------------------------------------
 # Continuous integration
