@@ -4,8 +4,8 @@
 #
 # Units are ps and fF. Sign-off reads this file once per mode with
 # SIGNOFF_MODE set to func or shift. The flow reads it without a mode and
-# gets the func clocks with scan_en and test_mode left free, so that the
-# shift paths are repaired for hold as well.
+# gets the func clocks with scan_en left free, so that the shift paths are
+# repaired for hold as well.
 
 source /opt/signoff/sdc.tcl
 
@@ -49,6 +49,10 @@ if {$sdf_mode eq "func"} {
 } elseif {$sdf_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]     ;# shift mode: scan muxes select scan_in
     set_case_analysis 1 [get_ports test_mode]   ;# shift mode: resets bypass the synchronizers
+} else {
+    # The flow holds test_mode low: left free, it times the reset bypass
+    # muxes as functional paths, which neither sign-off mode has.
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # ----------------------------------------------------------------------

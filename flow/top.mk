@@ -3,16 +3,23 @@
 # ======================================================================
 
 TOP_CONFIG  := $(CURDIR)/flow/sdf_top/config.mk
-TOP_WORK    := $(CURDIR)/build/sdf_top
+TOP_WORK    ?= $(CURDIR)/build/sdf_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/sdf_top/base
+TOP_STAMPS  := $(TOP_WORK)/stamps
 TOP_CORES   ?= 3
 
-# Partition views come from the partition's placed database. The
-# estimate stands in only while that database is missing.
-TOP_PART_DB    ?= $(CURDIR)/build/sdf_part/results/asap7/sdf_part/base/3_place.odb
-TOP_VIEWS      := $(TOP_WORK)/part_views
-TOP_ESTIMATE   := $(TOP_WORK)/estimate
-TOP_PART_VIEWS ?= $(if $(wildcard $(TOP_PART_DB)),$(TOP_VIEWS),$(TOP_ESTIMATE))
+# Partition views come from the partition's routed database once it
+# exists, so that they carry its clock insertion delay, and from its
+# placed database before that. The estimate stands in only while neither
+# exists.
+TOP_PART_RESULTS := $(CURDIR)/build/sdf_part/results/asap7/sdf_part/base
+TOP_PART_DB      ?= $(firstword $(wildcard $(TOP_PART_RESULTS)/6_final.odb) $(TOP_PART_RESULTS)/3_place.odb)
+TOP_PART_SPEF    ?= $(if $(filter 6_final.odb,$(notdir $(TOP_PART_DB))),$(TOP_PART_RESULTS)/6_final.spef)
+TOP_PART_TREE    ?= $(if $(filter 2_% 3_%,$(notdir $(TOP_PART_DB))),0,1)
+TOP_PART_GDS     ?= $(TOP_PART_RESULTS)/6_final.gds
+TOP_VIEWS        := $(TOP_WORK)/part_views
+TOP_ESTIMATE     := $(TOP_WORK)/estimate
+TOP_PART_VIEWS   ?= $(if $(wildcard $(TOP_PART_DB)),$(TOP_VIEWS),$(TOP_ESTIMATE))
 
 # The platform overwrites DONT_USE_CELLS, so the list is given here.
 # DFFHQx4 has no scan twin, and the scan swap needs every flop to have one.
@@ -23,10 +30,12 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(TOP_CONFIG) \
     WORK_HOME=$(TOP_WORK) \
     PART_VIEWS=$(TOP_PART_VIEWS) \
+    PART_GDS=$(TOP_PART_GDS) \
     NUM_CORES=$(TOP_CORES) \
     DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-views top-estimate top-synth top-floorplan top-place top-stream-latency top-early top-clean
+.PHONY: top-views top-estimate top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+        top-stream-latency top-early top-clean
 
 # ----------------------------------------------------------------------
 # Partition views
@@ -39,10 +48,15 @@ TOP_VIEW_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     PROJECT_ROOT=$(CURDIR) \
     NUM_CORES=$(TOP_CORES) \
     VIEWS_DB=$(TOP_PART_DB) \
+    VIEWS_SPEF="$(TOP_PART_SPEF)" \
+    VIEWS_TREE=$(TOP_PART_TREE) \
     VIEWS_DIR=$(TOP_VIEWS) \
     RUN_SCRIPT=$(CURDIR)/flow/sdf_top/partition_views.tcl
 
-$(TOP_VIEWS)/sdf_part.lef: $(TOP_PART_DB) flow/sdf_top/partition_views.tcl constraints/sdf_part.sdc
+# The partition's database is hashed rather than named as a prerequisite,
+# because the root Makefile has rules for it: the views must never start a
+# partition run, only follow one that has finished.
+$(TOP_VIEWS)/sdf_part.lef: $(TOP_STAMPS)/top-views.hash
 	rm -f $(TOP_VIEWS)/sdf_part*.lib $(TOP_VIEWS)/sdf_part.lef
 	$(TOP_VIEW_FLOW) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
 	$(TOP_VIEW_FLOW) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' RUN_LOG_NAME_STEM=views_typ run
@@ -71,6 +85,39 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_ORFS) place
 
+# From the clock tree on, a stage reruns when the hash of its inputs
+# changes: the database before it, its own hooks and its own section of
+# config.mk. Each of the targets below can be started on its own to
+# restart the flow from that stage.
+top-cts: top-place
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/4_cts.odb
+
+top-grt: top-cts
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_1_grt.odb
+
+top-route: top-cts
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_route.odb
+
+top-final: top-route
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/top-cts.hash
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) do-cts
+
+# Global routing stops on overflow, before detailed routing starts.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/top-route.hash $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/top-final.hash $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) clean_finish
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
@@ -87,4 +134,38 @@ top-early: top-place
 	signoff run signoff/sdf_top.toml --early $(TOP_RESULTS)/3_place.odb
 
 top-clean:
-	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_STAMPS)
+
+# ----------------------------------------------------------------------
+# Stage hashes
+# ----------------------------------------------------------------------
+# Each stage hashes the database it starts from, its hooks and its own
+# section of config.mk, so that a routing setting does not rebuild the
+# clock tree.
+top_config_section = awk -v want='$(1)' ' \
+    /^\# -+$$/ { rule++; next } \
+    rule % 2 == 1 && /^\# / { title = substr($$0, 3); next } \
+    title == want { print }' $(TOP_CONFIG)
+
+TOP_HOOKS_DIR := flow/sdf_top
+
+HASH_top-views = $(TOP_PART_DB) $(TOP_PART_SPEF) flow/sdf_top/partition_views.tcl constraints/sdf_part.sdc
+HASH_top-cts   = $(TOP_RESULTS)/3_place.odb $(TOP_PART_VIEWS)/sdf_part_slow.lib \
+                 $(TOP_PART_VIEWS)/sdf_part_fast.lib constraints/sdf_top.sdc \
+                 $(TOP_HOOKS_DIR)/pre_cts.tcl $(TOP_HOOKS_DIR)/post_cts.tcl $(TOP_HOOKS_DIR)/clock_report.tcl \
+                 $(TOP_HOOKS_DIR)/view_check.tcl
+HASH_top-route = $(TOP_STAMPS)/top-cts.hash $(TOP_HOOKS_DIR)/post_global_route.tcl
+HASH_top-final = $(TOP_STAMPS)/top-route.hash $(TOP_HOOKS_DIR)/pre_final_report.tcl $(TOP_PART_GDS)
+
+SETTINGS_top-views = echo '$(TOP_PART_DB) $(TOP_PART_TREE)'
+SETTINGS_top-cts   = $(call top_config_section,Clock tree and repair); echo '$(TOOL_VERSIONS)'
+SETTINGS_top-route = $(call top_config_section,Routing)
+SETTINGS_top-final = $(call top_config_section,Final report and GDS)
+
+$(TOP_STAMPS)/top-route.hash: $(TOP_STAMPS)/top-cts.hash
+$(TOP_STAMPS)/top-final.hash: $(TOP_STAMPS)/top-route.hash
+
+$(TOP_STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(HASH_$*); $(SETTINGS_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi

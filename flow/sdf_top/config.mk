@@ -3,7 +3,7 @@
 # ======================================================================
 
 TOP_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
-TOP_HOOKS := $(TOP_ROOT)/flow/sdf_top
+export TOP_HOOKS := $(TOP_ROOT)/flow/sdf_top
 
 export DESIGN_NAME     = sdf_top
 export DESIGN_NICKNAME = sdf_top
@@ -55,8 +55,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_LIB_FAST)
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
-export DIE_AREA            = 0 0 488 194
-export CORE_AREA           = 0 0.27 488 193.86
+# Two rows of three 177.984 x 91.260 um partitions on a column step of
+# 189.648 um (11.664 um channels), a 29.970 um spine and strips of 4.05
+# um (south) and 4.32 um (north) give rows of 557.280 x 220.590 um. The
+# die adds about 4.3 um at the west and east ends for the tower stages
+# and is a multiple of the 0.432 um column grid wide and of the 0.27 um
+# row height high. The core is inset by one row at the north and south.
+export DIE_AREA            = 0 0 565.920 221.130
+export CORE_AREA           = 0 0.270 565.920 220.860
 export POST_FLOORPLAN_TCL  = $(TOP_HOOKS)/floorplan.tcl
 export IO_CONSTRAINTS      = $(TOP_HOOKS)/pins.tcl
 export MACRO_ROWS_HALO_X   = 1.0
@@ -77,7 +83,31 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/scan_stitch.tcl
 export ENABLE_DPO       = 0
 
 # ----------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------
+# The port budgets count from the mean clock arrival at the registers, so
+# timing is repaired only after post_cts.tcl has read the constraints
+# again against the built tree.
+export HOLD_SLACK_MARGIN      = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(TOP_HOOKS)/pre_cts.tcl
+export POST_CTS_TCL           = $(TOP_HOOKS)/post_cts.tcl
+export TOP_SDC               := $(SDC_FILE)
+
+# ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/post_global_route.tcl
+
+# ----------------------------------------------------------------------
+# Final report and GDS
+# ----------------------------------------------------------------------
+# The partition's routed GDS is merged in. Its register files are the
+# kit's abstract views, which have no layout.
+PART_GDS ?= $(TOP_ROOT)/build/sdf_part/results/asap7/sdf_part/base/6_final.gds
+export ADDITIONAL_GDS       = $(PART_GDS)
+export GDS_ALLOW_EMPTY      = fake.*
+export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/pre_final_report.tcl

@@ -17,8 +17,8 @@ file mkdir $out_dir
 # ----------------------------------------------------------------------
 # Outline and budgets
 # ----------------------------------------------------------------------
-set width          152.064
-set height          78.030
+set width          177.984
+set height          91.260
 set pin_depth        0.384
 set pin_width        0.024
 set input_setup_ps     600

@@ -59,11 +59,21 @@ read_sdc $model_sdc
 # Parasitics and clocks
 # ----------------------------------------------------------------------
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
-# The partition's clock is ideal at placement. The model then carries no
-# insertion delay, and the top's tree supplies it.
-set_clock_latency -source 0 [all_clocks]
+# A partition with its clock tree is timed with propagated clocks, so that
+# the model carries the tree's insertion delay on clk for the top's tree
+# builder. A placed one has no tree, and its clock stays ideal. Extracted
+# parasitics are read where the routed partition has them.
+if {$::env(VIEWS_SPEF) ne ""} {
+    read_spef $::env(VIEWS_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+if {$::env(VIEWS_TREE)} {
+    set_propagated_clock [all_clocks]
+} else {
+    set_clock_latency -source 0 [all_clocks]
+}
 
 # ----------------------------------------------------------------------
 # Views

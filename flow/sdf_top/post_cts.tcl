@@ -1,0 +1,36 @@
+# ======================================================================
+# post_cts.tcl  Port budgets and repair against the built tree
+# ======================================================================
+# The port delays count from the mean clock arrival at the registers,
+# which exists only once the tree is built, so the constraints are read
+# again here before timing is repaired. The flow's own repair after the
+# tree is switched off (SKIP_CTS_REPAIR_TIMING) because it would work to
+# the ideal-clock budgets.
+
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+
+estimate_parasitics -placement
+source $::env(TOP_HOOKS)/clock_report.tcl
+clock_report 4_cts_tree
+
+# The register leaves spread by about 90 ps at the fast corner, so hold
+# repair needs about 16,000 buffers, over the resizer's default cap of 20%
+# of the instances (RSZ-0060).
+repair_timing_helper -max_buffer_percent 60
+
+# Hold buffers at the port registers crowd the narrow strips, where the
+# legalizer's default reach of 500 sites and 100 rows can fail
+# (DPL-0036). The database is kept for inspection if the wider reach
+# fails too.
+if {[catch {detailed_placement} message]} {
+    utl::warn FLW 9142 "legalization failed ($message), retried with a reach of 100 x 40 um"
+    if {[catch {detailed_placement -max_displacement {100 40}} message]} {
+        orfs_write_db $::env(RESULTS_DIR)/4_1_error.odb
+        utl::error FLW 9143 "legalization after the tree failed: $message"
+    }
+}
+check_placement -verbose
+
+estimate_parasitics -placement
+clock_report 4_cts

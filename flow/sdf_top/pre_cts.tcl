@@ -1,0 +1,13 @@
+# ======================================================================
+# pre_cts.tcl  Partition views and clock wire model before the tree
+# ======================================================================
+
+source $::env(TOP_HOOKS)/view_check.tcl
+foreach liberty [list $::env(PART_LIB_SLOW) $::env(PART_LIB_FAST)] {
+    lassign [partition_view_check $liberty] early late
+    utl::info FLW 9141 [format "partition insertion %.1f to %.1f ps in %s" $early $late $liberty]
+}
+
+# The platform estimates clock wires at 51 ohm/um, while the tree's
+# trunks run on M5 at 19.
+set_wire_rc -clock -layer M5
