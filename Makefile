@@ -184,7 +184,7 @@ part-scan-run: $(MACRO_LIB)
 part-clock-report-run:
 	for corner in slow fast; do \
 	    $(PART_ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report_$$corner \
-	        CORNERS=$$corner CLOCK_DB=$(PART_CLOCK_DB) CLOCK_SPEF=$(PART_CLOCK_SPEF) run || exit 1; \
+	        CORNERS=$$corner CLOCK_DB=$(abspath $(PART_CLOCK_DB)) CLOCK_SPEF=$(abspath $(PART_CLOCK_SPEF)) run || exit 1; \
 	done
 
 part-vt-final-run:

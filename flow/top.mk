@@ -35,6 +35,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
     DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-views top-estimate top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+        top-final-checks top-scan-run top-clock-report-run top-utilization-run top-vt-share-run \
         top-stream-latency top-early top-clean
 
 # ----------------------------------------------------------------------
@@ -129,6 +130,33 @@ TOP_MACRO_LIB    := $(CURDIR)/build/views/fakeregfile_128x64.lib
 top-stream-latency: top-synth
 	python3 scripts/stream_latency.py --liberty "$(TOP_LIBERTY)" --liberty $(TOP_MACRO_LIB) \
 	    $(TOP_RESULTS)/1_2_yosys.v $(TOP_PART_NETLIST)
+
+# Checks on the final layout that the sign-off command does not make:
+# the scan chains shifted through the partitions, the clock tree at both
+# corners, the utilization at the floorplan and the VT mix.
+TOP_SCAN_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TOP_PART_NETLIST_FINAL ?= $(CURDIR)/build/sdf_part/results/asap7/sdf_part/base/6_final.v
+
+top-final-checks:
+	$(MAKE) --no-print-directory -k top-scan-run top-clock-report-run top-utilization-run top-vt-share-run
+
+top-scan-run: $(MACRO_LIB)
+	python3 scripts/scan_shift_sim.py --top sdf_top --clock 7=hclk --balanced 0-5 \
+	    --stitch-log $(TOP_WORK)/logs/asap7/sdf_top/base/3_3_place_gp.log $(SCAN_LIBERTY) \
+	    --jobs $(TOP_CORES) --work $(CURDIR)/build/scan/sdf_top $(TOP_SCAN_NETLIST) $(TOP_PART_NETLIST_FINAL)
+
+top-clock-report-run:
+	for corner in slow fast; do \
+	    $(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report_$$corner \
+	        CORNERS=$$corner CLOCK_DB=$(TOP_RESULTS)/6_final.odb CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef run || exit 1; \
+	done
+
+top-utilization-run:
+	UTILIZATION_DB=$(TOP_RESULTS)/2_floorplan.odb openroad -exit -no_splash -threads 1 scripts/utilization.tcl
+
+top-vt-share-run:
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=6_vt_share \
+	    VT_SHARE_DB=$(TOP_RESULTS)/6_final.odb run
 
 top-early: top-place
 	signoff run signoff/sdf_top.toml --early $(TOP_RESULTS)/3_place.odb

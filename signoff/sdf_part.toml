@@ -111,18 +111,18 @@ name            = "clock_tree_skipped"
 build           = "openroad -exit -no_splash tests/faults/clock_no_tree.tcl"
 command         = "make part-clock-report-run PART_CLOCK_DB=build/sdf_part/results/asap7/sdf_part/base/4_cts.odb PART_CLOCK_SPEF="
 says            = "has no built tree"
-needs           = ["build/sdf_part/results/asap7/sdf_part/base/3_place.odb"]
+needs           = ["build/sdf_part/results/asap7/sdf_part/base/3_place.odb", "build/sdf_part/results/asap7/sdf_part/base/4_cts.odb"]
 
 [[fault]]
 name            = "scan_flop_skipped"
 build           = "openroad -exit -no_splash -no_init tests/faults/scan_skip_flop.tcl"
-command         = "make part-scan-run PART_SCAN_NETLIST=build/faults/scan_skip_flop.v"
+command         = "make part-scan-run"
 says            = "SCAN SHIFT FAIL"
-needs           = ["build/sdf_part/results/asap7/sdf_part/base/3_place.odb"]
+needs           = ["build/sdf_part/results/asap7/sdf_part/base/3_place.odb", "build/sdf_part/results/asap7/sdf_part/base/6_final.v"]
 
 [[fault]]
 name            = "scan_clock_gate_off"
 build           = "openroad -exit -no_splash -no_init tests/faults/scan_gate_off.tcl"
-command         = "make part-scan-run PART_SCAN_NETLIST=build/faults/scan_gate_off.v"
+command         = "make part-scan-run"
 says            = "SCAN SHIFT FAIL"
-needs           = ["build/sdf_part/results/asap7/sdf_part/base/3_place.odb"]
+needs           = ["build/sdf_part/results/asap7/sdf_part/base/3_place.odb", "build/sdf_part/results/asap7/sdf_part/base/6_final.v"]

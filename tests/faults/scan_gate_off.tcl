@@ -4,12 +4,13 @@
 # Ties the enable and test pins of the partition's first clock gate low,
 # so the flops behind it never shift. Every chain still traces from port
 # to port, so only the scan shift simulation can fail, on the chains
-# that pass through those flops. The faulty netlist goes to
-# build/faults/scan_gate_off.v. FAULT_DB and FAULT_NETLIST can name
-# another database and netlist.
+# that pass through those flops.
+# The faulty netlist, written from the placed database, replaces the
+# partition's final netlist, which the scan check reads. FAULT_DB and
+# FAULT_NETLIST can name another database and netlist.
 
 set database [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/sdf_part/results/asap7/sdf_part/base/3_place.odb"}]
-set netlist  [expr {[info exists ::env(FAULT_NETLIST)] ? $::env(FAULT_NETLIST) : "build/faults/scan_gate_off.v"}]
+set netlist  [expr {[info exists ::env(FAULT_NETLIST)] ? $::env(FAULT_NETLIST) : "build/sdf_part/results/asap7/sdf_part/base/6_final.v"}]
 read_db $database
 set block [ord::get_db_block]
 

@@ -4,12 +4,13 @@
 # Joins the scan input of a flop in the middle of the partition's chain
 # 1 to its predecessor's scan input, so that the predecessor drops out
 # of the chain. The scan check must find a scan flop on no chain and a
-# chain one flop shorter than the stitch log says. The faulty netlist
-# goes to build/faults/scan_skip_flop.v. FAULT_DB and FAULT_NETLIST can
-# name another database and netlist.
+# chain one flop shorter than the stitch log says.
+# The faulty netlist, written from the placed database, replaces the
+# partition's final netlist, which the scan check reads. FAULT_DB and
+# FAULT_NETLIST can name another database and netlist.
 
 set database [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/sdf_part/results/asap7/sdf_part/base/3_place.odb"}]
-set netlist  [expr {[info exists ::env(FAULT_NETLIST)] ? $::env(FAULT_NETLIST) : "build/faults/scan_skip_flop.v"}]
+set netlist  [expr {[info exists ::env(FAULT_NETLIST)] ? $::env(FAULT_NETLIST) : "build/sdf_part/results/asap7/sdf_part/base/6_final.v"}]
 read_db $database
 set block [ord::get_db_block]
 
