@@ -46,7 +46,7 @@ valid and truncation bits, and the ``consume`` return.
 
 The figures below come from the top's floorplan settings and scripts, which
 follow the Sundowner-SDF specification, section 7.1. The die is 565.92 x
-221.13 um, with its core inset by one row height at the north and south
+241.11 um, with its core inset by one row height at the north and south
 edges. The partitions step by 189.648 um, so the three columns and the
 channels between them lie at the x positions listed below.
 
@@ -69,9 +69,9 @@ Region         y (um)              Height (um)
 =============  ==================  ===========
 South strip    0 to 4.05           4.05
 South row      4.05 to 95.31       91.26
-Spine          95.31 to 125.28     29.97
-North row      125.28 to 216.54    91.26
-North strip    216.54 to 221.13    4.59
+Spine          95.31 to 145.26     49.95
+North row      145.26 to 236.52    91.26
+North strip    236.52 to 241.11    4.59
 =============  ==================  ===========
 
 Every partition pin is on M5. Seen in the master, the stream pins lie on its
@@ -170,10 +170,14 @@ sorter lists pull it to.
 4.1 Spine
 ---------
 
-Across the 29.97 um spine, M4 has 624 tracks at its 48 nm pitch and M6 has
-468 at its 64 nm pitch, 1,092 in all. About 820 of them are taken as usable
+Across the 49.95 um spine, M4 has 1,040 tracks at its 48 nm pitch and M6 has
+780 at its 64 nm pitch, 1,820 in all. About 1,370 of them are taken as usable
 for long wires, since the cells of the spine need part of M4. A cut may use
-at most 60% of them, 492 tracks. M2 carries the rails and is not counted.
+at most 60% of them, 822 tracks. M2 carries the rails and is not counted.
+The plan's spine of 30 um gave 820 usable tracks and a limit of 492, which
+the sorter lists below overran, and global routing of that floorplan
+overflowed in the spine. The spine was widened to 49.95 um for that
+reason.
 
 The horizontal wires that cross each vertical cut of the spine are planned
 below, one track each. The sorter lists are given at their full width (179
@@ -183,24 +187,20 @@ clock trunks are an allowance of 18 wires.
 =============================  ======  =====  =====  =====  =====  =====  =====  =======
 Cut (x in um)                  Tower   Lists  Cand.  Conf.  Stat.  Other  Total  Share
 =============================  ======  =====  =====  =====  =====  =====  =====  =======
-Column 0 west edge (4.32)      288     0      0      0      0      0      288    35%
-Column 0 east edge (182.30)    288     358    0      24     18     18     706    86%
-Channel 0-1 centre (188.14)    288     358    0      24     18     18     706    86%
-Column 1 west edge (193.97)    288     358    0      24     18     18     706    86%
-Column 1 east edge (371.95)    288     358    66     24     18     18     772    94%
-Channel 1-2 centre (377.78)    288     358    66     24     18     18     772    94%
-Column 2 west edge (383.62)    288     358    66     24     18     18     772    94%
-Column 2 east edge (561.60)    288     0      66     0      0      0      354    43%
+Column 0 west edge (4.32)      288     0      0      0      0      0      288    21%
+Column 0 east edge (182.30)    288     358    0      24     18     18     706    52%
+Channel 0-1 centre (188.14)    288     358    0      24     18     18     706    52%
+Column 1 west edge (193.97)    288     358    0      24     18     18     706    52%
+Column 1 east edge (371.95)    288     358    66     24     18     18     772    56%
+Channel 1-2 centre (377.78)    288     358    66     24     18     18     772    56%
+Column 2 west edge (383.62)    288     358    66     24     18     18     772    56%
+Column 2 east edge (561.60)    288     0      66     0      0      0      354    26%
 =============================  ======  =====  =====  =====  =====  =====  =====  =======
 
-The six inner cuts exceed the limit of 492 tracks. The track count of the
-Sundowner-SDF specification, section 7.4, gives 432 at the worst cut because
-it leaves out the sorter lists, which carry all four 44-bit entries of every
-sorter to the merger. Even if global placement puts each sorter's first
-multiplexer stage beside the sorter, so that about 49 wires of each list
-cross a cut, the cuts at channel 1-2 need 288 + 98 + 66 + 24 + 18 + 18 = 512
-tracks, 62%. The plan as built therefore does not meet the cut limit, and the
-measured figures below decide how far it misses.
+Every cut stays within the limit of 822 tracks. The track count of the
+Sundowner-SDF specification, section 7.4, leaves out the sorter lists, which
+carry all four 44-bit entries of every sorter to the merger, and at 30 um
+the six inner cuts needed 86% to 94% of the usable tracks.
 
 The measured counts are the signal segments of the routed top on each layer
 whose x-range spans the cut inside the spine, read from the routed DEF by

@@ -14,7 +14,9 @@ fault was shown with a concrete failing case, worked through the plan step by
 step, and the plan was then changed. The faults R1 to R11 come from that
 review. The revised plan was reviewed in the same way, which gave S1 to S6.
 The fixes are part of the Sundowner-SDF specification and the Sundowner-SDF
-interface specification.
+interface specification. T1 was found later, by the bus plan's track count
+and the top's first global route, and its fix, a wider spine, has not been
+through a review of its own.
 
 A fault is rated high when legal traffic or a legal reset loses or corrupts
 results, stalls the output or breaks a budget, and medium when it degrades a
@@ -202,3 +204,14 @@ The findings and their fixes are listed below.
      - Partitions write the words into a shadow set, and a commit word makes
        the whole set live in one cycle.
      - ``resets:s6_fabric_reset_mid_traffic`` (passes)
+   * - T1
+     - The plan's track count of the spine leaves out the sorters' lists to
+       the merger, four 44-bit entries each. With them the inner cuts of a
+       30 um spine need 86% to 94% of the usable tracks, against 60%, and
+       the top's global route overflowed in the spine (40,187 at its tenth
+       extra iteration).
+     - high
+     - The spine is 49.95 um and the die 565.92 x 241.11 um; the worst cut
+       needs 56% of the usable tracks.
+     - bus plan track count; the top's global and detailed route (run
+       top_route_1)

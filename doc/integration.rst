@@ -9,7 +9,7 @@ Sundowner-SDF integration notes
 1. Block
 ========
 
-Sundowner-SDF is one hard block of 565.92 x 221.13 um, placed three times on the
+Sundowner-SDF is one hard block of 565.92 x 241.11 um, placed three times on the
 trigger ASIC, one per endcap sector. It sits between the tower builder on the
 west and the link serializer on the east. The block routes signals on M1 to
 M7 and carries its power grid on M8 and M9, which connect to the chip's M9
@@ -27,7 +27,7 @@ South      AHB-Lite, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``,
 =========  ===============================================================
 
 The tower and candidate pins lie within the span of the block's spine, 95 to
-125 um from its south edge, where the tower bus stages are placed. Port
+145 um from its south edge, where the tower bus stages are placed. Port
 names, directions and functions are given in the Sundowner-SDF interface
 specification, section 2.
 

@@ -483,7 +483,7 @@ synchronizer stages stay out of the chains.
 7.1 Die and regions
 -------------------
 
-The die is 565.92 x 221.13 um (2.56:1), between the tower builder on the west
+The die is 565.92 x 241.11 um (2.35:1), between the tower builder on the west
 and the link serializer on the east. Partitions 0 to 2 form the north row in
 orientation R0 and partitions 3 to 5 the south row in MX, so that the record,
 configuration, clock and scan pins of all six face the spine. The master's
@@ -497,15 +497,18 @@ North strip     565.92 x 4.59       stream port registers, stations of streams 0
                                     to 2
 North row       3 x 177.98 x 91.26  partitions 0 to 2, 11.66 um channels between
                                     them
-Spine           565.92 x 29.97      tower stages, result stations, sorters, order
+Spine           565.92 x 49.95      tower stages, result stations, sorters, order
                                     queue, AHB-Lite port, reset control, clock root
 South row       3 x 177.98 x 91.26  partitions 3 to 5, 11.66 um channels between
                                     them
 South strip     565.92 x 4.05       stations of streams 3 to 5
 ==============  ==================  ================================================
 
-The heights add to 4.05 + 91.26 + 29.97 + 91.26 + 4.59 = 221.13 um, with the
-rows on the 0.27 um row grid. Across, the partitions step by 189.648 um, a
+The heights add to 4.05 + 91.26 + 49.95 + 91.26 + 4.59 = 241.11 um, with the
+rows on the 0.27 um row grid. The plan's spine of 30 um could not hold the
+sorters' lists to the merger besides the tower, record and candidate buses
+within 60% of its tracks, and global routing overflowed there, so the spine
+is 49.95 um (Sundowner-SDF bus plan, section 4.1). Across, the partitions step by 189.648 um, a
 multiple of the 0.432 um column grid that keeps every copy's M5 pins on the
 top's tracks, so three partitions and two channels take 557.28 um and leave
 4.32 um at each side. The pins of the south edge (AHB-Lite, clocks, resets
@@ -575,12 +578,13 @@ Candidates        66        spine to the output register at the east edge
 No repeater or station of a top-level bus is placed inside a partition,
 because anything there exists in all six placements. M2 carries rails, so
 horizontal wiring in the spine uses M4 (48 nm pitch) and M6 (64 nm pitch),
-about 1,090 tracks across 30 um, of which about 820 are taken as usable. A
-cut of the spine may use at most 60% of them, 492 tracks. At the worst cut
+about 1,820 tracks across 49.95 um, of which about 1,370 are taken as usable.
+A cut of the spine may use at most 60% of them, 822 tracks. At the worst cut
 the tower bus, candidate bus and configuration bus need 288 + 66 + 24 = 378
-tracks. Adding the status pulses of all six partitions (9 bits each) gives
-432, 53% of the usable tracks. The record buses run from each partition to
-its station and sorter beside it and cross no distant cut.
+tracks, the status pulses of all six partitions 18 more, and the lists of the
+sorters beyond the merger 358 (179 wires each), so 772 with an allowance for
+reset, scan and clock trunks, 56% of the usable tracks. The record buses run
+from each partition to its station and sorter beside it and cross no distant cut.
 
 8. Budgets
 ==========

@@ -56,13 +56,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_LIB_FAST)
 # Floorplan
 # ----------------------------------------------------------------------
 # Two rows of three 177.984 x 91.260 um partitions on a column step of
-# 189.648 um (11.664 um channels), a 29.970 um spine and strips of 4.05
-# um (south) and 4.32 um (north) give rows of 557.280 x 220.590 um. The
-# die adds about 4.3 um at the west and east ends for the tower stages
-# and is a multiple of the 0.432 um column grid wide and of the 0.27 um
-# row height high. The core is inset by one row at the north and south.
-export DIE_AREA            = 0 0 565.920 221.130
-export CORE_AREA           = 0 0.270 565.920 220.860
+# 189.648 um (11.664 um channels), a spine of 49.95 um and strips of 4.05
+# um (south) and 4.32 um (north) give rows of 557.280 x 240.570 um. The
+# spine holds the sorters' lists to the merger besides the tower, record
+# and candidate buses; at 30 um global routing overflowed there. The die
+# adds about 4.3 um at the west and east ends for the tower stages and is
+# a multiple of the 0.432 um column grid wide and of the 0.27 um row
+# height high. The core is inset by one row at the north and south.
+export DIE_AREA            = 0 0 565.920 241.110
+export CORE_AREA           = 0 0.270 565.920 240.840
 export POST_FLOORPLAN_TCL  = $(TOP_HOOKS)/floorplan.tcl
 export IO_CONSTRAINTS      = $(TOP_HOOKS)/pins.tcl
 export MACRO_ROWS_HALO_X   = 1.0

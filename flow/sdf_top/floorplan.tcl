@@ -19,7 +19,7 @@ set die_height [expr {[$die dy] / double($dbu)}]
 # south row 3 to 5 in MX, so that all six face the spine with their
 # record, configuration, clock and scan pins.
 set strip   4.0
-set spine  30.0
+set spine  50.0
 set channel 12.0
 set row_height 0.27
 
