@@ -172,3 +172,9 @@ needs   = ["build/sdf_part/results/asap7/sdf_part/base/1_2_yosys.v", "build/view
 patch   = "tests/faults/reset_x_hreadyout.patch"
 command = "make reset-x-rtl"
 says    = "reset_x_check: FAIL"
+
+# A scan that starts seven cycles early misses the window's last updates,
+# which only the hazards run's full-queue block sends that late.
+[[fault]]
+patch   = "tests/faults/scan_start_early.patch"
+fails   = "bench"

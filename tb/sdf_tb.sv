@@ -1203,6 +1203,35 @@ module sdf_tb;
     return plan;
   endfunction
 
+  // Cluster j sends two updates a cycle to slice (first + j) mod 4 for 32
+  // cycles, cycling through its eight layers of that slice. Its queue then
+  // swings between five and eight entries without a drop, and the last
+  // cycle of each turn allocates entry 7. Energies from 1024 to 2047 set
+  // bit 10 of every new entry's energy sum. The last turn ends in the end
+  // cycle, so its final update is the latest that the scan must still see.
+  function automatic sdf_plan queue_fill_plan(int first);
+    sdf_plan plan;
+    int      slice;
+    int      base;
+    int      index;
+    int      begin_cycle;
+    plan = new();
+    put_seeds(plan, SLICES);
+    for (int j = 0; j < SLICES; j++) begin
+      slice       = (first + j) % SLICES;
+      base        = (slice - j + SLICES) % SLICES;
+      begin_cycle = WINDOW_CYCLES - LAYERS * (SLICES - j);
+      index       = 0;
+      for (int c = begin_cycle; c < begin_cycle + LAYERS; c++)
+        for (int lane = 0; lane < 2; lane++) begin
+          plan.add_cell(c, lane, base + SLICES * index, seed_u(j), seed_v(j),
+                        random.range(1024, 2047), random.range(0, 255));
+          index = (index + 1) % (LAYERS / SLICES);
+        end
+    end
+    return plan;
+  endfunction
+
   // Lane 0 on layer 8 + p and lane 1 on layer 12 + p of cluster 1, in four
   // phases p, outside the lane rules
   function automatic sdf_plan four_apart_plan();
@@ -1328,6 +1357,18 @@ module sdf_tb;
     if (data != 0)
       fail($sformatf("QUEUE_DROPS %0d with eight addresses per slice", data));
     review_result("s1_eight_addresses_coalesce", errors_before);
+
+    // Queues filled to eight entries in every slice, the last up to the
+    // end cycle
+    errors_before = errors;
+    start = cycle + 10;
+    for (int s = 0; s < STREAMS; s++)
+      schedule[s].window(start + ROTATION * s, queue_fill_plan(s));
+    wait_drain();
+    reg_read(REG_QUEUE_DROPS, data, waits);
+    if (data != 0)
+      fail($sformatf("QUEUE_DROPS %0d with queues filled to eight entries", data));
+    review_result("s1_full_queue_to_end_cycle", errors_before);
 
     // Burst of new addresses into one slice on every stream; the next
     // window of each stream must come out clean
