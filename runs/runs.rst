@@ -8,8 +8,10 @@ Sundowner-SDF runs
 
 Each run that decided something has a record in this folder. Timing is at
 the slow corner with 5% OCV and the specified uncertainty, with ideal
-clocks until a clock tree is built. Hold is at the fast corner. Overflow
-and DRC counts need global and detailed routing, which no run has reached.
+clocks until a clock tree is built. Hold is at the fast corner. Figures of
+routed runs come from the sign-off command where it ran, and from the flow
+otherwise. The sign-off figures of the last whole runs are kept in
+``signoff.csv``.
 
 The runs are listed below in order.
 
@@ -21,7 +23,13 @@ part_synth_1    sdf_part  synthesis         n/a         n/a        n/a         n
 part_place_1    sdf_part  detailed place    +159.0      0          -2.1 [1]_   n/a       n/a    42,395 cells, 72.7% at floorplan
 top_place_1     sdf_top   global place      -228        -6.04      +4.4        n/a       n/a    16,518 own logic cells
 top_place_2     sdf_top   detailed place    +34.5       0          +8.9        n/a       n/a    22,251 own cells at synthesis
+part_route_1    sdf_part  GDS, sign-off     +144.2      0          +0.2        0         0      48,205 cells, 53.1% at floorplan
+part_route_2    sdf_part  GDS, sign-off     +136.8      0          +1.9        0         0      47,855 cells; SIGNOFF PASS
+top_route_1     sdf_top   global route      -159.6 [2]_ n/a        +9.9 [2]_   40,187    n/a    30 um spine, stopped
+top_route_2     sdf_top   global route      -73.1       -9.94      -42.8       0         n/a    49.95 um spine; not routed
 ==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
 
 .. [1] At the macro write-address pins, which need 50 ps of hold; left for
    hold repair after the clock tree.
+
+.. [2] After the clock tree, flow estimate.
