@@ -155,6 +155,7 @@ The findings and their fixes are listed below.
        is 5 cycles.
      - ``hazards:s1_two_lanes_clusters_0_4``,
        ``hazards:s1_eight_addresses_coalesce``,
+       ``hazards:s1_full_queue_to_end_cycle``,
        ``hazards:s1_distinct_address_burst`` (pass; the burst shows the
        flag and a nonzero count)
    * - S2
