@@ -25,11 +25,14 @@ top_place_1     sdf_top   global place      -228        -6.04      +4.4        n
 top_place_2     sdf_top   detailed place    +34.5       0          +8.9        n/a       n/a    22,251 own cells at synthesis
 part_route_1    sdf_part  GDS, sign-off     +144.2      0          +0.2        0         0      48,205 cells, 53.1% at floorplan
 part_route_2    sdf_part  GDS, sign-off     +136.8      0          +1.9        0         0      47,855 cells; SIGNOFF PASS
-top_route_1     sdf_top   global route      -159.6 [2]_ n/a        +9.9 [2]_   40,187    n/a    30 um spine, stopped
-top_route_2     sdf_top   global route      -73.1       -9.94      -42.8       0         n/a    49.95 um spine; not routed
+top_route_1     sdf_top   global route      -159.6      n/a        +9.9 [2]_   40,187    n/a    30 um spine, stopped
+top_route_2     sdf_top   global route      -73.1       -9.94      -42.8       17 [3]_   n/a    49.95 um spine; not routed
 ==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
 
 .. [1] At the macro write-address pins, which need 50 ps of hold; left for
    hold repair after the clock tree.
 
-.. [2] After the clock tree, flow estimate.
+.. [2] WNS and hold after the clock tree, flow estimate.
+
+.. [3] None before timing repair; 17 cells after the repair's incremental
+   route, which stopped with GRT-0232.

@@ -28,9 +28,11 @@ top's mean                             -29.2 to -1.4 ps (fast)
 Hold buffers after the tree            7,813
 Setup WNS after the tree               -107.5 ps (``scan_out[0]``, from
                                        partition 0 across the die)
-Global route overflow                  0, after 15 extra iterations
+Global route overflow                  0 after 15 extra iterations
                                        (160 at the fifteenth, over the
-                                       west column of the north row)
+                                       west column of the north row);
+                                       17 cells after the repair's
+                                       incremental route (GRT-0232)
 Usage M2 / M3 / M4 / M5 / M6 / M7      29.6 / 14.5 / 28.7 / 8.8 / 20.4 /
                                        2.0%
 Setup after global-route repair        WNS -73.1 ps, TNS -9.94 ns,
@@ -52,7 +54,23 @@ the repair could not move them:
    [WARNING RSZ-0062] Unable to repair all setup violations.
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
-The incremental global route after the repair had not finished after more
-than 25 minutes when this record was written, and detailed routing, fill,
-the final report, the GDS, the top's sign-off run and flat timing were not
-reached in this pass.
+The incremental global route after the repair then ran for 74 minutes and
+stopped with 17 overflowed cells, 16 of them at the west end of the spine
+next to the south row's north-west corner (x 1 to 6 um, y 94 to 95 um),
+where the tower bus's west stage and its input pins meet the partition's
+edge, and one at x 490 um:
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+       comment: capacity:27 usage:30 overflow:3
+       bbox = (3.4200, 94.6200) - (3.9900, 95.1900) on Layer -
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Elapsed time: 1:14:36[h:]min:sec.
+
+The repair's buffers and resized cells there took the last tracks at the
+corner. The next run needs room at the spine's west end (the tower stage
+kept clear of the partition's corner, or a blockage for repair cells
+there) and a fix for the stream-3 port paths before it goes on to detailed
+routing. Detailed routing, fill, the final report, the GDS, the top's
+sign-off run and flat timing were not reached in this pass.

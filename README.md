@@ -125,7 +125,8 @@ scan chains are traced and shifted in simulation, its clock tree and VT mix
 are reported, and every register file has a leaf clock buffer of its own.
 The four-state reset simulation passes on the RTL and on both synthesized
 netlists. The RTL is frozen. The top is floorplanned on a widened spine,
-placed, clock-tree built and globally routed without overflow.
+placed, clock-tree built and globally routed without overflow before
+timing repair.
 
 Open, each listed in `signoff/pending`, a run record or below with its
 figure:
@@ -135,8 +136,9 @@ figure:
   the spine was widened to 49.95 um; on it, global routing converged, but
   setup fails by 73 ps (947 endpoints, worst at the stream-3 port
   registers) and hold by 43 ps at the result stations' record registers,
-  and the incremental route after repair did not end within this pass
-  (run top_route_2). Flat timing, the bus plan's measured tracks and
+  and the incremental route after that repair stopped with 17 overflowed
+  cells at the spine's west end, where the tower input stage meets the
+  south row's corner (run top_route_2). Flat timing, the bus plan's measured tracks and
   segment slacks, the top's clock report and scan shift simulation, and
   the reset simulation on the final netlists all need the routed top.
 - The top's mutant bar: 25 of 30 against 26 (`signoff/pending`). Mutant 12
