@@ -25,7 +25,7 @@ from collections import defaultdict
 # written, so the checkout stays clean.
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from stream_latency import CheckError, expand, module_bits, read_verilog
+from stream_latency import CheckError, Graph, expand, module_bits, read_verilog
 
 PROJECT_ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -241,24 +241,13 @@ class Instance:
         self.pins = pins
 
 
-class Design:
+# The nets are joined with the stream latency check's union-find.
+class Design(Graph):
     def __init__(self):
-        self.parent = {}
+        super().__init__()
         self.instances = []
         self.used_cells = set()
         self.physical_only = set()
-
-    def find(self, net):
-        self.parent.setdefault(net, net)
-        root = net
-        while self.parent[root] != root:
-            root = self.parent[root]
-        while self.parent[net] != root:
-            self.parent[net], net = root, self.parent[net]
-        return root
-
-    def join(self, first, second):
-        self.parent[self.find(first)] = self.find(second)
 
 
 def elaborate(modules, library, top):
