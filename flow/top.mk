@@ -35,7 +35,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
     DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-views top-estimate top-synth top-floorplan top-place top-cts top-grt top-route top-final \
-        top-final-checks top-scan-run top-clock-report-run top-utilization-run top-vt-share-run \
+        top-eco-run top-final-checks top-scan-run top-clock-report-run top-utilization-run top-vt-share-run \
         top-stream-latency top-early top-clean
 
 # ----------------------------------------------------------------------
@@ -111,8 +111,17 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/top-route.hash $(TOP_RESULTS)/4_cts.od
 	$(TOP_ORFS) clean_route
 	$(TOP_ORFS) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+# The timing ECO reads the filled database and alone writes 5_route.odb,
+# so that a failed ECO leaves no routed database that looks finished.
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/top-eco.hash $(TOP_RESULTS)/5_3_fillcell.odb
+	$(MAKE) --no-print-directory top-eco-run
+
+top-eco-run:
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/sdf_top/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_IN=5_3_fillcell.odb ECO_REPORT=$(TOP_WORK)/reports/asap7/sdf_top/base/5_4_eco.rpt run
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/top-final.hash $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) clean_finish
@@ -183,15 +192,18 @@ HASH_top-cts   = $(TOP_RESULTS)/3_place.odb $(TOP_PART_VIEWS)/sdf_part_slow.lib 
                  $(TOP_HOOKS_DIR)/pre_cts.tcl $(TOP_HOOKS_DIR)/post_cts.tcl $(TOP_HOOKS_DIR)/clock_report.tcl \
                  $(TOP_HOOKS_DIR)/view_check.tcl
 HASH_top-route = $(TOP_STAMPS)/top-cts.hash $(TOP_HOOKS_DIR)/post_global_route.tcl
-HASH_top-final = $(TOP_STAMPS)/top-route.hash $(TOP_HOOKS_DIR)/pre_final_report.tcl $(TOP_PART_GDS)
+HASH_top-eco   = $(TOP_STAMPS)/top-route.hash $(TOP_HOOKS_DIR)/route_eco.tcl constraints/sdf_top.sdc
+HASH_top-final = $(TOP_STAMPS)/top-eco.hash $(TOP_HOOKS_DIR)/pre_final_report.tcl $(TOP_PART_GDS)
 
 SETTINGS_top-views = echo '$(TOP_PART_DB) $(TOP_PART_TREE)'
 SETTINGS_top-cts   = $(call top_config_section,Clock tree and repair); echo '$(TOOL_VERSIONS)'
 SETTINGS_top-route = $(call top_config_section,Routing)
+SETTINGS_top-eco   = $(call top_config_section,Routing)
 SETTINGS_top-final = $(call top_config_section,Final report and GDS)
 
 $(TOP_STAMPS)/top-route.hash: $(TOP_STAMPS)/top-cts.hash
-$(TOP_STAMPS)/top-final.hash: $(TOP_STAMPS)/top-route.hash
+$(TOP_STAMPS)/top-eco.hash: $(TOP_STAMPS)/top-route.hash
+$(TOP_STAMPS)/top-final.hash: $(TOP_STAMPS)/top-eco.hash
 
 $(TOP_STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)

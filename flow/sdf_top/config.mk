@@ -102,6 +102,22 @@ export TOP_SDC               := $(SDC_FILE)
 # ----------------------------------------------------------------------
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+# Global routing assigns layers by resistance. Without it, the long nets
+# of the spine and of the strips took M2 and M4 (46 and 20 ohm/um against
+# 12 on M6 and M7): on the clocked top of run top_route_2 the router's
+# parasitics gave setup -414.6 ps over 3,111 endpoints (the clock-domain
+# reset's fan-out had one stage of 423 ps) and hold -128.3 ps (a clock
+# leaf net of 190 ps); with it, -87.0 ps over 218 endpoints and -35.8 ps,
+# before any repair. Critical-net layer assignment alone
+# (-critical_nets_percentage 20) made it worse (-542.5 ps).
+export ENABLE_RESISTANCE_AWARE = 1
+# The flow's repair after global routing reroutes every net it changes.
+# In run top_route_3 that stopped the stage after 18 minutes with a heap
+# underflow in the router's 3D maze (GRT-0183, on a repaired net across
+# partition 1), and in run top_route_2 the reroute after repair ran 74
+# minutes into overflow (GRT-0232). Timing is repaired after the tree
+# and again on the routed database (route_eco.tcl), not here.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/post_global_route.tcl
 
 # ----------------------------------------------------------------------

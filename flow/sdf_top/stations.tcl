@@ -48,6 +48,53 @@ set south_rows [lmap entry [lsort -integer -decreasing -index 0 $south_rows] {li
 set spine_rows [lmap entry [lsort -integer -index 0 $spine_rows] {lindex $entry 1}]
 
 # ----------------------------------------------------------------------
+# End channels
+# ----------------------------------------------------------------------
+# West of the west column and east of the east column, the row pieces
+# beside the partitions are 3.3 um wide once the halo is cut. Cells there
+# can only be reached through the few vertical tracks of that strip: in
+# run top_route_2 the repair's buffers at the spine's west end, by the
+# south row's corner, overflowed the incremental global route
+# (GRT-0232). Those row pieces and their end caps are removed, so that
+# nothing is placed there; the spine and the north and south strips keep
+# their full-width rows. (Placement blockages would serve, but the global
+# placer counts every blockage's area into each region's utilization.)
+set west_edge 1.0e12
+set east_edge -1.0e12
+dict for {index inst} $partitions {
+    set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
+    set east_edge [expr {max($east_edge, [[$inst getBBox] xMax])}]
+}
+set end_rows {}
+set end_spans [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $west_edge || [$box xMin] >= $east_edge} {
+        lappend end_rows $row
+        dict lappend end_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set end_cells 0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $west_edge && [$box xMin] < $east_edge} continue
+    if {![dict exists $end_spans [$box yMin]]} continue
+    foreach span [dict get $end_spans [$box yMin]] {
+        lassign $span x0 x1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1} {
+            odb::dbInst_destroy $inst
+            incr end_cells
+            break
+        }
+    }
+}
+foreach row $end_rows {
+    odb::dbRow_destroy $row
+}
+utl::info FLW 9117 "removed [llength $end_rows] row pieces and $end_cells end caps in the end channels"
+
+# ----------------------------------------------------------------------
 # Row occupancy
 # ----------------------------------------------------------------------
 # Taps and end caps are already placed, so every flop takes the free
