@@ -111,7 +111,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/top-route.hash $(TOP_RESULTS)/4_cts.od
 	$(TOP_ORFS) clean_route
 	$(TOP_ORFS) do-5_1_grt
 
-$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/top-droute.hash $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # The timing ECO reads the filled database and alone writes 5_route.odb,
@@ -192,17 +192,20 @@ HASH_top-cts   = $(TOP_RESULTS)/3_place.odb $(TOP_PART_VIEWS)/sdf_part_slow.lib 
                  $(TOP_HOOKS_DIR)/pre_cts.tcl $(TOP_HOOKS_DIR)/post_cts.tcl $(TOP_HOOKS_DIR)/clock_report.tcl \
                  $(TOP_HOOKS_DIR)/view_check.tcl
 HASH_top-route = $(TOP_STAMPS)/top-cts.hash $(TOP_HOOKS_DIR)/post_global_route.tcl
-HASH_top-eco   = $(TOP_STAMPS)/top-route.hash $(TOP_HOOKS_DIR)/route_eco.tcl constraints/sdf_top.sdc
+HASH_top-droute = $(TOP_STAMPS)/top-route.hash
+HASH_top-eco   = $(TOP_STAMPS)/top-droute.hash $(TOP_HOOKS_DIR)/route_eco.tcl constraints/sdf_top.sdc
 HASH_top-final = $(TOP_STAMPS)/top-eco.hash $(TOP_HOOKS_DIR)/pre_final_report.tcl $(TOP_PART_GDS)
 
 SETTINGS_top-views = echo '$(TOP_PART_DB) $(TOP_PART_TREE)'
 SETTINGS_top-cts   = $(call top_config_section,Clock tree and repair); echo '$(TOOL_VERSIONS)'
 SETTINGS_top-route = $(call top_config_section,Routing)
-SETTINGS_top-eco   = $(call top_config_section,Routing)
+SETTINGS_top-droute = $(call top_config_section,Detailed routing)
+SETTINGS_top-eco   = $(call top_config_section,Detailed routing)
 SETTINGS_top-final = $(call top_config_section,Final report and GDS)
 
 $(TOP_STAMPS)/top-route.hash: $(TOP_STAMPS)/top-cts.hash
-$(TOP_STAMPS)/top-eco.hash: $(TOP_STAMPS)/top-route.hash
+$(TOP_STAMPS)/top-droute.hash: $(TOP_STAMPS)/top-route.hash
+$(TOP_STAMPS)/top-eco.hash: $(TOP_STAMPS)/top-droute.hash
 $(TOP_STAMPS)/top-final.hash: $(TOP_STAMPS)/top-eco.hash
 
 $(TOP_STAMPS)/%.hash: FORCE

@@ -121,6 +121,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/post_global_route.tcl
 
 # ----------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------
+# In run top_route_3 the router was down to 36 violations at its 15th
+# iteration and then held 45 from the 20th, all at the west edge of the
+# record regions of column 2, at 3 to 5 minutes an iteration. The stock
+# limit of 64 iterations would have taken three more hours for them.
+export DETAILED_ROUTE_END_ITERATION = 16
+
+# ----------------------------------------------------------------------
 # Final report and GDS
 # ----------------------------------------------------------------------
 # The partition's routed GDS is merged in. Its register files are the
