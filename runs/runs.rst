@@ -27,6 +27,8 @@ part_route_1    sdf_part  GDS, sign-off     +144.2      0          +0.2        0
 part_route_2    sdf_part  GDS, sign-off     +136.8      0          +1.9        0         0      47,855 cells; SIGNOFF PASS
 top_route_1     sdf_top   global route      -159.6      n/a        +9.9 [2]_   40,187    n/a    30 um spine, stopped
 top_route_2     sdf_top   global route      -73.1       -9.94      -42.8       17 [3]_   n/a    49.95 um spine; not routed
+top_route_3     sdf_top   detailed route    -229.2      -59.88     -57.6       0         36     resistance-aware layers; ECO
+                                          [4]_                                           [5]_   stopped (RSZ-0074); no GDS
 ==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
 
 .. [1] At the macro write-address pins, which need 50 ps of hold; left for
@@ -36,3 +38,8 @@ top_route_2     sdf_top   global route      -73.1       -9.94      -42.8       1
 
 .. [3] None before timing repair; 17 cells after the repair's incremental
    route, which stopped with GRT-0232.
+
+.. [4] Extracted from the routed database before the ECO's repair.
+
+.. [5] Router violations left at its 16th iteration, at the west edge of
+   column 2's record regions.

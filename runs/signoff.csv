@@ -16,3 +16,9 @@ sdf_part,setup_slack_ns,0.136751
 sdf_part,synth_cells,44018
 sdf_part,timed_endpoints,28230
 sdf_part,wire_length_um,279050
+sdf_top,bench_cycles,1784
+sdf_top,bench_event_interval,25
+sdf_top,bench_event_latency,176
+sdf_top,bench_event_latency_last_cell,311
+sdf_top,bench_tower_latency,2
+sdf_top,synth_cells,22391

@@ -178,3 +178,42 @@ says    = "reset_x_check: FAIL"
 [[fault]]
 patch   = "tests/faults/scan_start_early.patch"
 fails   = "bench"
+
+# A partition left unplaced in the floorplan must stop the utilization
+# report.
+[[fault]]
+name    = "partition_unplaced"
+build   = "openroad -exit -no_splash tests/faults/clock_partition_unplaced.tcl"
+command = "make -f flow/top.mk top-utilization-run"
+says    = "unplaced or outside the core"
+needs   = ["build/sdf_top/results/asap7/sdf_top/base/2_floorplan.odb"]
+
+# Views written from the placed partition carry no clock insertion delay.
+[[fault]]
+name    = "views_ideal_clock"
+build   = "bash tests/faults/views_ideal_clock.sh"
+command = "tclsh flow/sdf_top/view_check.tcl build/sdf_top/part_views/sdf_part_slow.lib build/sdf_top/part_views/sdf_part_fast.lib"
+says    = "which a partition with its clock tree cannot have"
+needs   = ["build/sdf_part/results/asap7/sdf_part/base/3_place.odb"]
+
+# Scan chains of the final netlist
+[[fault]]
+name    = "scan_sync_in_chain"
+build   = "openroad -exit -no_splash -no_init tests/faults/scan_sync_in_chain.tcl"
+command = "make top-scan-run"
+says    = "chain 7 holds u_ready_sync.stage1"
+needs   = ["build/sdf_top/results/asap7/sdf_top/base/6_final.odb", "build/sdf_top/results/asap7/sdf_top/base/6_final.v", "build/sdf_part/results/asap7/sdf_part/base/6_final.v"]
+
+[[fault]]
+name    = "scan_mixed_clock"
+build   = "openroad -exit -no_splash -no_init tests/faults/scan_mixed_clock.tcl"
+command = "make top-scan-run"
+says    = "chain 6 mixes the clocks clk, hclk"
+needs   = ["build/sdf_top/results/asap7/sdf_top/base/6_final.odb", "build/sdf_top/results/asap7/sdf_top/base/6_final.v", "build/sdf_part/results/asap7/sdf_part/base/6_final.v"]
+
+[[fault]]
+name    = "scan_sync_end"
+build   = "openroad -exit -no_splash -no_init tests/faults/scan_sync_end.tcl"
+command = "make top-scan-run"
+says    = "chain 6 is broken, it reaches the non-scan flop"
+needs   = ["build/sdf_top/results/asap7/sdf_top/base/6_final.odb", "build/sdf_top/results/asap7/sdf_top/base/6_final.v", "build/sdf_part/results/asap7/sdf_part/base/6_final.v"]

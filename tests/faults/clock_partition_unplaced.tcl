@@ -1,11 +1,11 @@
 # ======================================================================
 # clock_partition_unplaced.tcl  Deliberate test bug: one partition unplaced
 # ======================================================================
-# Takes the first partition of the top's floorplan out of its place, so
-# that the top's utilization counts five macros. The utilization report
-# must then fail.
+# Marks the first partition of the top's floorplan unplaced and writes
+# the database back in place. The utilization report must then fail on
+# an unplaced partition. FAULT_DB can name another database.
 
-set database build/sdf_top/results/asap7/sdf_top/base/2_floorplan.odb
+set database [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/sdf_top/results/asap7/sdf_top/base/2_floorplan.odb"}]
 read_db $database
 set block [ord::get_db_block]
 

@@ -3,8 +3,9 @@
 # flat_spef_drop.tcl  Deliberate test bug: partition SPEF missing one net
 # ======================================================================
 # Copies the partition SPEF without the parasitics of one net (by default
-# the stream input cs_word0[0]). Flat timing with this copy must stop
-# with a loaded net that lacks parasitics and exit nonzero.
+# the stream input cs_word0[0]). OUT may be IN, to damage the file in
+# place. Flat timing with this copy must stop with a loaded net that
+# lacks parasitics and exit nonzero.
 
 if {[llength $argv] < 2 || [llength $argv] > 3} {
     puts stderr "usage: tclsh tests/faults/flat_spef_drop.tcl IN.spef OUT.spef \[NET\]"

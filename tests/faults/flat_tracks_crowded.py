@@ -2,42 +2,60 @@
 # ======================================================================
 # flat_tracks_crowded.py  Deliberate test bug: spine crowded past 60%
 # ======================================================================
-# Writes a routed top-level DEF with the six partitions in place and 520
-# tower-bus wires on M4 and M6 across the full spine, 63% of the usable
-# tracks at every cut. The track count of the bus plan must then fail.
+# Adds 520 routed tower-bus wires on M4 and M6 along the whole spine of
+# the top's routed DEF, in place. Against 820 usable tracks that is 63%
+# of every spine cut before the design's own wires, so the track count
+# of the bus plan must fail. The spine lies between the two partition
+# rows, as the track count finds it.
 
+import re
 import sys
 
-if len(sys.argv) != 2:
-    sys.exit("usage: python3 tests/faults/flat_tracks_crowded.py OUT.def")
-
-dbu = 1000
-partitions = [(4320, 125280, "N"), (193968, 125280, "N"), (383616, 125280, "N"),
-              (4320, 4050, "FS"), (193968, 4050, "FS"), (383616, 4050, "FS")]
+if len(sys.argv) not in (2, 3):
+    sys.exit("usage: python3 tests/faults/flat_tracks_crowded.py DEF [PART_CONFIG]")
+path = sys.argv[1]
+config = sys.argv[2] if len(sys.argv) == 3 else "flow/sdf_part/config.mk"
 wires = 520
 
-lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN sdf_top ;",
-         f"UNITS DISTANCE MICRONS {dbu} ;", "DIEAREA ( 0 0 ) ( 565920 221130 ) ;"]
+# Partition height
+with open(config) as file:
+    area = re.search(r"^export\s+DIE_AREA\s*=\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", file.read(), re.M)
+if not area:
+    sys.exit(f"flat_tracks_crowded: no DIE_AREA in {config}")
+height = float(area.group(4)) - float(area.group(2))
 
-lines.append(f"COMPONENTS {len(partitions) + 2 * wires} ;")
-for index, (x, y, orient) in enumerate(partitions):
-    lines.append(f"    - u_part\\[{index}\\] sdf_part + FIXED ( {x} {y} ) {orient} ;")
-for bit in range(wires):
-    y = 96000 + bit * 54
-    lines.append(f"    - u_tower_west.tower_out\\[{bit}\\]$_SDFF_PN0_ SDFHx1_ASAP7_75t_L + PLACED ( 2000 {y} ) N ;")
-    lines.append(f"    - u_tower_east.tower_out\\[{bit}\\]$_SDFF_PN0_ SDFHx1_ASAP7_75t_L + PLACED ( 562000 {y} ) N ;")
-lines.append("END COMPONENTS")
+# Die and partition rows
+with open(path) as file:
+    text = file.read()
+units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+count = re.search(r"^NETS (\d+) ;", text, re.M)
+if not (units and die and count) or "\nEND NETS" not in text:
+    sys.exit(f"flat_tracks_crowded: {path} lacks UNITS, DIEAREA or NETS")
+dbu = int(units.group(1))
+rows = sorted(int(y) for y in re.findall(r"-\s+\S+\s+sdf_part\s+\+\s+\w+\s+\(\s*-?\d+\s+(-?\d+)\s*\)", text))
+if len(rows) != 6:
+    sys.exit(f"flat_tracks_crowded: {path} places {len(rows)} partitions, not 6")
+spine_bottom = rows[2] + round(height * dbu)
+spine_top = rows[3]
+if spine_top <= spine_bottom:
+    sys.exit(f"flat_tracks_crowded: no spine between the rows of {path}")
 
-lines.append(f"NETS {wires} ;")
+# Crowding wires, spread evenly across the spine
+west = int(die.group(1))
+east = int(die.group(3))
+pitch = (spine_top - spine_bottom) / (wires + 1)
+nets = []
 for bit in range(wires):
-    y = 96000 + bit * 54
+    y = spine_bottom + round((bit + 1) * pitch)
     layer = "M4" if bit % 2 else "M6"
-    lines.append(f"    - tower_mid\\[{bit}\\] ( u_tower_west.tower_out\\[{bit}\\]$_SDFF_PN0_ QN )"
-                 f" ( u_tower_east.tower_out\\[{bit}\\]$_SDFF_PN0_ D ) + USE SIGNAL")
-    lines.append(f"      + ROUTED {layer} ( 2000 {y} ) ( 562000 * ) ;")
-lines.append("END NETS")
-lines.append("END DESIGN")
+    nets.append(f"    - u_tower_west.crowded\\[{bit}\\] + USE SIGNAL\n"
+                f"      + ROUTED {layer} ( {west} {y} ) ( {east} * ) ;\n")
 
-with open(sys.argv[1], "w") as file:
-    file.write("\n".join(lines) + "\n")
-print(f"flat_tracks_crowded: {sys.argv[1]} holds {wires} spine wires at every cut")
+text = text[:count.start()] + f"NETS {int(count.group(1)) + wires} ;" + text[count.end():]
+end = text.index("\nEND NETS") + 1
+text = text[:end] + "".join(nets) + text[end:]
+with open(path, "w") as file:
+    file.write(text)
+print(f"flat_tracks_crowded: {wires} tower wires added across the spine of {path}, "
+      f"{spine_bottom / dbu:.3f} to {spine_top / dbu:.3f} um")

@@ -3,13 +3,14 @@
 # ======================================================================
 # Moves the first flop of the top's hclk chain 7 to the head of chain 6,
 # which holds clk flops. The scan check must fail on the mixed clocks in
-# the trace and on the wrong bits in the simulation, where only clk
-# pulses while chain 6 shifts. The faulty netlist goes to
-# build/faults/scan_mixed_clock.v. FAULT_DB and FAULT_NETLIST can name
-# another database and netlist.
+# the trace and again in the simulation, where only clk pulses while
+# chain 6 shifts, so the hclk flop at its head passes no bit on. The
+# faulty netlist, written from the final database, replaces the top's
+# final netlist, which the scan check reads. FAULT_DB and FAULT_NETLIST
+# can name another database and netlist.
 
-set database [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/sdf_top/results/asap7/sdf_top/base/3_place.odb"}]
-set netlist  [expr {[info exists ::env(FAULT_NETLIST)] ? $::env(FAULT_NETLIST) : "build/faults/scan_mixed_clock.v"}]
+set database [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/sdf_top/results/asap7/sdf_top/base/6_final.odb"}]
+set netlist  [expr {[info exists ::env(FAULT_NETLIST)] ? $::env(FAULT_NETLIST) : "build/sdf_top/results/asap7/sdf_top/base/6_final.v"}]
 read_db $database
 set block [ord::get_db_block]
 

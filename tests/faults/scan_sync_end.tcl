@@ -4,11 +4,12 @@
 # Drives the top's scan_out[6] from the first stage of the trigger reset
 # synchronizer instead of the last flop of chain 6. The scan check must
 # find chain 6 broken at that asynchronously reset stage and its flops
-# on no chain. The faulty netlist goes to build/faults/scan_sync_end.v.
-# FAULT_DB and FAULT_NETLIST can name another database and netlist.
+# on no chain. The faulty netlist, written from the final database,
+# replaces the top's final netlist, which the scan check reads. FAULT_DB
+# and FAULT_NETLIST can name another database and netlist.
 
-set database [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/sdf_top/results/asap7/sdf_top/base/3_place.odb"}]
-set netlist  [expr {[info exists ::env(FAULT_NETLIST)] ? $::env(FAULT_NETLIST) : "build/faults/scan_sync_end.v"}]
+set database [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/sdf_top/results/asap7/sdf_top/base/6_final.odb"}]
+set netlist  [expr {[info exists ::env(FAULT_NETLIST)] ? $::env(FAULT_NETLIST) : "build/sdf_top/results/asap7/sdf_top/base/6_final.v"}]
 read_db $database
 set block [ord::get_db_block]
 

@@ -4,12 +4,12 @@
 # Makes the first stage of the top's u_ready_sync a scan flop and puts
 # it at the head of chain 7, as a scan swap that missed the synchronizer
 # would. The chain still shifts, so the scan check must fail on the
-# synchronizer stage by name. The faulty netlist goes to
-# build/faults/scan_sync_in_chain.v. FAULT_DB and FAULT_NETLIST can name
-# another database and netlist.
+# synchronizer stage by name. The faulty netlist, written from the final
+# database, replaces the top's final netlist, which the scan check reads.
+# FAULT_DB and FAULT_NETLIST can name another database and netlist.
 
-set database [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/sdf_top/results/asap7/sdf_top/base/3_place.odb"}]
-set netlist  [expr {[info exists ::env(FAULT_NETLIST)] ? $::env(FAULT_NETLIST) : "build/faults/scan_sync_in_chain.v"}]
+set database [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/sdf_top/results/asap7/sdf_top/base/6_final.odb"}]
+set netlist  [expr {[info exists ::env(FAULT_NETLIST)] ? $::env(FAULT_NETLIST) : "build/sdf_top/results/asap7/sdf_top/base/6_final.v"}]
 read_db $database
 set block [ord::get_db_block]
 
@@ -35,20 +35,27 @@ set stage [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_
 [$stage findITerm QN]  connect $output
 [$stage findITerm SE]  connect [[$block findBTerm scan_en] getNet]
 
-# Head of chain 7, behind the port buffer if there is one
-set head [[$block findBTerm "scan_in\[7\]"] getNet]
-foreach iterm [$head getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-        set head [[$inst findITerm Y] getNet]
+# Scan input that a net feeds, directly or through port and repair buffers
+proc first_scan_input {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return $iterm
+        }
     }
-}
-foreach iterm [$head getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-        $iterm disconnect
-        $iterm connect $output
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            return [first_scan_input [[$inst findITerm Y] getNet]]
+        }
     }
+    error "scan_sync_in_chain: [$net getName] feeds no scan input"
 }
+
+# Head of chain 7
+set first [first_scan_input [[$block findBTerm "scan_in\[7\]"] getNet]]
+set head  [$first getNet]
+$first disconnect
+$first connect $output
 [$stage findITerm SI] connect $head
 
 file mkdir [file dirname $netlist]

@@ -13,12 +13,13 @@ east through exactly two flop stages.
 
 ![Top level after its clock tree: six partitions in two rows, the spine between them](runs/top_cts.png)
 
-The picture is the top after its clock tree (run top_route_2): the stream
+The picture is the top after its clock tree (run top_route_2; run
+top_route_3 is on the same floorplan with the end channels emptied): the stream
 stations in the strips, the tower stages at both ends of the spine, the
 record regions beside each partition's record pins and the host region
 over the west channel. The routed partition is in `runs/part_final.png`
 (run part_route_2). The figures and pictures in this README come from the
-RTL, constraints and flow of commit 012e902, except the partition's, which
+RTL, constraints and flow of commit 012e902 (the top_route_3 figures from commit 4c3882e and the two after it), except the partition's, which
 come from commit 152fa23 with the flow changes listed in its run record;
 each record in `runs/` describes its run.
 
@@ -31,8 +32,8 @@ measured it; `runs/runs.rst` lists the runs and their records.
 |---|---|---|---|
 | Partition sign-off at its own level | SIGNOFF PASS | SIGNOFF PASS, 28 checks | part_route_2 |
 | Trigger clock, partition (slow / fast corner, 5% OCV, 30 ps) | 1.0 GHz, slack >= 0 | setup +136.8 ps, hold +1.9 ps, both modes, three corners | part_route_2 |
-| Trigger clock, top | 1.0 GHz, slack >= 0 | -73.1 ps setup (TNS -9.94 ns), -42.8 ps hold at global route: open | top_route_2 |
-| Top routed, GDS, sign-off run | SIGNOFF PASS | not reached in this pass: open | top_route_2 |
+| Trigger clock, top | 1.0 GHz, slack >= 0 | -229.2 ps setup (TNS -59.88 ns), -57.6 ps hold, extracted after detailed route, before the ECO's repair: open | top_route_3 |
+| Top routed, GDS, sign-off run | SIGNOFF PASS | routed in detail with 36 router violations; ECO stopped (RSZ-0074), no GDS; function checks only (mutants open): open | top_route_3 |
 | Flat timing, both levels | slack >= 0 | not run (needs the routed top): open | |
 | Event interval, sustained workload | <= 25 cycles | 25.00 | bench `workload` |
 | End cycle to last candidate word | <= 200 cycles | 176; 196 for six windows starting in one cycle | bench, all runs |
@@ -82,8 +83,8 @@ simulation through every chain, clock insertion and skew, utilization, VT
 share, flat timing of both levels with all six partition copies, the bus
 plan's track count and the four-state reset simulation on the RTL and on
 the synthesized and final netlists. It has not yet run to its end in one go: the partition's part of it takes
-about 90 minutes on 15 cores, and the top's route did not finish in this
-pass.
+about 90 minutes on 15 cores, and the top's timing ECO stops (run
+top_route_3).
 Other targets: `make part-final`, `make top-final`, `make top-views`,
 `make flat-timing`.
 
@@ -131,16 +132,25 @@ timing repair.
 Open, each listed in `signoff/pending`, a run record or below with its
 figure:
 
-- The top is not routed, has no GDS and has had no whole sign-off run. Its
-  global route on the plan's 30 um spine overflowed (run top_route_1), so
-  the spine was widened to 49.95 um; on it, global routing converged, but
-  setup fails by 73 ps (947 endpoints, worst at the stream-3 port
-  registers) and hold by 43 ps at the result stations' record registers,
-  and the incremental route after that repair stopped with 17 overflowed
-  cells at the spine's west end, where the tower input stage meets the
-  south row's corner (run top_route_2). Flat timing, the bus plan's measured tracks and
-  segment slacks, the top's clock report and scan shift simulation, and
-  the reset simulation on the final netlists all need the routed top.
+- The top is routed in detail but has no final database, GDS or layout
+  sign-off run (run top_route_3). Global routing now assigns layers by
+  resistance, which took the router's setup estimate from -414.6 to
+  -87.0 ps on the same database, and converged with no overflow. The
+  router left 36 violations at the west edge of column 2's record
+  regions after its 16 iterations. Extracted, the routed top misses setup
+  by 229.2 ps (TNS -59.88 ns, mostly result station to sorter paths that
+  carry hold buffers from the tree stage) and hold by 57.6 ps. The timing
+  ECO on the routed database (`flow/sdf_top/route_eco.tcl`) stopped in its
+  setup repair with RSZ-0074, since the resizer rebuilds changed nets from
+  incomplete global routes. On the globally routed database the same
+  repair had taken setup from -158.7 to -15.9 ps. The top's clock tree
+  spreads its `clk` registers over 115 ps (152 ps at global route), which
+  drives the hold buffer count (8,602). Flat timing, the bus plan's
+  measured tracks and segment slacks, the top's clock report and scan
+  shift simulation, and the reset simulation on the final netlists all
+  need the final top. Only the sign-off command's function checks ran on
+  the top: lock, design, bench, coverage, goals and size pass, and
+  mutants is open.
 - The top's mutant bar: 25 of 30 against 26 (`signoff/pending`). Mutant 12
   (a configuration shadow register without its reset) is left undecided
   by the equivalence proof within its limit and cannot show at a port,
@@ -164,6 +174,12 @@ figure:
   against 26,000 and the top 22,251 of its own against 14,000, within the
   specification's cell limits.
 - The widened spine (design review T1) has not had a review of its own.
+- The top's scan faults are wired against the final netlist and were seen
+  to fail only on a netlist written from the globally routed database.
+  The scan shift simulation builds the partition's Verilator library
+  twice at once and failed one run in five with a linker error. The bus
+  plan's track count still takes 820 usable tracks, the 30 um spine's
+  figure.
 - Weaknesses seen: the top's stitch script repeats the partition's
   chain-building loop; the scan swap finds synchronizers by instance name;
   a scan that starts up to three cycles early is not caught by the bench;
