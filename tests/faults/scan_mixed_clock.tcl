@@ -26,21 +26,7 @@ proc chain_head {port} {
     return $net
 }
 
-# Scan input that a net feeds, directly or through repair buffers
-proc first_scan_input {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            return $iterm
-        }
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-            return [first_scan_input [[$inst findITerm Y] getNet]]
-        }
-    }
-    error "scan_mixed_clock: [$net getName] feeds no scan input"
-}
+source [file join [file dirname [info script]] scan_chain_walk.tcl]
 
 set hclk_head [chain_head "scan_in\[7\]"]
 set clk_head  [chain_head "scan_in\[6\]"]

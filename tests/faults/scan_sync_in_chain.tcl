@@ -35,21 +35,7 @@ set stage [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_
 [$stage findITerm QN]  connect $output
 [$stage findITerm SE]  connect [[$block findBTerm scan_en] getNet]
 
-# Scan input that a net feeds, directly or through port and repair buffers
-proc first_scan_input {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            return $iterm
-        }
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-            return [first_scan_input [[$inst findITerm Y] getNet]]
-        }
-    }
-    error "scan_sync_in_chain: [$net getName] feeds no scan input"
-}
+source [file join [file dirname [info script]] scan_chain_walk.tcl]
 
 # Head of chain 7
 set first [first_scan_input [[$block findBTerm "scan_in\[7\]"] getNet]]
