@@ -107,9 +107,17 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/top-cts.hash
 	$(TOP_ORFS) do-cts
 
 # Global routing stops on overflow, before detailed routing starts.
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/top-route.hash $(TOP_RESULTS)/4_cts.odb
+# The flow's global route is kept as 5_1_0_grt.odb, and the timing ECO
+# on its routes writes the 5_1_grt.odb that detailed routing reads.
+$(TOP_RESULTS)/5_1_0_grt.odb: $(TOP_STAMPS)/top-route.hash $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) clean_route
 	$(TOP_ORFS) do-5_1_grt
+	mv $(TOP_RESULTS)/5_1_grt.odb $@
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/top-grt-eco.hash $(TOP_RESULTS)/5_1_0_grt.odb
+	rm -f $@
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/sdf_top/route_eco.tcl RUN_LOG_NAME_STEM=5_1_1_grt_eco \
+	    ECO_STAGE=global ECO_IN=5_1_0_grt.odb ECO_REPORT=$(TOP_WORK)/reports/asap7/sdf_top/base/5_1_1_grt_eco.rpt run
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/top-droute.hash $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
@@ -121,7 +129,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/top-eco.hash $(TOP_RESULTS)/5_3_fillce
 
 top-eco-run:
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/sdf_top/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_IN=5_3_fillcell.odb ECO_REPORT=$(TOP_WORK)/reports/asap7/sdf_top/base/5_4_eco.rpt run
+	    ECO_STAGE=detailed ECO_IN=5_3_fillcell.odb ECO_REPORT=$(TOP_WORK)/reports/asap7/sdf_top/base/5_4_eco.rpt run
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/top-final.hash $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) clean_finish
@@ -192,19 +200,22 @@ HASH_top-cts   = $(TOP_RESULTS)/3_place.odb $(TOP_PART_VIEWS)/sdf_part_slow.lib 
                  $(TOP_HOOKS_DIR)/pre_cts.tcl $(TOP_HOOKS_DIR)/post_cts.tcl $(TOP_HOOKS_DIR)/clock_report.tcl \
                  $(TOP_HOOKS_DIR)/view_check.tcl
 HASH_top-route = $(TOP_STAMPS)/top-cts.hash $(TOP_HOOKS_DIR)/post_global_route.tcl
-HASH_top-droute = $(TOP_STAMPS)/top-route.hash
+HASH_top-grt-eco = $(TOP_STAMPS)/top-route.hash $(TOP_HOOKS_DIR)/route_eco.tcl constraints/sdf_top.sdc
+HASH_top-droute = $(TOP_STAMPS)/top-grt-eco.hash
 HASH_top-eco   = $(TOP_STAMPS)/top-droute.hash $(TOP_HOOKS_DIR)/route_eco.tcl constraints/sdf_top.sdc
 HASH_top-final = $(TOP_STAMPS)/top-eco.hash $(TOP_HOOKS_DIR)/pre_final_report.tcl $(TOP_PART_GDS)
 
 SETTINGS_top-views = echo '$(TOP_PART_DB) $(TOP_PART_TREE)'
 SETTINGS_top-cts   = $(call top_config_section,Clock tree and repair); echo '$(TOOL_VERSIONS)'
 SETTINGS_top-route = $(call top_config_section,Routing)
+SETTINGS_top-grt-eco = $(call top_config_section,Routing)
 SETTINGS_top-droute = $(call top_config_section,Detailed routing)
 SETTINGS_top-eco   = $(call top_config_section,Detailed routing)
 SETTINGS_top-final = $(call top_config_section,Final report and GDS)
 
 $(TOP_STAMPS)/top-route.hash: $(TOP_STAMPS)/top-cts.hash
-$(TOP_STAMPS)/top-droute.hash: $(TOP_STAMPS)/top-route.hash
+$(TOP_STAMPS)/top-grt-eco.hash: $(TOP_STAMPS)/top-route.hash
+$(TOP_STAMPS)/top-droute.hash: $(TOP_STAMPS)/top-grt-eco.hash
 $(TOP_STAMPS)/top-eco.hash: $(TOP_STAMPS)/top-droute.hash
 $(TOP_STAMPS)/top-final.hash: $(TOP_STAMPS)/top-eco.hash
 
