@@ -170,14 +170,42 @@ sorter lists pull it to.
 4.1 Spine
 ---------
 
-Across the 49.95 um spine, M4 has 1,040 tracks at its 48 nm pitch and M6 has
-780 at its 64 nm pitch, 1,820 in all. About 1,370 of them are taken as usable
-for long wires, since the cells of the spine need part of M4. A cut may use
-at most 60% of them, 822 tracks. M2 carries the rails and is not counted.
-The plan's spine of 30 um gave 820 usable tracks and a limit of 492, which
-the sorter lists below overran, and global routing of that floorplan
-overflowed in the spine. The spine was widened to 49.95 um for that
-reason.
+The spine is the gap between the placed outlines of the two partition rows,
+49.95 um high. Long wires cross it on M4 and M6, the top's horizontal layers
+above M3. M1 to M3 are left to the pin access and short nets of the spine's
+own cells and are not counted.
+
+The power grid takes part of M4 and M6. At every M7 strap, each M2 rail is
+joined to M7 by a stack of vias with landing pads on M4 and M6, and the
+rails lie every 0.27 um. A wire along the spine passes about 50 straps, so
+a track that comes within spacing of any pad is not usable. The M6 pads are
+54 nm high, which is above the 33 nm width at which the 72 nm wide-metal
+spacing of M6 applies, so they take most of the M6 tracks. The M4 pads are
+24 nm high and keep the 24 nm spacing.
+
+The usable tracks are derived in the table below from the track grid and the
+power-grid shapes of the top's DEF, and from the direction, width and
+spacing of each layer in the technology LEF. A track is usable when a
+minimum-width wire on it keeps the layer's spacing from the partition
+outlines and from every power-grid shape in the spine. The power grid and
+the track grid are fixed at the floorplan, and the figures were read from the
+top's database after global routing. ``scripts/bus_tracks.py`` repeats the
+derivation on every DEF that it reads.
+
+=====  ==========  ===============  ===============  ======
+Layer  Pitch (nm)  Tracks in spine  Taken by power   Usable
+=====  ==========  ===============  ===============  ======
+M4     48          1,037            350              687
+M6     64          778              662              116
+Total              1,815            1,012            803
+=====  ==========  ===============  ===============  ======
+
+A cut may use at most 60% of the 803 usable tracks, 481 tracks. The plan's
+spine of 30 um was credited with 820 usable tracks before the power grid was
+counted, and a limit of 492, which the sorter lists below overran. Global
+routing of that floorplan overflowed in the spine, and the spine was widened
+to 49.95 um for that reason. With the via stacks counted, the wider spine has
+fewer usable tracks than the narrow one was credited with.
 
 The horizontal wires that cross each vertical cut of the spine are planned
 below, one track each. The sorter lists are given at their full width (179
@@ -187,20 +215,21 @@ clock trunks are an allowance of 18 wires.
 =============================  ======  =====  =====  =====  =====  =====  =====  =======
 Cut (x in um)                  Tower   Lists  Cand.  Conf.  Stat.  Other  Total  Share
 =============================  ======  =====  =====  =====  =====  =====  =====  =======
-Column 0 west edge (4.32)      288     0      0      0      0      0      288    21%
-Column 0 east edge (182.30)    288     358    0      24     18     18     706    52%
-Channel 0-1 centre (188.14)    288     358    0      24     18     18     706    52%
-Column 1 west edge (193.97)    288     358    0      24     18     18     706    52%
-Column 1 east edge (371.95)    288     358    66     24     18     18     772    56%
-Channel 1-2 centre (377.78)    288     358    66     24     18     18     772    56%
-Column 2 west edge (383.62)    288     358    66     24     18     18     772    56%
-Column 2 east edge (561.60)    288     0      66     0      0      0      354    26%
+Column 0 west edge (4.32)      288     0      0      0      0      0      288    36%
+Column 0 east edge (182.30)    288     358    0      24     18     18     706    88%
+Channel 0-1 centre (188.14)    288     358    0      24     18     18     706    88%
+Column 1 west edge (193.97)    288     358    0      24     18     18     706    88%
+Column 1 east edge (371.95)    288     358    66     24     18     18     772    96%
+Channel 1-2 centre (377.78)    288     358    66     24     18     18     772    96%
+Column 2 west edge (383.62)    288     358    66     24     18     18     772    96%
+Column 2 east edge (561.60)    288     0      66     0      0      0      354    44%
 =============================  ======  =====  =====  =====  =====  =====  =====  =======
 
-Every cut stays within the limit of 822 tracks. The track count of the
-Sundowner-SDF specification, section 7.4, leaves out the sorter lists, which
-carry all four 44-bit entries of every sorter to the merger, and at 30 um
-the six inner cuts needed 86% to 94% of the usable tracks.
+The two end cuts stay within the limit of 481 tracks, and the six inner cuts
+exceed it. The track count of the Sundowner-SDF specification, section 7.4,
+leaves out the sorter lists, which carry all four 44-bit entries of every
+sorter to the merger, and at 30 um the six inner cuts needed 86% to 94% of
+the usable tracks.
 
 The measured counts are the signal segments of the routed top on each layer
 whose x-range spans the cut inside the spine, read from the routed DEF by
@@ -218,17 +247,28 @@ All eight cuts                 pending the  pending the  pending the  pending
 4.2 Over the north row
 ----------------------
 
-Over each partition of the north row the top has M7 only. A column of
-177.98 um holds 2,781 M7 tracks at the 64 nm pitch. The top's M7 power
-straps (0.544 um wide, in pairs every 10.8 um) block about 10 tracks each,
-which leaves about 2,450 usable tracks and a limit of 1,470 at 60%. The
-planned use of a horizontal cut through the north row is listed below.
+Over each partition of the north row the top has M7 only, its one vertical
+layer above the partition's M1 to M6. A column of 177.98 um holds 2,781 M7
+tracks at the 64 nm pitch. The top's M7 power straps are 0.544 um wide, in
+pairs every 10.8 um, and keep the 72 nm wide-metal spacing, so each strap
+takes about 11 tracks. The same derivation as for the spine, on the straps
+inside each column, gives the usable tracks and limits below.
+
+======  ==============  ===============  ======  ===========
+Column  Tracks          Taken by power   Usable  Limit (60%)
+======  ==============  ===============  ======  ===========
+0       2,781           360              2,421   1,452
+1       2,781           384              2,397   1,438
+2       2,781           360              2,421   1,452
+======  ==============  ===============  ======  ===========
+
+The planned use of a horizontal cut through the north row is listed below.
 
 =========  =====================  =======  =====
 Column     Wires                  Planned  Share
 =========  =====================  =======  =====
 0          stream 3               100      4.1%
-1          stream 4               100      4.1%
+1          stream 4               100      4.2%
 2          stream 5               100      4.1%
 =========  =====================  =======  =====
 

@@ -4,15 +4,21 @@
 # ======================================================================
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
 
-# Tracks across the spine and over one partition column, as derived in
-# the bus plan, and the share a cut may use.
-SPINE_USABLE_TRACKS = 820
-NORTH_M7_USABLE_TRACKS = 2450
+# Share of the usable tracks that a cut may use. The usable tracks are
+# derived from the DEF and the technology LEF, as in the bus plan.
 CUT_LIMIT = 0.60
+
+# M1 to M3 are left to the pin access and local nets of the top's own
+# cells, so no long wire is counted on them.
+LOCAL_LAYERS = ("M1", "M2", "M3")
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+TECH_LEF = os.path.join(FLOW_HOME, "platforms", "asap7", "lef", "asap7_tech_1x_201209.lef")
 
 BUSES = ["tower", "candidates", "sorter_lists", "configuration", "records",
          "status", "streams", "reset", "clock", "other"]
@@ -23,17 +29,73 @@ def fail(message):
     sys.exit(2)
 
 
-def die_size(config):
+def read_text(path):
     try:
-        with open(config) as file:
-            text = file.read()
+        with open(path) as file:
+            return file.read()
     except OSError as error:
-        fail(f"cannot read {config}: {error.strerror}")
+        fail(f"cannot read {path}: {error.strerror}")
+
+
+def die_size(config):
+    text = read_text(config)
     match = re.search(r"^export\s+DIE_AREA\s*=\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", text, re.M)
     if not match:
         fail(f"no DIE_AREA in {config}")
     x0, y0, x1, y1 = (float(value) for value in match.groups())
     return x1 - x0, y1 - y0
+
+
+def routing_layers(config, order):
+    text = read_text(config)
+    bounds = []
+    for key in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
+        match = re.search(rf"^export\s+{key}\s*\??=\s*(\S+)", text, re.M)
+        if not match or match.group(1) not in order:
+            fail(f"no {key} of a known layer in {config}")
+        bounds.append(order.index(match.group(1)))
+    return order[bounds[0]:bounds[1] + 1]
+
+
+# ----------------------------------------------------------------------
+# Technology LEF
+# ----------------------------------------------------------------------
+class Layer:
+    def __init__(self, direction, width, spacings):
+        self.direction = direction
+        self.width = width
+        self.spacings = spacings
+
+    def spacing(self, width):
+        """Spacing to a shape of this width at the longest parallel run."""
+        return max(spacing for above, spacing in self.spacings if width > above or above == 0)
+
+
+def read_tech_lef(path):
+    """Routing layers in stack order, with direction, width and spacing in um."""
+    text = read_text(path)
+    layers = {}
+    order = []
+    for match in re.finditer(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.M | re.S):
+        name, body = match.groups()
+        if not re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M):
+            continue
+        body = re.sub(r'PROPERTY\s+\w+\s+"[^"]*"\s*;', "", body)
+        direction = re.search(r"^\s*DIRECTION\s+(HORIZONTAL|VERTICAL)\s*;", body, re.M)
+        width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
+        spacings = [(0.0, float(value)) for value in re.findall(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)]
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH[\s\d.]*?((?:WIDTH[\s\d.]+)+);", body)
+        if table:
+            for row in re.findall(r"WIDTH\s+([\d.\s]+?)(?=WIDTH|$)", table.group(1)):
+                values = [float(value) for value in row.split()]
+                spacings.append((values[0], values[-1]))
+        if not (direction and width and spacings):
+            fail(f"routing layer {name} of {path} lacks DIRECTION, WIDTH or a spacing rule")
+        layers[name] = Layer(direction.group(1), float(width.group(1)), spacings)
+        order.append(name)
+    if not order:
+        fail(f"{path} has no routing layer")
+    return order, layers
 
 
 # ----------------------------------------------------------------------
@@ -69,7 +131,118 @@ def read_def(path):
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if not nets:
         fail(f"{path} has no NETS section")
-    return dbu, partitions, masters, nets.group(1)
+    return dbu, partitions, masters, nets.group(1), text
+
+
+def read_tracks(text, dbu):
+    """Track positions in um for each layer and axis, X for vertical wires."""
+    tracks = defaultdict(set)
+    for match in re.finditer(r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)(.*?);", text, re.M):
+        axis, start, count, step, rest = match.groups()
+        for layer in re.findall(r"LAYER\s+((?:\S+\s*)+)", rest):
+            for name in layer.split():
+                tracks[(name, axis)].update((int(start) + i * int(step)) / dbu for i in range(int(count)))
+    return tracks
+
+
+def read_vias(text, dbu):
+    """Metal rectangles of every via of the VIAS section, relative to its origin."""
+    vias = {}
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
+    if not section:
+        return vias
+    for statement in section.group(1).split(";"):
+        statement = " ".join(statement.split())
+        if not statement.startswith("- "):
+            continue
+        name = statement.split()[1]
+        rectangles = []
+        for layer, x0, y0, x1, y1 in re.findall(
+                r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+            rectangles.append((layer, int(x0), int(y0), int(x1), int(y1)))
+        if "+ VIARULE" in statement:
+            def numbers(key, count):
+                found = re.search(rf"\+ {key}((?: -?\d+){{{count}}})", statement)
+                return [int(value) for value in found.group(1).split()] if found else None
+            layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", statement)
+            cut = numbers("CUTSIZE", 2)
+            cut_spacing = numbers("CUTSPACING", 2)
+            enclosure = numbers("ENCLOSURE", 4)
+            if not (layers and cut and cut_spacing and enclosure):
+                fail(f"cannot read the generated via {name}")
+            rows, columns = numbers("ROWCOL", 2) or [1, 1]
+            origin = numbers("ORIGIN", 2) or [0, 0]
+            offset = numbers("OFFSET", 4) or [0, 0, 0, 0]
+            half_width = (columns * cut[0] + (columns - 1) * cut_spacing[0]) / 2
+            half_height = (rows * cut[1] + (rows - 1) * cut_spacing[1]) / 2
+            for layer, (enclose_x, enclose_y), (shift_x, shift_y) in (
+                    (layers.group(1), enclosure[0:2], offset[0:2]), (layers.group(3), enclosure[2:4], offset[2:4])):
+                centre_x = origin[0] + shift_x
+                centre_y = origin[1] + shift_y
+                rectangles.append((layer, centre_x - half_width - enclose_x, centre_y - half_height - enclose_y,
+                                   centre_x + half_width + enclose_x, centre_y + half_height + enclose_y))
+        vias[name] = [(layer, x0 / dbu, y0 / dbu, x1 / dbu, y1 / dbu) for layer, x0, y0, x1, y1 in rectangles]
+    return vias
+
+
+def power_shapes(text, dbu, vias):
+    """Every wire, via and rectangle of the special nets, as (layer, x0, y0, x1, y1) in um."""
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if not section:
+        fail("the DEF has no SPECIALNETS section, so the power grid is unknown")
+    shapes = []
+    wiring = re.compile(r"(?:ROUTED|FIXED|COVER|SHIELD \S+|NEW) (\S+) (\d+)((?: \+ \w+(?: \w+)?)*)"
+                        r"((?: \( [-\d* ]+\))+)(?: (?!NEW\b)([A-Za-z]\S*))?")
+    for statement in section.group(1).split(";"):
+        statement = " ".join(statement.split())
+        for layer, x0, y0, x1, y1 in re.findall(
+                r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+            shapes.append((layer, int(x0) / dbu, int(y0) / dbu, int(x1) / dbu, int(y1) / dbu))
+        for layer, points in re.findall(r"\+ POLYGON (\S+)((?: \( -?\d+ -?\d+ \))+)", statement):
+            values = [int(value) / dbu for value in re.findall(r"-?\d+", points)]
+            shapes.append((layer, min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2])))
+        for match in wiring.finditer(statement):
+            layer, width, attributes, points, via = match.groups()
+            half = int(width) / dbu / 2
+            coordinates = []
+            for point in re.findall(r"\( ([-\d* ]+)\)", points):
+                values = point.split()
+                x = coordinates[-1][0] if values[0] == "*" else int(values[0]) / dbu
+                y = coordinates[-1][1] if values[1] == "*" else int(values[1]) / dbu
+                coordinates.append((x, y))
+            for (xa, ya), (xb, yb) in zip(coordinates, coordinates[1:]):
+                shapes.append((layer, min(xa, xb) - half, min(ya, yb) - half, max(xa, xb) + half, max(ya, yb) + half))
+            if via is not None:
+                if via not in vias:
+                    fail(f"special wiring uses the via {via}, which the VIAS section does not define")
+                if re.match(r" (?:N|S|E|W|FN|FS|FE|FW|DO)\b", statement[match.end():]):
+                    fail(f"special wiring places the via {via} rotated or in an array, which is not read here")
+                x, y = coordinates[-1]
+                for via_layer, vx0, vy0, vx1, vy1 in vias[via]:
+                    shapes.append((via_layer, x + vx0, y + vy0, x + vx1, y + vy1))
+    if not shapes:
+        fail("the special nets hold no shape")
+    return shapes
+
+
+def usable_tracks(positions, low, high, margin, keepouts):
+    """Tracks from low + margin to high - margin, and how many of them lie
+    strictly inside a keep-out span."""
+    inside = sorted(t for t in positions if low + margin <= t <= high - margin)
+    spans = []
+    for span in sorted(keepouts):
+        if spans and span[0] <= spans[-1][1]:
+            spans[-1] = (spans[-1][0], max(spans[-1][1], span[1]))
+        else:
+            spans.append(span)
+    taken = 0
+    index = 0
+    for track in inside:
+        while index < len(spans) and spans[index][1] <= track:
+            index += 1
+        if index < len(spans) and spans[index][0] < track:
+            taken += 1
+    return len(inside), taken
 
 
 def parse_nets(body, dbu):
@@ -198,11 +371,16 @@ def main():
     parser = argparse.ArgumentParser(description="Count top-level wires across the cuts of the bus plan.")
     parser.add_argument("def_file", help="routed DEF of sdf_top (6_final.def)")
     parser.add_argument("--part-config", default="flow/sdf_part/config.mk")
+    parser.add_argument("--top-config", default="flow/sdf_top/config.mk")
+    parser.add_argument("--tech-lef", default=TECH_LEF)
     parser.add_argument("--output", help="file for key value lines")
     options = parser.parse_args()
 
     width, height = die_size(options.part_config)
-    dbu, partitions, masters, body = read_def(options.def_file)
+    order, technology = read_tech_lef(options.tech_lef)
+    top_layers = routing_layers(options.top_config, order)
+    part_layers = routing_layers(options.part_config, order)
+    dbu, partitions, masters, body, def_text = read_def(options.def_file)
     if sorted(partitions) != list(range(6)):
         fail(f"expected sdf_part instances 0 to 5, found {sorted(partitions)}")
 
@@ -211,8 +389,65 @@ def main():
     spine_bottom = max(y for x, y, orient in south) + height
     spine_top = min(y for x, y, orient in north)
     north_top = spine_top + height
+    if spine_top <= spine_bottom:
+        fail(f"no spine between the partition rows ({spine_bottom:.3f} to {spine_top:.3f} um)")
 
     columns = sorted((x, x + width) for x, y, orient in north)
+
+    # Usable tracks
+    # Long wires cross the spine on the top's horizontal layers above the
+    # local ones, and the north row on its vertical layers above the
+    # partition's own. A track is taken when a wire on it would come
+    # within spacing of a power-grid shape on the same layer anywhere in
+    # the band, because the tower bus and the streams run its full length.
+    tracks = read_tracks(def_text, dbu)
+    shapes = power_shapes(def_text, dbu, read_vias(def_text, dbu))
+    spine_layers_used = [layer for layer in top_layers
+                         if layer not in LOCAL_LAYERS and technology[layer].direction == "HORIZONTAL"]
+    north_layers_used = [layer for layer in top_layers
+                         if layer not in part_layers and technology[layer].direction == "VERTICAL"]
+    if not spine_layers_used or not north_layers_used:
+        fail(f"the top's routing layers {top_layers[0]} to {top_layers[-1]} leave no layer for the spine "
+             f"or over the partitions")
+
+    capacity = []
+    spine_usable = 0
+    for layer in spine_layers_used:
+        rules = technology[layer]
+        if not tracks[(layer, "Y")]:
+            fail(f"the DEF has no horizontal tracks on {layer}")
+        keepouts = [(y0 - rules.width / 2 - rules.spacing(min(x1 - x0, y1 - y0)),
+                     y1 + rules.width / 2 + rules.spacing(min(x1 - x0, y1 - y0)))
+                    for name, x0, y0, x1, y1 in shapes if name == layer and y1 > spine_bottom and y0 < spine_top]
+        margin = rules.width / 2 + rules.spacing(float("inf"))
+        inside, taken = usable_tracks(tracks[(layer, "Y")], spine_bottom, spine_top, margin, keepouts)
+        spine_usable += inside - taken
+        capacity.append(f"spine.{layer}.tracks {inside}")
+        capacity.append(f"spine.{layer}.power_grid {taken}")
+        capacity.append(f"spine.{layer}.usable {inside - taken}")
+    if spine_usable == 0:
+        fail("no usable track across the spine")
+    capacity.append(f"spine.usable_tracks {spine_usable}")
+    capacity.append(f"spine.limit_tracks {int(CUT_LIMIT * spine_usable)}")
+
+    north_usable = {}
+    for column, (left, right) in enumerate(columns):
+        north_usable[column] = 0
+        for layer in north_layers_used:
+            rules = technology[layer]
+            if not tracks[(layer, "X")]:
+                fail(f"the DEF has no vertical tracks on {layer}")
+            keepouts = [(x0 - rules.width / 2 - rules.spacing(min(x1 - x0, y1 - y0)),
+                         x1 + rules.width / 2 + rules.spacing(min(x1 - x0, y1 - y0)))
+                        for name, x0, y0, x1, y1 in shapes if name == layer and y1 > spine_top and y0 < north_top]
+            inside, taken = usable_tracks(tracks[(layer, "X")], left, right, 0, keepouts)
+            north_usable[column] += inside - taken
+            capacity.append(f"north_row.column{column}.{layer}.tracks {inside}")
+            capacity.append(f"north_row.column{column}.{layer}.power_grid {taken}")
+            capacity.append(f"north_row.column{column}.{layer}.usable {inside - taken}")
+        if north_usable[column] == 0:
+            fail(f"no usable track over column {column} of the north row")
+
     cuts = []
     for column, (x0, x1) in enumerate(columns):
         cuts.append((f"partition {column} west edge", x0))
@@ -248,11 +483,12 @@ def main():
     lines = []
     lines.append(f"spine {spine_bottom:.3f} to {spine_top:.3f} um, north row {spine_top:.3f} to {north_top:.3f} um")
     lines.append(f"routed_nets {routed_nets}")
+    lines.extend(capacity)
     over_limit = 0
     for label, x in cuts:
         key = label.replace(" ", "_").replace("-", "_")
         total = sum(spine[(label, bus)] for bus in BUSES)
-        share = total / SPINE_USABLE_TRACKS
+        share = total / spine_usable
         for bus in BUSES:
             lines.append(f"spine.{key}.{bus} {spine[(label, bus)]}")
         for layer in sorted({layer for (cut, layer) in spine_layers if cut == label}):
@@ -268,10 +504,13 @@ def main():
                 count = over_north[(column, layer, bus)]
                 if count:
                     lines.append(f"north_row.column{column}.{layer}.{bus} {count}")
-        m7 = sum(count for (index, layer, bus), count in over_north.items() if index == column and layer == "M7")
-        lines.append(f"north_row.column{column}.M7.total {m7}")
-        lines.append(f"north_row.column{column}.M7.share_pct {100 * m7 / NORTH_M7_USABLE_TRACKS:.1f}")
-        if m7 / NORTH_M7_USABLE_TRACKS > CUT_LIMIT:
+        crossing = sum(count for (index, layer, bus), count in over_north.items()
+                       if index == column and layer in north_layers_used)
+        share = crossing / north_usable[column]
+        lines.append(f"north_row.column{column}.usable_tracks {north_usable[column]}")
+        lines.append(f"north_row.column{column}.total {crossing}")
+        lines.append(f"north_row.column{column}.share_pct {100 * share:.1f}")
+        if share > CUT_LIMIT:
             over_limit += 1
     lines.append(f"cuts_over_limit {over_limit}")
     lines.append(f"result {'PASS' if over_limit == 0 else 'FAIL'}")
@@ -279,6 +518,7 @@ def main():
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
     if options.output:
+        os.makedirs(os.path.dirname(os.path.abspath(options.output)), exist_ok=True)
         with open(options.output, "w") as file:
             file.write(text)
     sys.exit(0 if over_limit == 0 else 1)

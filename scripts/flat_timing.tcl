@@ -104,12 +104,16 @@ foreach {corner channel} $sessions {
         set complete 0
     }
     set status ""
+    set values($corner) [dict create]
     if {[file readable $out/$corner/summary.txt]} {
         set file [open $out/$corner/summary.txt r]
         foreach line [split [read $file] \n] {
             if {[string trim $line] eq ""} continue
             puts $combined "$corner.$line"
             regexp {^status\s+(\S+)} $line -> status
+            if {[regexp {^(\S+)\s+(.*\S)\s*$} $line -> key value]} {
+                dict set values($corner) $key $value
+            }
         }
         close $file
     }
@@ -139,7 +143,100 @@ foreach line [split [read $file] \n] {
     }
 }
 close $file
-exit [expr {$complete ? 0 : 1}]
+
+# ----------------------------------------------------------------------
+# Verdict of the run
+# ----------------------------------------------------------------------
+# Every corner must have every section of its summary and reports, with
+# no negative slack and no failing endpoint. The summary is not changed.
+set segment_names {
+    records.stations_to_order_queue config.sender_to_receiver tower.port_in tower.west_to_east
+    tower.port_out candidates.sorters_to_merger candidates.port_out
+}
+for {set index 0} {$index < 6} {incr index} {
+    lappend segment_names stream$index.port_in stream$index.port_to_station stream$index.station_to_partition \
+        records$index.partition_to_station records$index.station_to_sorter \
+        config.receiver_to_partition$index reset.partition$index
+}
+
+set required {
+    status result check_setup black_boxes unannotated_loaded_nets segment_worst_ps
+    setup_wns_ps hold_wns_ps setup_failing_endpoints hold_failing_endpoints
+}
+foreach check {setup hold} {
+    foreach clock {clk hclk} {
+        lappend required ${check}_wns_ps.$clock ${check}_tns_ps.$clock ${check}_failing_endpoints.$clock
+    }
+    for {set index 0} {$index < 6} {incr index} {
+        lappend required boundary.into_part$index.${check}_ps boundary.out_of_part$index.${check}_ps \
+            inside.part$index.${check}_ps
+    }
+    foreach name $segment_names {
+        lappend required segment.$name.${check}_ps
+    }
+}
+
+set reports {
+    setup_paths.rpt hold_paths.rpt segments.rpt boundary_worst.rpt inside_worst.rpt inside_max.rpt
+    inside_min.rpt boundary_into_max.rpt boundary_into_min.rpt boundary_out_of_max.rpt boundary_out_of_min.rpt
+}
+
+set problems {}
+foreach {corner channel} $sessions {
+    set summary $values($corner)
+    foreach key $required {
+        if {![dict exists $summary $key]} {
+            lappend problems "$corner summary has no $key"
+        }
+    }
+    foreach report $reports {
+        if {![file exists $out/$corner/$report] || [file size $out/$corner/$report] == 0} {
+            lappend problems "$corner report $report is missing or empty"
+        }
+    }
+    if {![file exists $out/$corner/check_setup.rpt]} {
+        lappend problems "$corner report check_setup.rpt is missing"
+    }
+    if {![dict exists $summary parasitics] || [dict get $summary parasitics] ne "extracted"} {
+        lappend problems "$corner was timed without extracted parasitics"
+    } elseif {![file exists $out/$corner/annotation.rpt] || [file size $out/$corner/annotation.rpt] == 0} {
+        lappend problems "$corner report annotation.rpt is missing or empty"
+    }
+
+    # The crossing into clk has a setup bound only, as the session records.
+    dict for {key value} $summary {
+        if {[string match *_ps* $key]} {
+            if {$key eq "segment.config.sender_to_receiver.hold_ps" && $value eq "none (asynchronous crossing)"} {
+                continue
+            }
+            if {![string is double -strict $value]} {
+                lappend problems "$corner $key is '$value', not a slack in ps"
+            } elseif {[string match -* $value]} {
+                lappend problems "$corner $key is $value ps"
+            }
+        } elseif {[string match *failing_endpoints* $key]} {
+            if {![string is integer -strict $value] || $value != 0} {
+                lappend problems "$corner $key is $value"
+            }
+        }
+    }
+    foreach {key expected} {result PASS status complete check_setup clean black_boxes 0 unannotated_loaded_nets 0} {
+        if {[dict exists $summary $key] && [dict get $summary $key] ne $expected} {
+            lappend problems "$corner $key is '[dict get $summary $key]', not $expected"
+        }
+    }
+}
+
+set corners [join [dict keys $sessions] " and "]
+if {[llength $problems] || !$complete} {
+    foreach problem $problems {
+        puts "flat_timing: $problem"
+    }
+    puts "flat_timing: FAIL at $corners, see $out/summary.txt and the reports beside it"
+    exit 1
+}
+puts "flat_timing: PASS at $corners, no negative setup or hold slack"
+exit 0
 
 }
 

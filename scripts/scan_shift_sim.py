@@ -685,12 +685,28 @@ def simulate(arguments, modules, design, library, top_module, chains, chain_cloc
             handle.write(f'hier_block -module "{block}"\n')
     options = ["--hierarchical"] if blocks else []
 
+    # Verilate only, then run make here with each block's library first.
+    # Under --binary the generated makefiles verilate a block twice at once
+    # (one rule with two targets) and build its library twice at once (from
+    # hier_build and from the top's verilation, which inherits --build),
+    # and about one build in five then failed at the link.
     sources = [control, bench, models] + [os.path.abspath(path) for path in arguments.model + arguments.netlists]
-    build_time = run(["verilator", "--binary", "-j", str(arguments.jobs), "--threads", "1", "--Mdir", "obj"] + options + [
+    jobs = str(arguments.jobs)
+    build_time = run(["verilator", "--cc", "--exe", "--main", "--timing", "-j", jobs, "--threads", "1",
+                      "--Mdir", "obj"] + options + [
                       "--top-module", "scan_shift_bench", "--x-assign", "unique", "--x-initial", "unique",
                       "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
                       "-o", "scan_shift_bench"] + sources,
-                     work, "Verilator build", os.path.join(work, "verilator_build.log"), arguments.timeout)
+                     work, "Verilator", os.path.join(work, "verilator_build.log"), arguments.timeout)
+
+    objects = os.path.join(work, "obj")
+    for block in blocks:
+        build_time += run(["make", "-C", objects, "-f", "Vscan_shift_bench_hier.mk", "-j", jobs,
+                           f"V{block}/lib{block}.a"],
+                          work, f"build of the {block} library", os.path.join(work, f"{block}_build.log"),
+                          arguments.timeout)
+    build_time += run(["make", "-C", objects, "-f", "Vscan_shift_bench.mk", "-j", jobs, "scan_shift_bench"],
+                      work, "testbench build", os.path.join(work, "bench_build.log"), arguments.timeout)
     run_time = run([os.path.join(work, "obj", "scan_shift_bench"), "+verilator+rand+reset+2",
                     f"+verilator+seed+{arguments.seed}"],
                    work, "simulation", os.path.join(work, "simulation.log"), arguments.timeout)

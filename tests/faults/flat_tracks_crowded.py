@@ -3,8 +3,8 @@
 # flat_tracks_crowded.py  Deliberate test bug: spine crowded past 60%
 # ======================================================================
 # Adds 520 routed tower-bus wires on M4 and M6 along the whole spine of
-# the top's routed DEF, in place. Against 820 usable tracks that is 63%
-# of every spine cut before the design's own wires, so the track count
+# the top's routed DEF, in place. Against the spine's 803 usable tracks
+# that is 65% of every spine cut before the design's own wires, so the track count
 # of the bus plan must fail. The spine lies between the two partition
 # rows, as the track count finds it.
 
