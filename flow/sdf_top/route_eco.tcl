@@ -92,13 +92,25 @@ foreach net [$block getNets] {
 # keeps those buffers. On the globally routed database of run
 # top_route_3 this took setup from -158.7 to -15.9 ps and hold from
 # -56.5 to -5.6 ps.
+# The resizer builds the trees of the nets that it buffers for setup from
+# the global routes, and those read back from the routed database's
+# guides reached 1 of 39 pins of a net there (RSZ-0074). On the routed
+# database setup is therefore repaired by sizing and pin swaps only.
+# Hold repair takes an adder's CON output for a load of its own SN pin
+# and stops (ODB-1200), so the adders' carry nets are left alone.
+set carry_nets [get_nets -of_objects [get_pins -of_objects \
+    [get_cells -hierarchical -filter "ref_name =~ FAx1* || ref_name =~ HAxp5*"] -filter "lib_pin_name == CON"]]
+set_dont_touch $carry_nets
+set setup_moves {}
 if {$eco_stage eq "detailed"} {
     remove_fillers
+    set setup_moves [list -sequence "sizeup,swap"]
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 100 {*}$setup_moves -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal {*}$setup_moves -verbose
+unset_dont_touch $carry_nets
 detailed_placement
 check_placement -verbose
 
@@ -124,8 +136,8 @@ global_route -end_incremental
 # Detailed routing, antennas and fill
 # ----------------------------------------------------------------------
 if {$eco_stage eq "detailed"} {
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
     detailed_route {*}$route_args
 
