@@ -487,14 +487,18 @@ def main():
     over_limit = 0
     for label, x in cuts:
         key = label.replace(" ", "_").replace("-", "_")
+        # Only the layers whose tracks are counted as usable count against
+        # them. Segments on M2 and M3 are listed by layer but not shared.
         total = sum(spine[(label, bus)] for bus in BUSES)
-        share = total / spine_usable
+        counted = sum(spine_layers[(label, layer)] for layer in spine_layers_used)
+        share = counted / spine_usable
         for bus in BUSES:
             lines.append(f"spine.{key}.{bus} {spine[(label, bus)]}")
         for layer in sorted({layer for (cut, layer) in spine_layers if cut == label}):
             lines.append(f"spine.{key}.{layer} {spine_layers[(label, layer)]}")
         lines.append(f"spine.{key}.x_um {x:.3f}")
         lines.append(f"spine.{key}.total {total}")
+        lines.append(f"spine.{key}.counted {counted}")
         lines.append(f"spine.{key}.share_pct {100 * share:.1f}")
         if share > CUT_LIMIT:
             over_limit += 1
