@@ -234,15 +234,29 @@ the usable tracks.
 The measured counts are the signal segments of the routed top on each layer
 whose x-range spans the cut inside the spine, read from the routed DEF by
 ``scripts/bus_tracks.py``. A net is assigned to a bus through its chain of
-buffers and inverters. They are pending the routed run of the top at the
-full floorplan.
+buffers and inverters. The share counts M4 and M6 against their 803 usable
+tracks, and M2 is listed beside them. The counts below are those of the
+routed top of run top_route_4.
 
-=============================  ===========  ===========  ===========  =========
-Cut                            M4           M6           Total        Share
-=============================  ===========  ===========  ===========  =========
-All eight cuts                 pending the  pending the  pending the  pending
-                               routed run   routed run   routed run
-=============================  ===========  ===========  ===========  =========
+=============================  =====  =====  =====  ========  =======
+Cut (x in um)                  M2     M4     M6     M4 + M6   Share
+=============================  =====  =====  =====  ========  =======
+Column 0 west edge (4.32)      248    257    122    379       47.2%
+Column 0 east edge (182.30)    258    271    149    420       52.3%
+Channel 0-1 centre (188.14)    219    240    119    359       44.7%
+Column 1 west edge (193.97)    300    305    141    446       55.5%
+Column 1 east edge (371.95)    264    290    141    431       53.7%
+Channel 1-2 centre (377.78)    169    207    128    335       41.7%
+Column 2 west edge (383.62)    260    244    148    392       48.8%
+Column 2 east edge (561.60)    131    237    62     299       37.2%
+=============================  =====  =====  =====  ========  =======
+
+Every cut stays within the limit, because the router carries 131 to 300
+long segments a cut on M2 between the rails, which the plan left out. On
+M6 it uses up to 149 tracks, more than the 116 counted as usable, since a
+wire there can step round the strap pads on other layers. The script
+assigns most of the sorter-list wires to its class "other", because their
+chains pass the merger's logic.
 
 4.2 Over the north row
 ----------------------
@@ -275,8 +289,9 @@ Column     Wires                  Planned  Share
 The same 100 wires cross the spine and the south row of their column on
 M7. Over the south row, the AHB-Lite, clock, reset and scan pins of the
 south edge add at most 108 wires, which lie under the two channels of the
-south row and can reach the spine without crossing a partition. The
-measured M7 counts, read by the same script, are pending the routed run.
+south row and can reach the spine without crossing a partition. In the
+routed top of run top_route_4 the script finds 0, 1 and 2 M7 wires across
+the north row's cut over columns 0, 1 and 2.
 
 5. Segment timing
 =================
@@ -286,42 +301,33 @@ clock cycle. Its slack comes from the flat timing of both levels, which reads
 the top's and the six partitions' final netlists and extracted parasitics
 together with the top's functional constraints, at the slow and the fast
 corner (``scripts/flat_timing.tcl``). The segment names are the keys of that
-script's summary.
+script's summary. The slacks below are the worst of both corners and, for a
+segment of each stream or partition, of all six, from the routed top of run
+top_route_4.
 
-================================================  ====================================  =================  =================
-Segment                                           From, to                              Setup slack        Hold slack
-================================================  ====================================  =================  =================
-``streamK.port_in`` (K = 0 to 5)                  ``csK_*`` pins, port registers        pending the        pending the
-                                                                                        routed run         routed run
-``streamK.port_to_station``                       port registers, stations              pending the        pending the
-                                                                                        routed run         routed run
-``streamK.station_to_partition``                  stations, partition input register    pending the        pending the
-                                                                                        routed run         routed run
-``recordsK.partition_to_station``                 partition ``res_*``, ``sts_*``,       pending the        pending the
-                                                  result station                        routed run         routed run
-``recordsK.station_to_sorter``                    result station, sorter                pending the        pending the
-                                                                                        routed run         routed run
-``records.stations_to_order_queue``               result stations, order queue          pending the        pending the
-                                                                                        routed run         routed run
-``config.sender_to_receiver``                     ``hclk`` sender, ``clk`` receiver     pending the        none, crossing
-                                                                                        routed run
-``config.receiver_to_partitionK``                 receiver, partition ``cfg_*``         pending the        pending the
-                                                                                        routed run         routed run
-``reset.partitionK``                              reset control, partition ``rst_n``    pending the        pending the
-                                                                                        routed run         routed run
-``tower.port_in``                                 ``tower_in``, west stage              pending the        pending the
-                                                                                        routed run         routed run
-``tower.west_to_east``                            west stage, east stage                pending the        pending the
-                                                                                        routed run         routed run
-``tower.port_out``                                east stage, ``tower_out``             pending the        pending the
-                                                                                        routed run         routed run
-``candidates.sorters_to_merger``                  sorters and order queue, merger       pending the        pending the
-                                                                                        routed run         routed run
-``candidates.port_out``                           merger, ``cand_*``                    pending the        pending the
-                                                                                        routed run         routed run
-================================================  ====================================  =================  =================
+================================================  ==============================================  ====================  ====================
+Segment                                           From, to                                        Setup slack           Hold slack
+================================================  ==============================================  ====================  ====================
+``streamK.port_in`` (K = 0 to 5)                  ``csK_*`` pins, port registers                  +269.1 ps (K = 5)     -66.7 ps (K = 0)
+``streamK.port_to_station``                       port registers, stations                        +64.7 ps (K = 4)      +9.1 ps (K = 0)
+``streamK.station_to_partition``                  stations, partition input register              +500.6 ps (K = 4)     +36.2 ps (K = 5)
+``recordsK.partition_to_station``                 partition ``res_*``, ``sts_*``, result station  +608.5 ps (K = 5)     +3.0 ps (K = 0)
+``recordsK.station_to_sorter``                    result station, sorter                          -58.6 ps (K = 3)      -8.2 ps (K = 4)
+``records.stations_to_order_queue``               result stations, order queue                    +514.3 ps             +74.4 ps
+``config.sender_to_receiver``                     ``hclk`` sender, ``clk`` receiver               +537.5 ps             none, crossing
+``config.receiver_to_partitionK``                 receiver, partition ``cfg_*``                   +131.5 ps (K = 3)     +73.1 ps (K = 1)
+``reset.partitionK``                              reset control, partition ``rst_n``              +554.6 ps (K = 4)     +57.5 ps (K = 0)
+``tower.port_in``                                 ``tower_in``, west stage                        +215.4 ps             -10.0 ps
+``tower.west_to_east``                            west stage, east stage                          +250.8 ps             +191.1 ps
+``tower.port_out``                                east stage, ``tower_out``                       +228.2 ps             +43.7 ps
+``candidates.sorters_to_merger``                  sorters and order queue, merger                 -6.0 ps               +17.3 ps
+``candidates.port_out``                           merger, ``cand_*``                              +153.6 ps             +47.9 ps
+================================================  ==============================================  ====================  ====================
 
 The configuration handshake into the ``clk`` domain is bounded by a maximum
 delay of one ``clk`` period and has no hold check, as set in the top's
 constraints. Every other segment must show positive setup and hold slack at
-both corners.
+both corners. In run top_route_4 the stream ports, the result stations'
+paths to the sorters, the sorters' lists to the merger and the tower bus's
+input stage miss, because the top's clock tree spreads the ``clk``
+registers over 149 ps.

@@ -29,6 +29,8 @@ top_route_1     sdf_top   global route      -159.6      n/a        +9.9 [2]_   4
 top_route_2     sdf_top   global route      -73.1       -9.94      -42.8       17 [3]_   n/a    49.95 um spine; not routed
 top_route_3     sdf_top   detailed route    -229.2      -59.88     -57.6       0         36     resistance-aware layers; ECO
                                           [4]_                                           [5]_   stopped (RSZ-0074); no GDS
+top_route_4     sdf_top   GDS, sign-off     -94.0       -21.86     -41.1       0         79     ECO at global route; routed
+                                          [6]_                                           [5]_   ECO crashed; whole sign-off run
 ==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
 
 .. [1] At the macro write-address pins, which need 50 ps of hold; left for
@@ -41,5 +43,8 @@ top_route_3     sdf_top   detailed route    -229.2      -59.88     -57.6       0
 
 .. [4] Extracted from the routed database before the ECO's repair.
 
-.. [5] Router violations left at its 16th iteration, at the west edge of
-   column 2's record regions.
+.. [5] Router violations left at its 16th iteration, at the west edges of
+   record regions (column 2's only in run top_route_3).
+
+.. [6] Sign-off command on the detailed route without the routed ECO, which
+   crashed in its detailed route after its repair.

@@ -148,6 +148,35 @@ scheme = "qualified"
 from   = ["u_cfg_receiver/rd_data*"]
 reason = "counter value held on clk, captured on hclk behind the synchronized read acknowledgement"
 
+[[crossing]]
+scheme = "static"
+from   = ["u_part[*].sts_queue_drop[1]"]
+to     = ["u_result_station[*].queue_drop_out[1]"]
+reason = "the partition ties this drop count bit low, since only lane 1 can find its bank queue full (interface specification, section 3)"
+
+# ----------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["cand_data[0]", "cand_data[1]", "cand_data[2]", "cand_data[3]", "cand_data[4]", "cand_data[5]", "cand_data[6]", "cand_data[7]"]
+reason = "reserved bits of the candidate word, zero by the interface specification, section 4.4"
+
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[29]", "hrdata[31]"]
+reason = "zero in every register: the ID value 0x5DF0_0001 has them low and no other register has a field above bit 25 (interface specification, section 6.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "a transfer is accepted on htrans[1] alone, so BUSY and IDLE need no decode (interface specification, section 6.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable field lies above bit 25, and unused bits are ignored on write (interface specification, section 6.2)"
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------

@@ -11,17 +11,17 @@ sends them in event order on a 64-bit candidate stream. It also holds the
 AHB-Lite register port and passes the 288-bit tower-sum bus from west to
 east through exactly two flop stages.
 
-![Top level after its clock tree: six partitions in two rows, the spine between them](runs/top_cts.png)
+![Routed top: six partitions in two rows, the spine between them](runs/top_final.png)
 
-The picture is the top after its clock tree (run top_route_2; run
-top_route_3 is on the same floorplan with the end channels emptied): the stream
-stations in the strips, the tower stages at both ends of the spine, the
-record regions beside each partition's record pins and the host region
-over the west channel. The routed partition is in `runs/part_final.png`
-(run part_route_2). The figures and pictures in this README come from the
-RTL, constraints and flow of commit 012e902 (the top_route_3 figures from commit 4c3882e and the two after it), except the partition's, which
-come from commit 152fa23 with the flow changes listed in its run record;
-each record in `runs/` describes its run.
+The picture is the routed top of run top_route_4: the six partitions, the
+spine between the two rows with the record, sorter and host regions, the
+stream stations in the strips and the tower stages at both ends of the
+spine. The routed partition is in `runs/part_final.png` (run
+part_route_2). The top's figures in this README come from run top_route_4,
+built from commit 8e1fd85 (its final database is the detailed route
+without the routed ECO, see the run record); the partition's come from
+commit 152fa23 with the flow changes listed in its run record. Each
+record in `runs/` describes its run.
 
 ## Targets and results
 
@@ -32,9 +32,11 @@ measured it; `runs/runs.rst` lists the runs and their records.
 |---|---|---|---|
 | Partition sign-off at its own level | SIGNOFF PASS | SIGNOFF PASS, 28 checks | part_route_2 |
 | Trigger clock, partition (slow / fast corner, 5% OCV, 30 ps) | 1.0 GHz, slack >= 0 | setup +136.8 ps, hold +1.9 ps, both modes, three corners | part_route_2 |
-| Trigger clock, top | 1.0 GHz, slack >= 0 | -229.2 ps setup (TNS -59.88 ns), -57.6 ps hold, extracted after detailed route, before the ECO's repair: open | top_route_3 |
-| Top routed, GDS, sign-off run | SIGNOFF PASS | routed in detail with 36 router violations; ECO stopped (RSZ-0074), no GDS; function checks only (mutants open): open | top_route_3 |
-| Flat timing, both levels | slack >= 0 | not run (needs the routed top): open | |
+| Trigger clock, top | 1.0 GHz, slack >= 0 | setup -94.0 ps (TNS -21.86 ns), hold -41.1 ps (FF), sign-off, both modes: open | top_route_4 |
+| Top routed, GDS, sign-off run | SIGNOFF PASS | GDS with 79 router violations; whole sign-off run: slack, routing, lvs, electrical, clocks, ir and mutants open: open | top_route_4 |
+| Flat timing, both levels | slack >= 0 | setup -94.0 ps (slow), hold -66.7 ps (fast); inside the partitions -2.6 ps: open | top_route_4 |
+| Static IR drop, top | 2% (sign-off) | 25.9% (VDD), 21.6% (VSS): open | top_route_4 |
+| Spine tracks, bus plan | <= 60% of usable | 37.2 to 55.5% of 803 | top_route_4 |
 | Event interval, sustained workload | <= 25 cycles | 25.00 | bench `workload` |
 | End cycle to last candidate word | <= 200 cycles | 176; 196 for six windows starting in one cycle | bench, all runs |
 | Last cell to last candidate word | <= 200 (requirements) | 311: not met, by design (see specification section 5.2) | bench `workload` |
@@ -42,13 +44,14 @@ measured it; `runs/runs.rst` lists the runs and their records.
 | Stream port to partition first register | <= 5, equal for all six | 3 for all 600 bits | stream-latency trace, top_place_1 |
 | Partition starting utilization | 53% | 53.1% (55.5% final) | part_route_2 |
 | Static IR drop, partition | 1% | 0.93% | part_route_2 |
-| SLVT share | <= 32% of cells, clock cells LVT | partition 15.0%, all clock cells LVT; the top's flow maps to LVT only | part_route_2 |
+| SLVT share | <= 32% of cells, clock cells LVT | partition 15.0%, top 0.0%, all flops and clock cells LVT | part_route_2, top_route_4 |
 | Partition cells (plan) | 26,000 (limit 52,000) | 44,018 at synthesis, 47,855 final | part_route_2 |
 | Top's own cells (plan) | 14,000 (limit 28,000) | 22,251 at synthesis | top_place_2 |
 | Coverage | 90% lines and branches | top 99.7% / 97.9%; partition 100% / 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | partition 27 of 30, 16 of 20; top 25 of 30 (open), 18 of 20 | sign-off mutants |
-| Scan chains | 4 per partition, 8 at the top | partition 1,680 / 1,680 / 1,680 / 1,679, shifted in simulation | part_route_2 |
+| Scan chains | 4 per partition, 8 at the top | partition 1,680 / 1,680 / 1,680 / 1,679; top 6 x 6,719, 4,631 and 207; all shifted in simulation | part_route_2, top_route_4 |
 | Clock tree, partition (slow) | (no bar) | insertion 238 ps mean, skew 41.6 ps, slew 51 ps | part_route_2 |
+| Clock tree, top (slow) | port registers within 50 ps of the mean | insertion 558 ps mean, skew 149.4 ps; 165 of 1,236 port registers over: open | top_route_4 |
 
 ## RTL freeze
 
@@ -82,9 +85,11 @@ sign-off command on each (`signoff run signoff/sdf_part.toml`, then
 simulation through every chain, clock insertion and skew, utilization, VT
 share, flat timing of both levels with all six partition copies, the bus
 plan's track count and the four-state reset simulation on the RTL and on
-the synthesized and final netlists. It has not yet run to its end in one go: the partition's part of it takes
-about 90 minutes on 15 cores, and the top's timing ECO stops (run
-top_route_3).
+the synthesized and final netlists. It has not yet run to its end in one
+go: the partition's part of it takes about 90 minutes on 15 cores, the
+top's about four hours, and the top's routed ECO crashes in its detailed
+route (run top_route_4), so the top's final stage was run by hand on the
+detailed route in that run.
 Other targets: `make part-final`, `make top-final`, `make top-views`,
 `make flat-timing`.
 
@@ -124,33 +129,45 @@ starts, equivalence, structure, crossings, DRC, connectivity, slack in both
 modes at three corners, clocks, electrical rules, power and IR drop. Its
 scan chains are traced and shifted in simulation, its clock tree and VT mix
 are reported, and every register file has a leaf clock buffer of its own.
-The four-state reset simulation passes on the RTL and on both synthesized
-netlists. The RTL is frozen. The top is floorplanned on a widened spine,
-placed, clock-tree built and globally routed without overflow before
-timing repair.
+The four-state reset simulation passes on the RTL and on the synthesized
+and final netlists of both levels. The RTL is frozen. The top is routed to
+GDS on the widened spine and has had its first whole sign-off run (run
+top_route_4): lock, design, bench, coverage, gatesim, size, equiv, rtl,
+structure and crossings (after the listings that the run called for),
+placement, macros, grid, power, corners, parasitics, sdc, constrained and
+exceptions pass. Its scan chains shift in simulation through the
+partitions, the bus plan's spine cuts stay within 60% of the usable
+tracks, and flat timing of both levels has run at both corners.
 
 Open, each listed in `signoff/pending`, a run record or below with its
 figure:
 
-- The top is routed in detail but has no final database, GDS or layout
-  sign-off run (run top_route_3). Global routing now assigns layers by
-  resistance, which took the router's setup estimate from -414.6 to
-  -87.0 ps on the same database, and converged with no overflow. The
-  router left 36 violations at the west edge of column 2's record
-  regions after its 16 iterations. Extracted, the routed top misses setup
-  by 229.2 ps (TNS -59.88 ns, mostly result station to sorter paths that
-  carry hold buffers from the tree stage) and hold by 57.6 ps. The timing
-  ECO on the routed database (`flow/sdf_top/route_eco.tcl`) stopped in its
-  setup repair with RSZ-0074, since the resizer rebuilds changed nets from
-  incomplete global routes. On the globally routed database the same
-  repair had taken setup from -158.7 to -15.9 ps. The top's clock tree
-  spreads its `clk` registers over 115 ps (152 ps at global route), which
-  drives the hold buffer count (8,602). Flat timing, the bus plan's
-  measured tracks and segment slacks, the top's clock report and scan
-  shift simulation, and the reset simulation on the final netlists all
-  need the final top. Only the sign-off command's function checks ran on
-  the top: lock, design, bench, coverage, goals and size pass, and
-  mutants is open.
+- The top misses timing: setup -94.0 ps (TNS -21.86 ns) and hold
+  -41.1 ps at the sign-off command, mostly result station to sorter paths
+  for setup and stream port inputs for hold. The timing ECO on the global
+  routes took setup from -158.7 to -15.9 ps, and extraction after detailed
+  routing read it 78 ps worse. The routed ECO's repair reached -26.5 ps
+  setup and +5.0 ps hold, and then crashed in its detailed route (a
+  segmentation fault), so its result is not in the final database. The
+  root cause is the top's clock tree, which spreads the `clk` registers
+  over 149 ps and puts 165 of the 1,236 port registers more than 50 ps
+  from the mean (the `clocks` check).
+- The router left 79 violations, and 9 of them are shorts (`routing`,
+  `lvs`). All lie at the west edges of record regions, where the sorters'
+  gated clock nets with double spacing meet the stacked vias that take the
+  rails to a pair of M7 straps.
+- 593 pins exceed the slew limit (worst 1.007 ns): no `repair_design`
+  runs after global routing (`electrical`).
+- The top's static IR drop is 25.9% (VDD) against 2%, worst in the south
+  strip. It has not been analysed yet.
+- Flat timing shows hold inside three partitions below zero at the fast
+  corner (worst -2.6 ps), where the partition alone has +1.9 ps.
+- The power grid's via stacks from the rails to every M7 strap take 662
+  of the spine's 778 M6 tracks, so the bus plan's planned counts for the
+  six inner cuts (706 and 772 wires) exceed the limit of 481. The routed
+  top uses 37.2 to 55.5% of the usable tracks, with a further 131 to 300
+  segments a cut on M2. The track script assigns most sorter-list wires
+  to its "other" class.
 - The top's mutant bar: 25 of 30 against 26 (`signoff/pending`). Mutant 12
   (a configuration shadow register without its reset) is left undecided
   by the equivalence proof within its limit and cannot show at a port,
@@ -176,10 +193,8 @@ figure:
 - The widened spine (design review T1) has not had a review of its own.
 - The top's scan faults are wired against the final netlist and were seen
   to fail only on a netlist written from the globally routed database.
-  The scan shift simulation builds the partition's Verilator library
-  twice at once and failed one run in five with a linker error. The bus
-  plan's track count still takes 820 usable tracks, the 30 um spine's
-  figure.
+  The flat-timing fault and the bus-track fault are drafted and not wired
+  (the bus-track fault was seen to fail on a copy of the final DEF).
 - Weaknesses seen: the top's stitch script repeats the partition's
   chain-building loop; the scan swap finds synchronizers by instance name;
   a scan that starts up to three cycles early is not caught by the bench;
