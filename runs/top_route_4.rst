@@ -89,7 +89,11 @@ Sign-off
 ========
 
 ``signoff run signoff/sdf_top.toml`` ran every check on the final
-database. The misses are listed in ``signoff/pending``.
+database in 58 minutes on 6 cores, DRC on 285 of the die's 1,425 windows.
+Its verdict was SIGNOFF FAIL: 20 checks passed (faults 8 of 8), and
+structure, crossings, ir, drc, lvs, clocks, electrical and record failed,
+with mutants, routing and slack open. It reported 224.9 mW. The misses are
+listed in ``signoff/pending``.
 
 =============  ======  ============================================================
 Check          Result  Figure
@@ -107,6 +111,12 @@ lvs            fail    9 shorts, those of the router's violations
 structure      fail    8 reserved candidate bits, two ``hrdata`` bits, ``htrans[0]``
                        and six ``hwdata`` bits not yet listed
 crossings      fail    the partitions' tied-low ``sts_queue_drop[1]`` not yet listed
+drc            fail    38,361 V6 spacing markers in the sampled 285 of 1,425 windows,
+                       in the rails' via stacks to the M7 straps (no cut pitch on
+                       that connection); 4 M4 spacing markers at the router's
+                       violations
+mutants        open    25 of 30 against 26, as in run top_route_3
+record         fail    the run was made without ``--record``
 =============  ======  ============================================================
 
 The checks not listed in the table passed, or had nothing to judge. The
@@ -149,6 +159,7 @@ Not reached
 The routed ECO, and with it a final database that meets timing. The
 electrical misses need ``repair_design`` in the ECO, which neither stage
 runs. The drop needs the grid in the strips and its feed from the M9 pins
-looked into; it was not analysed in this run. The port skew and most of
+looked into; it was not analysed in this run. The top grid's connection
+from M2 to M7 needs a cut pitch, as its M7 to M8 connection has. The port skew and most of
 the hold misses follow from the tree's spread, which the tree builder
 leaves at 149 ps.

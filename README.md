@@ -33,7 +33,7 @@ measured it; `runs/runs.rst` lists the runs and their records.
 | Partition sign-off at its own level | SIGNOFF PASS | SIGNOFF PASS, 28 checks | part_route_2 |
 | Trigger clock, partition (slow / fast corner, 5% OCV, 30 ps) | 1.0 GHz, slack >= 0 | setup +136.8 ps, hold +1.9 ps, both modes, three corners | part_route_2 |
 | Trigger clock, top | 1.0 GHz, slack >= 0 | setup -94.0 ps (TNS -21.86 ns), hold -41.1 ps (FF), sign-off, both modes: open | top_route_4 |
-| Top routed, GDS, sign-off run | SIGNOFF PASS | GDS with 79 router violations; whole sign-off run: slack, routing, lvs, electrical, clocks, ir and mutants open: open | top_route_4 |
+| Top routed, GDS, sign-off run | SIGNOFF PASS | GDS with 79 router violations; whole sign-off run: slack, routing, lvs, drc, electrical, clocks, ir and mutants open: open | top_route_4 |
 | Flat timing, both levels | slack >= 0 | setup -94.0 ps (slow), hold -66.7 ps (fast); inside the partitions -2.6 ps: open | top_route_4 |
 | Static IR drop, top | 2% (sign-off) | 25.9% (VDD), 21.6% (VSS): open | top_route_4 |
 | Spine tracks, bus plan | <= 60% of usable | 37.2 to 55.5% of 803 | top_route_4 |
@@ -134,8 +134,8 @@ and final netlists of both levels. The RTL is frozen. The top is routed to
 GDS on the widened spine and has had its first whole sign-off run (run
 top_route_4): lock, design, bench, coverage, gatesim, size, equiv, rtl,
 structure and crossings (after the listings that the run called for),
-placement, macros, grid, power, corners, parasitics, sdc, constrained and
-exceptions pass. Its scan chains shift in simulation through the
+placement, macros, grid, power, corners, parasitics, sdc, constrained,
+exceptions, levels and goals pass. Its scan chains shift in simulation through the
 partitions, the bus plan's spine cuts stay within 60% of the usable
 tracks, and flat timing of both levels has run at both corners.
 
@@ -160,6 +160,9 @@ figure:
   runs after global routing (`electrical`).
 - The top's static IR drop is 25.9% (VDD) against 2%, worst in the south
   strip. It has not been analysed yet.
+- DRC: 38,361 V6 spacing markers in the sampled windows, in the via stacks
+  that join the rails to the M7 straps, whose connection in the top's grid
+  has no cut pitch (`drc`).
 - Flat timing shows hold inside three partitions below zero at the fast
   corner (worst -2.6 ps), where the partition alone has +1.9 ps.
 - The power grid's via stacks from the rails to every M7 strap take 662
