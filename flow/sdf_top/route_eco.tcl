@@ -26,10 +26,9 @@ set report [open $::env(ECO_REPORT) w]
 # ----------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------
-# Extracted parasitics are read for each corner on its own. The resizer
-# estimates the nets that it changes from placement: from the routed
-# database's global routes it reached 1 of 39 pins of a buffered net
-# (RSZ-0074), and setup read 90 ps worse after ten moves.
+# Extracted parasitics are read for each corner on its own, after a
+# placement estimate, so that the nets that the repair changes are
+# estimated from placement.
 proc eco_parasitics {tag} {
     if {$::eco_stage eq "global"} {
         estimate_parasitics -global_routing
