@@ -412,15 +412,26 @@ def main():
 
     capacity = []
     spine_usable = 0
+    def layer_tracks(layer, axis, low, high, margin, band_low, band_high):
+        """Tracks of a layer between low and high, and those that the power
+        shapes inside the band from band_low to band_high take."""
+        rules = technology[layer]
+        if not tracks[(layer, axis)]:
+            direction = "horizontal" if axis == "Y" else "vertical"
+            fail(f"the DEF has no {direction} tracks on {layer}")
+        keepouts = []
+        for name, x0, y0, x1, y1 in shapes:
+            if name != layer or y1 <= band_low or y0 >= band_high:
+                continue
+            reach = rules.width / 2 + rules.spacing(min(x1 - x0, y1 - y0))
+            start, end = (y0, y1) if axis == "Y" else (x0, x1)
+            keepouts.append((start - reach, end + reach))
+        return usable_tracks(tracks[(layer, axis)], low, high, margin, keepouts)
+
     for layer in spine_layers_used:
         rules = technology[layer]
-        if not tracks[(layer, "Y")]:
-            fail(f"the DEF has no horizontal tracks on {layer}")
-        keepouts = [(y0 - rules.width / 2 - rules.spacing(min(x1 - x0, y1 - y0)),
-                     y1 + rules.width / 2 + rules.spacing(min(x1 - x0, y1 - y0)))
-                    for name, x0, y0, x1, y1 in shapes if name == layer and y1 > spine_bottom and y0 < spine_top]
         margin = rules.width / 2 + rules.spacing(float("inf"))
-        inside, taken = usable_tracks(tracks[(layer, "Y")], spine_bottom, spine_top, margin, keepouts)
+        inside, taken = layer_tracks(layer, "Y", spine_bottom, spine_top, margin, spine_bottom, spine_top)
         spine_usable += inside - taken
         capacity.append(f"spine.{layer}.tracks {inside}")
         capacity.append(f"spine.{layer}.power_grid {taken}")
@@ -434,13 +445,7 @@ def main():
     for column, (left, right) in enumerate(columns):
         north_usable[column] = 0
         for layer in north_layers_used:
-            rules = technology[layer]
-            if not tracks[(layer, "X")]:
-                fail(f"the DEF has no vertical tracks on {layer}")
-            keepouts = [(x0 - rules.width / 2 - rules.spacing(min(x1 - x0, y1 - y0)),
-                         x1 + rules.width / 2 + rules.spacing(min(x1 - x0, y1 - y0)))
-                        for name, x0, y0, x1, y1 in shapes if name == layer and y1 > spine_top and y0 < north_top]
-            inside, taken = usable_tracks(tracks[(layer, "X")], left, right, 0, keepouts)
+            inside, taken = layer_tracks(layer, "X", left, right, 0, spine_top, north_top)
             north_usable[column] += inside - taken
             capacity.append(f"north_row.column{column}.{layer}.tracks {inside}")
             capacity.append(f"north_row.column{column}.{layer}.power_grid {taken}")
