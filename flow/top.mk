@@ -116,8 +116,8 @@ $(TOP_RESULTS)/5_1_0_grt.odb: $(TOP_STAMPS)/top-route.hash $(TOP_RESULTS)/4_cts.
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/top-grt-eco.hash $(TOP_RESULTS)/5_1_0_grt.odb
 	rm -f $@
-	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/sdf_top/route_eco.tcl RUN_LOG_NAME_STEM=5_1_1_grt_eco \
-	    ECO_STAGE=global ECO_IN=5_1_0_grt.odb ECO_REPORT=$(TOP_WORK)/reports/asap7/sdf_top/base/5_1_1_grt_eco.rpt run
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/sdf_top/grt_eco.tcl RUN_LOG_NAME_STEM=5_1_1_grt_eco \
+	    ECO_IN=5_1_0_grt.odb ECO_REPORT=$(TOP_WORK)/reports/asap7/sdf_top/base/5_1_1_grt_eco.rpt run
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/top-droute.hash $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
@@ -129,7 +129,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/top-eco.hash $(TOP_RESULTS)/5_3_fillce
 
 top-eco-run:
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/sdf_top/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_STAGE=detailed ECO_IN=5_3_fillcell.odb ECO_REPORT=$(TOP_WORK)/reports/asap7/sdf_top/base/5_4_eco.rpt run
+	    ECO_IN=5_3_fillcell.odb ECO_REPORT=$(TOP_WORK)/reports/asap7/sdf_top/base/5_4_eco.rpt run
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/top-final.hash $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) clean_finish
@@ -200,9 +200,11 @@ HASH_top-cts   = $(TOP_RESULTS)/3_place.odb $(TOP_PART_VIEWS)/sdf_part_slow.lib 
                  $(TOP_HOOKS_DIR)/pre_cts.tcl $(TOP_HOOKS_DIR)/post_cts.tcl $(TOP_HOOKS_DIR)/clock_report.tcl \
                  $(TOP_HOOKS_DIR)/view_check.tcl
 HASH_top-route = $(TOP_STAMPS)/top-cts.hash $(TOP_HOOKS_DIR)/post_global_route.tcl
-HASH_top-grt-eco = $(TOP_STAMPS)/top-route.hash $(TOP_HOOKS_DIR)/route_eco.tcl constraints/sdf_top.sdc
+HASH_top-grt-eco = $(TOP_STAMPS)/top-route.hash $(TOP_HOOKS_DIR)/grt_eco.tcl $(TOP_HOOKS_DIR)/eco_common.tcl \
+                   $(TOP_HOOKS_DIR)/clock_report.tcl constraints/sdf_top.sdc
 HASH_top-droute = $(TOP_STAMPS)/top-grt-eco.hash
-HASH_top-eco   = $(TOP_STAMPS)/top-droute.hash $(TOP_HOOKS_DIR)/route_eco.tcl constraints/sdf_top.sdc
+HASH_top-eco   = $(TOP_STAMPS)/top-droute.hash $(TOP_HOOKS_DIR)/route_eco.tcl $(TOP_HOOKS_DIR)/eco_common.tcl \
+                 constraints/sdf_top.sdc
 HASH_top-final = $(TOP_STAMPS)/top-eco.hash $(TOP_HOOKS_DIR)/pre_final_report.tcl $(TOP_PART_GDS)
 
 SETTINGS_top-views = echo '$(TOP_PART_DB) $(TOP_PART_TREE)'

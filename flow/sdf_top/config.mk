@@ -115,7 +115,7 @@ export ENABLE_RESISTANCE_AWARE = 1
 # In run top_route_3 that stopped the stage after 18 minutes with a heap
 # underflow in the router's 3D maze (GRT-0183, on a repaired net across
 # partition 1), and in run top_route_2 the reroute after repair ran 74
-# minutes into overflow (GRT-0232). Timing is repaired by route_eco.tcl
+# minutes into overflow (GRT-0232). Timing is repaired by grt_eco.tcl
 # in a stage of its own on the global routes, and again on the routed
 # database. Run in this stage's hook, the same repair read setup -630 ps
 # after its reroute: the legalizer, with the stage's cell padding, moved

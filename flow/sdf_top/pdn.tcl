@@ -24,9 +24,11 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offse
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 6.0
 
-# Cut pitches keep the via arrays inside the deck's spacing rules.
+# Cut pitches keep the via arrays inside the deck's spacing rules. In
+# the rails' stacks to M7 the stock V6 arrays stand 66 nm apart, against
+# the deck's 45 nm spacing between cuts.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -34,6 +36,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Partitions
 # ----------------------------------------------------------------------
 # Each copy's M6 straps are joined from the top's M7 straps above them.
+# The halo is zero in y: with one row of halo, the rails of the rows next
+# to each partition got no stack to M7 and drew their current along
+# 90 um of M1 and M2 from the channels (11% drop in an estimate on the
+# placed top, 1.1% with the stacks).
 define_pdn_grid -name partition -macro -cells sdf_part -voltage_domains CORE \
-    -halo {1.0 0.27 1.0 0.27}
+    -halo {1.0 0 1.0 0}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.08 0.08}
