@@ -171,19 +171,34 @@ figure:
   top uses 37.2 to 55.5% of the usable tracks, with a further 131 to 300
   segments a cut on M2. The track script assigns most sorter-list wires
   to its "other" class.
-- The top's mutant bar: 25 of 30 against 26 (`signoff/pending`). Mutant 12
-  (a configuration shadow register without its reset) is left undecided
-  by the equivalence proof within its limit and cannot show at a port,
-  since every configuration word is sent again before the commit after
-  any reset. The other survivors cannot show at a port either, as far as
-  reading the RTL goes; no proof was run for them. The divider's time
-  division saturates only at exactly eight times the energy, where the
-  unsaturated digits give the same value. An order-queue write forced on
-  writes only free entries past the tail, which are written again before
-  they are read. An always-on SRAM read enable only adds reads whose data
-  nothing uses. The lane merge's hit count is read by nothing.
-- The lane merge keeps a hit count that nothing reads, so synthesis
-  removes it; the RTL, now frozen, still holds it.
+- The top's mutant bar: 25 of 30 against 26, and 18 of 20 in control
+  logic (`signoff/pending`). The equivalence proof leaves all five
+  survivors undecided within its limit. None of them can change a port
+  under traffic that the interface specification allows, so no test can
+  catch them:
+  - Mutant 8 holds the divider's saturation flag low from stage 3 on.
+    Each cell's energy-time term is at most eight times its energy, so the
+    time division saturates only when the sum is exactly eight times the
+    energy sum. The unsaturated digits are then all ones, which is the
+    saturated value (4095). The `protocol` run drives this case on every
+    stream. The depth fraction is below 16 whenever a start layer is
+    found, and a record without one has zero depth and time.
+  - Mutant 12 drops the reset of one shadow word. Its clock gate is open in
+    reset and its input register is cleared in the first reset cycle, so
+    the word is zero from the second cycle on. Every configuration word is
+    also sent again before the commit that follows any reset.
+  - Mutant 16 forces the order-queue write of partition 1. The write lands
+    on the first free entry, which the next push writes before it is read.
+    It could reach a waiting event only with 31 events queued, and the
+    window rules allow at most 18.
+  - Mutant 22 holds one register file's read enable high. The operand
+    selects and the scanner's data register take the macro output only in
+    the cycle after an enabled read.
+  - Mutant 28 counts every lane-0 update as a pair. It changes only the
+    count field of the profile word, which no scanner reads.
+- The lane merge's pair flag sets the count field of each profile word,
+  which the bank queues add up and the register files store but no
+  scanner reads. Synthesis keeps the field; the RTL is frozen with it.
 - The latency counted from an event's actual last cell (311 cycles)
   cannot meet 200 with an event-ordered output; the specification gives
   the reason.
