@@ -34,3 +34,15 @@ check_placement -verbose
 
 estimate_parasitics -placement
 clock_report 4_cts
+
+# The sorters' gated clock trees span about 17 x 14 um inside the record
+# regions, where their double-spaced roots met the rails' via stacks in
+# 79 router violations of run top_route_4. They route without the rule.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match "*u_sorter*" [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+utl::info FLW 9144 "$ndr_nets sorter clock nets without the tree's non-default rule"
