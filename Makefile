@@ -19,7 +19,7 @@ export FLOW_HOME
 
 .PHONY: all views part-synth part-sdc part-floorplan part-place part-cts part-route part-final part-check \
         part-eco-run part-final-checks part-scan-run part-clock-report-run part-vt-final-run \
-        reset-x reset-x-rtl ci-reset-x flat-timing bus-tracks \
+        reset-x reset-x-rtl ci-reset-x flat-timing flat-timing-parasitics bus-tracks \
         part-sdc-run part-floorplan-run part-check-run part-check-floorplan-run \
         part-check-placed-run part-check-vt-run part-early part-clean \
         ci ci-part-function ci-top-function ci-part-flow ci-part-check \
@@ -214,6 +214,13 @@ flat-timing:
 	tclsh scripts/flat_timing.tcl $(BUILD)/flat_timing
 	grep -Eq '^slow\.result +PASS$$' $(BUILD)/flat_timing/summary.txt
 	grep -Eq '^fast\.result +PASS$$' $(BUILD)/flat_timing/summary.txt
+
+# The parasitics that flat timing reads, at the slow corner alone: every
+# loaded net of both levels must have them, whatever the slack.
+flat-timing-parasitics:
+	-tclsh scripts/flat_timing.tcl $(BUILD)/flat_timing_parasitics --corner slow
+	grep -Eq '^slow\.unannotated_loaded_nets +0$$' $(BUILD)/flat_timing_parasitics/summary.txt || \
+	    { echo "flat_timing: loaded nets lack parasitics"; exit 1; }
 
 bus-tracks:
 	python3 scripts/bus_tracks.py $(TOP_RESULTS)/6_final.def --output $(BUILD)/bus_tracks/tracks.txt

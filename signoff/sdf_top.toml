@@ -246,3 +246,19 @@ build   = "openroad -exit -no_splash -no_init tests/faults/scan_sync_end.tcl"
 command = "make top-scan-run"
 says    = "chain 6 is broken, it reaches the non-scan flop"
 needs   = ["build/sdf_top/results/asap7/sdf_top/base/6_final.odb", "build/sdf_top/results/asap7/sdf_top/base/6_final.v", "build/sdf_part/results/asap7/sdf_part/base/6_final.v"]
+
+# Flat timing must stop when a partition copy's SPEF lacks a loaded net.
+[[fault]]
+name    = "flat_spef_drop"
+build   = "tclsh tests/faults/flat_spef_drop.tcl build/sdf_part/results/asap7/sdf_part/base/6_final.spef build/sdf_part/results/asap7/sdf_part/base/6_final.spef"
+command = "make flat-timing-parasitics"
+says    = "loaded nets lack parasitics"
+needs   = ["build/sdf_top/results/asap7/sdf_top/base/6_final.v", "build/sdf_top/results/asap7/sdf_top/base/6_final.spef", "build/sdf_part/results/asap7/sdf_part/base/6_final.v", "build/sdf_part/results/asap7/sdf_part/base/6_final.spef"]
+
+# The track count must fail on a spine crowded past the bus plan's limit.
+[[fault]]
+name    = "spine_crowded"
+build   = "python3 tests/faults/flat_tracks_crowded.py build/sdf_top/results/asap7/sdf_top/base/6_final.def"
+command = "make bus-tracks"
+says    = "result FAIL"
+needs   = ["build/sdf_top/results/asap7/sdf_top/base/6_final.def"]
