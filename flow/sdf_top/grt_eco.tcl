@@ -33,10 +33,10 @@ set_dont_touch $carry_nets
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
-# With a hold margin of 20 ps the repair fixed all but one endpoint (a
-# scan input at -19.2 ps) in about 200 iterations and then added a
-# buffer an iteration without moving it, past -max_iterations 300.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -verbose
+# The repair fixes all but one endpoint (a scan input at -19.2 ps, the
+# same with hold margins of 5 and 20 ps) in about 200 passes and then
+# adds one buffer a pass without moving it, so the passes are capped.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -max_passes 250 -verbose
 repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -verbose
 unset_dont_touch $carry_nets
 detailed_placement
