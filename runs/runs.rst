@@ -28,9 +28,14 @@ part_route_2    sdf_part  GDS, sign-off     +136.8      0          +1.9        0
 top_route_1     sdf_top   global route      -159.6      n/a        +9.9 [2]_   40,187    n/a    30 um spine, stopped
 top_route_2     sdf_top   global route      -73.1       -9.94      -42.8       17 [3]_   n/a    49.95 um spine; not routed
 top_route_3     sdf_top   detailed route    -229.2      -59.88     -57.6       0         36     resistance-aware layers; ECO
-                                          [4]_                                           [5]_   stopped (RSZ-0074); no GDS
+                                            [4]_                                         [5]_   stopped (RSZ-0074); no GDS
 top_route_4     sdf_top   GDS, sign-off     -94.0       -21.86     -41.1       0         79     ECO at global route; routed
-                                          [6]_                                           [5]_   ECO crashed; whole sign-off run
+                                            [6]_                                         [5]_   ECO crashed; whole sign-off run
+part_route_3    sdf_part  GDS, sign-off     +136.8      0          +1.9        0         0      rebuilt from an empty build
+                                                                                                folder; SIGNOFF PASS, the same
+                                                                                                figures [7]_
+top_route_5     sdf_top   global-route ECO  -44.0       -0.12      -19.4       0         n/a    grid halo and cut pitch, slew
+                                            [8]_                                                repair in the ECO
 ==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
 
 .. [1] At the macro write-address pins, which need 50 ps of hold; left for
@@ -48,3 +53,10 @@ top_route_4     sdf_top   GDS, sign-off     -94.0       -21.86     -41.1       0
 
 .. [6] Sign-off command on the detailed route without the routed ECO, which
    crashed in its detailed route after its repair.
+
+.. [7] ``make part-final`` on 12 threads from commit 84710da; the record is
+   ``top_route_5.rst``.
+
+.. [8] Flow estimate from the global routes after the global-route ECO;
+   the detailed route was still running when the run was recorded.
+

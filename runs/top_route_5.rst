@@ -1,0 +1,148 @@
+.. ======================================================================
+.. top_route_5.rst  Top rebuilt with the grid and ECO fixes
+.. ======================================================================
+
+=====================================================================
+Run top_route_5: top rebuilt with the grid and ECO fixes
+=====================================================================
+
+Both levels were rebuilt from an empty build folder: the partition with
+``make part-final`` and the top with ``make top-final``, on 12 threads.
+The partition came out the same as run part_route_2, and its sign-off run
+passed again with the same figures (below). The top was built from commit
+d18b0b4 with the later flow changes that this record names, which rerun
+only the global-route ECO. At the commit that adds this record the
+top's detailed route is running; the figures below end at the
+global-route ECO.
+
+Cause
+=====
+
+The sign-off run of run top_route_4 failed the static drop (25.9% on VDD,
+21.6% on VSS) and the deck's V6 spacing (38,361 markers), and the router
+left 79 violations. A drop analysis on a placed copy of the top
+(``analyze_power_grid``, the flow's placement power, M8 and M9 given the
+extraction rules' resistance) read 11.1% and put the worst cells on the
+rails next to the partitions, at y 3.78 um in the south strip and at
+y 236.79 um in the north strip:
+
+.. code-block:: text
+
+   u_cs_station\[4\].word0_out\[46\]$_SDFF_PN0_,VDD,M1,283.7970,3.7800,0.560024
+   u_cs_station\[1\].word0_out\[46\]$_SDFF_PN0_,VSS,M1,283.7970,236.7900,0.073025
+
+The partitions' grid halo of one row kept the rails' stacks to M7 off
+the row next to each partition, so those rails drew their current along
+about 90 um of M1 and M2 from the channels between the partitions. The
+same stacks used the stock V6 arrays at a 66 nm pitch, where the deck
+wants 45 nm between cuts.
+
+Most of the router's violations in run top_route_4 lay beside the
+double-spaced roots of the sorters' gated clock trees. Those trees span
+about 17 x 14 um inside the record regions.
+
+Fixes
+=====
+
+- The partitions' grid halo is zero in y, so that every rail row has its
+  stacks. The same analysis then read 1.14% (VDD) and 1.15% (VSS).
+- The rails' connection from M2 to M7 has a cut pitch of 80 nm.
+- The sorters' 24 gated clock nets lose the tree's non-default rule after
+  the tree is built (``post_cts.tcl``).
+- The ECO on the global routes is a script of its own (``grt_eco.tcl``)
+  with a ``repair_design`` pass ahead of the timing repair and a setup
+  margin of 40 ps. The routed ECO keeps ``route_eco.tcl``, and their
+  shared procedures are in ``eco_common.tcl``, so that an edit to one
+  stage no longer reruns the other.
+- With a hold margin of 20 ps the ECO's hold repair fixed all but one
+  endpoint within about 200 iterations and then added one buffer an
+  iteration without moving it (a scan input at -19.2 ps), past
+  ``-max_iterations 300``. The stage was stopped twice and runs with
+  the margin of 5 ps that run top_route_4 used.
+
+Results
+=======
+
+The figures of the stages that finished are below (flow's estimate,
+slow corner for setup and fast for hold).
+
+=====================================  ==============================
+Figure                                 Value
+=====================================  ==============================
+Partition, ``make part-final``         93 minutes; sign-off SIGNOFF
+                                       PASS, 28 checks, setup +136.8 ps,
+                                       hold +1.9 ps, 34.1 mW, the same
+                                       figures as run part_route_2
+Top utilization after the tree         74% (101,348 um2)
+Tree, ``clk`` registers, slow          573.8 / 621.5 / 686.5 ps, spread
+(min / mean / max)                     112.7 ps (149.4 ps in run
+                                       top_route_4)
+Tree, ``clk`` registers, fast          310.6 / 339.0 / 391.2 ps, spread
+                                       80.5 ps
+Hold buffers after the tree            8,608
+After the tree and its repair          setup -111.6 ps (TNS -2.60 ns),
+                                       hold +9.8 ps
+Global route                           0 overflow, 14.6 minutes; usage
+                                       M2 to M7 25.6 / 13.9 / 27.1 /
+                                       7.8 / 27.7 / 4.8%
+Global-route ECO                       setup -118.7 to -44.0 ps (TNS
+                                       -11.71 to -0.12 ns), hold -55.4
+                                       to -19.4 ps; 593 buffers for
+                                       slew, 4,941 nets rerouted
+Tree after the ECO, slow / fast        spread 162.9 / 120.4 ps
+=====================================  ==============================
+
+The worst setup path after the tree ran from partition 0's scan output
+to the ``scan_out[0]`` port through 508 ps of unbuffered wire; the ECO's
+``repair_design`` buffered it. The hold miss that the ECO leaves is the
+one scan input that its repair cannot move:
+
+.. code-block:: text
+
+   Startpoint: u_cs_port[4].valid_out[1]$_SDFF_PN0_
+   Endpoint: u_cs_port[1].start_out$_SDFF_PN0_
+    49.0  343.8 ^ clkbuf_leaf_83_clk_regs/Y (BUFx12_ASAP7_75t_L)
+   118.2  431.6 ^ clkbuf_leaf_87_clk_regs/Y (BUFx12_ASAP7_75t_L)
+                             -55.4   slack (VIOLATED)
+
+The two registers sit side by side in the north strip, and their leaf
+buffers are 88 ps apart.
+
+Clock tree
+==========
+
+The tree builder gives the partitions and the sorters' 12 clock gates a
+tree of their own (18 sinks, four levels) and delays the register tree
+(2,524 sinks after the gates) to match the partitions' insertion, so a
+register sits 15 to 16 buffers from the root. A probe of the clocked
+database of a placement trial with the same views gave these arrivals
+(slow corner, placement parasitics):
+
+=================================  =======  ==============================
+Registers                          Count    Arrival min / mean / max (ps)
+=================================  =======  ==============================
+``u_cs_port`` (stream ports)       600      679 / 763 / 839
+``u_tower_west``                   288      632 / 668 / 679
+``u_tower_east``                   288      671 / 694 / 783
+Sorters, behind their gates        2,118    638 / 700 / 788
+Partition clock pins               6        377 / 409 / 433
+=================================  =======  ==============================
+
+The stream port registers all lie in the north strip, and their leaf
+buffers differ by up to 150 ps along it. The tree's branch points fall
+inside the partitions, and the buffers that the tree builder moves out of
+them into the strips leave long leaf wires: in the global routes of this
+run one leaf buffer (``clkbuf_leaf_87_clk_regs``) took 118 ps at the fast
+corner behind a 54 fF net. The port skew check needs these registers
+within 50 ps of their mean. That needs a tree of its own for the strips,
+or leaf buffers re-driven from nearer branch points, and was not tried in
+this run.
+
+Not reached
+===========
+
+At this record's commit: the detailed route, the routed ECO, the final
+database and the top's sign-off run, so the drop, the deck's V6 spacing
+and the router's violations have no new figures yet. The drop figures
+above are the flow's own analysis on a placed copy, not the sign-off
+command's. No change to the clock tree was tried.

@@ -20,8 +20,13 @@ spine. The routed partition is in `runs/part_final.png` (run
 part_route_2). The top's figures in this README come from run top_route_4,
 built from commit 8e1fd85 (its final database is the detailed route
 without the routed ECO, see the run record); the partition's come from
-commit 152fa23 with the flow changes listed in its run record. Each
-record in `runs/` describes its run.
+commit 152fa23 with the flow changes listed in its run record, and a
+rebuild from an empty build folder (run part_route_3) passed the sign-off
+again with the same figures. Run top_route_5 rebuilds the top with the
+grid and ECO fixes below; at this commit it has reached the global-route
+ECO (setup -44.0 ps, hold -19.4 ps, flow estimate) and its detailed route
+is running, so no top figure in the table comes from it. Each record in
+`runs/` describes its run.
 
 ## Targets and results
 
@@ -151,18 +156,28 @@ figure:
   segmentation fault), so its result is not in the final database. The
   root cause is the top's clock tree, which spreads the `clk` registers
   over 149 ps and puts 165 of the 1,236 port registers more than 50 ps
-  from the mean (the `clocks` check).
+  from the mean (the `clocks` check). The tree builder delays the register
+  tree to the partitions' insertion (15 to 16 buffers), and the stream port
+  registers in the north strip hang on leaf buffers whose arrivals differ
+  by up to 150 ps behind long leaf wires (run top_route_5). A tree of its
+  own for the strips, or re-driven leaves, is the next step.
 - The router left 79 violations, and 9 of them are shorts (`routing`,
   `lvs`). All lie at the west edges of record regions, where the sorters'
   gated clock nets with double spacing meet the stacked vias that take the
-  rails to a pair of M7 straps.
+  rails to a pair of M7 straps. Those 24 nets route without the rule in
+  run top_route_5.
 - 593 pins exceed the slew limit (worst 1.007 ns): no `repair_design`
-  runs after global routing (`electrical`).
-- The top's static IR drop is 25.9% (VDD) against 2%, worst in the south
-  strip. It has not been analysed yet.
-- DRC: 38,361 V6 spacing markers in the sampled windows, in the via stacks
-  that join the rails to the M7 straps, whose connection in the top's grid
-  has no cut pitch (`drc`).
+  ran after global routing in run top_route_4 (`electrical`). The
+  global-route ECO runs it now (593 buffers in run top_route_5).
+- The top's static IR drop is 25.9% (VDD) against 2% (run top_route_4).
+  The worst cells sat on the rails next to the partitions, which the
+  grid's one-row halo kept from their stacks to M7. With the halo at zero
+  in y, the flow's own drop analysis of the placed top reads 1.14%; the
+  sign-off figure waits for run top_route_5.
+- DRC: 38,361 V6 spacing markers in the sampled windows (run
+  top_route_4), in the via stacks that join the rails to the M7 straps.
+  The stacks now have a cut pitch of 80 nm; the deck has not run on them
+  yet (`drc`).
 - Flat timing shows hold inside three partitions below zero at the fast
   corner (worst -2.6 ps), where the partition alone has +1.9 ps.
 - The power grid's via stacks from the rails to every M7 strap take 662
