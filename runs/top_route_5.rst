@@ -135,8 +135,28 @@ them into the strips leave long leaf wires: in the global routes of this
 run one leaf buffer (``clkbuf_leaf_87_clk_regs``) took 118 ps at the fast
 corner behind a 54 fF net. The port skew check needs these registers
 within 50 ps of their mean. That needs a tree of its own for the strips,
-or leaf buffers re-driven from nearer branch points, and was not tried in
-this run.
+or leaf buffers re-driven from nearer branch points.
+
+One trial was made on the placement trial's database, outside the flow:
+before the tree, the clock pins of the registers in each strip (900 in
+the north, 302 in the south) were moved onto a net of their own behind a
+``BUFx12`` at the middle of the strip. The tree builder then took the two
+buffers onto its macro tree and built a tree for each strip.
+
+=================================  ============  ============
+Registers, slow (min / max, ps)    Stock tree    Strip trees
+=================================  ============  ============
+``u_cs_port``                      679 / 839     691 / 780
+``u_tower_west``                   632 / 679     754 / 814
+``u_tower_east``                   671 / 783     818 / 830
+All ``clk`` registers, spread      132.7         113.0
+=================================  ============  ============
+
+The stream port registers came within 89 ps of each other, against 160,
+but the tower stages at the two ends moved late, so the port registers
+as a whole still spread over 139 ps (207 with the stock tree). The
+trial is not in the flow. Trees of their own for the two ends as well,
+and a balance of the leaves within each strip, are the next steps.
 
 Not reached
 ===========
@@ -145,4 +165,6 @@ At this record's commit: the detailed route, the routed ECO, the final
 database and the top's sign-off run, so the drop, the deck's V6 spacing
 and the router's violations have no new figures yet. The drop figures
 above are the flow's own analysis on a placed copy, not the sign-off
-command's. No change to the clock tree was tried.
+command's; the sign-off command's drop check on the globally routed
+database stopped, since its extraction needs routed nets. The strip
+trees were tried only on the placement trial.

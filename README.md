@@ -159,8 +159,11 @@ figure:
   from the mean (the `clocks` check). The tree builder delays the register
   tree to the partitions' insertion (15 to 16 buffers), and the stream port
   registers in the north strip hang on leaf buffers whose arrivals differ
-  by up to 150 ps behind long leaf wires (run top_route_5). A tree of its
-  own for the strips, or re-driven leaves, is the next step.
+  by up to 150 ps behind long leaf wires (run top_route_5). A trial with
+  a tree of its own for each strip brought the stream port registers
+  within 89 ps of each other (160 before) but moved the tower stages at
+  the ends late, so the port registers as a whole still spread over
+  139 ps; it is not in the flow.
 - The router left 79 violations, and 9 of them are shorts (`routing`,
   `lvs`). All lie at the west edges of record regions, where the sorters'
   gated clock nets with double spacing meet the stacked vias that take the
