@@ -32,14 +32,31 @@ set_dont_touch $carry_nets
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence "sizeup,swap" -verbose
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -verbose
+# The passes are capped as on the global routes, where one scan input
+# took a buffer a pass without moving (grt_eco.tcl).
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -max_passes 250 -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -sequence "sizeup,swap" -verbose
 unset_dont_touch $carry_nets
 detailed_placement
 check_placement -verbose
 
+# The router takes the global routes of every net as guides, so wires
+# kept on unchanged nets lie under new routes of their own: with only the
+# changed nets' wires destroyed, the first pass of run top_route_5 read
+# 1,377,328 violations and the router then crashed (a segmentation fault
+# after "bp.y() >= ep.y()"), as in run top_route_4. Every signal net loses
+# its wires and is routed again from the guides.
 set changed [eco_unroute_changed $block $before]
-utl::info FLW 9152 "route_eco: [llength $changed] nets to route again"
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+utl::info FLW 9152 "route_eco: [llength $changed] nets changed, wires of $destroyed more nets destroyed, all routed again"
 global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 
