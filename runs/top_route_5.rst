@@ -158,6 +158,65 @@ as a whole still spread over 139 ps (207 with the stock tree). The
 trial is not in the flow. Trees of their own for the two ends as well,
 and a balance of the leaves within each strip, are the next steps.
 
+Port registers on the global routes
+===================================
+
+A probe of this run's globally routed database after its ECO
+(``runs/trials/port_register_probe.tcl``, global-route parasitics) gave
+the arrivals of the 1,234 ``clk`` registers on the stream, tower and
+candidate ports. The mean of all 4,642 ``clk`` registers was 605.2 ps
+(slow, late) and 323.6 ps (fast, early).
+
+=================================  =======  =====================  =====================
+Registers                          Count    Slow, min / max (ps)   Fast, min / max (ps)
+=================================  =======  =====================  =====================
+``u_cs_port`` (stream ports)       600      563.1 / 690.3          304.2 / 389.5
+``u_tower_west``                   288      564.4 / 584.1          302.4 / 318.1
+``u_tower_east``                   288      567.9 / 588.8          302.7 / 314.2
+``u_merger`` (candidate port)      58       572.6 / 597.0          308.1 / 325.0
+=================================  =======  =====================  =====================
+
+Only the stream port registers fall outside the window of 50 ps. Each
+leaf buffer sits next to its eight to ten registers (about 1 ps of leaf
+wire); the spread lies in the branches above them. The latest leaves
+(x 276 to 368 um, 666 to 690 ps) hang on branch buffers in the spine at
+y 144 um, 94 um below the strip, whose nets the global router took 180
+um along M6 and 93 um up M7 (the partitions block M1 to M6, and the
+power grid's via stacks take most of the spine's M6 tracks). The
+earliest (x 385 to 445 um, 563 to 575 ps) hang on a branch buffer that
+the tree builder placed in the channel at y 200 um. The tree builder
+balances with the M5 wire model of the pre-tree hook, so its estimate
+of those long branches is short by up to about 120 ps.
+
+Two further trials moved leaf buffers onto other branch nets
+(``runs/trials/port_skew.tcl``): each leaf whose port registers lay
+more than 30 ps from the mean was tried on the five nearest branch nets
+that reach the clock port through buffers only, and kept on the one
+that brought it and its new siblings nearest the mean at both corners.
+
+- After the tree, with placement parasitics (a copy of the tree stage
+  with the procedure in its post-tree hook): 32 moves, worst port
+  register 35.8 ps from the mean, against 63.2 before. On the global
+  routes of that copy the stream port registers still reached 684.5 ps
+  (mean 605.3), and the spread of all ``clk`` registers was 148.8 ps
+  against 136.5 without the moves: the placement estimate of the moved
+  branches was as short as the tree builder's.
+- On the global routes of that copy, inside an incremental global route
+  (``runs/trials/port_skew_grt_trial.tcl``): 17 moves, worst 78.7 ps by
+  the parasitics inside the incremental session; once the routes were
+  rebuilt and estimated again, the moved leaves read up to 125.0 ps
+  from the mean. The parasitics of a moved net are not current inside
+  the incremental session, so the procedure judged its moves on stale
+  routes.
+
+Neither is in the flow. With the strip trees of the earlier trial,
+three attempts have missed the port window; what limits them is the
+route of the branches from the spine to the north strip, which runs
+over the partitions on M6 and M7 alongside the grid's via stacks. The
+next attempt is a driver for each strip segment placed at the strip
+before the tree is built, fed through the channels, so that no branch
+crosses a partition.
+
 Not reached
 ===========
 
