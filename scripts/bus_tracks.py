@@ -185,6 +185,22 @@ def read_vias(text, dbu):
     return vias
 
 
+def via_metals(tech_lef, def_vias, order):
+    """The two routing layers of every via that a net's path may name, from
+    the technology LEF's VIA definitions and the DEF's VIAS section."""
+    metals = {}
+    for match in re.finditer(r"^VIA\s+(\S+)[^\n]*$(.*?)^END\s+\1\s*$", read_text(tech_lef), re.M | re.S):
+        name, body = match.groups()
+        layers = [layer for layer in re.findall(r"^\s*LAYER\s+(\S+)\s*;", body, re.M) if layer in order]
+        if len(set(layers)) == 2:
+            metals[name] = tuple(sorted(set(layers), key=order.index))
+    for name, rectangles in def_vias.items():
+        layers = {layer for layer, *_ in rectangles if layer in order}
+        if len(layers) == 2:
+            metals[name] = tuple(sorted(layers, key=order.index))
+    return metals
+
+
 def power_shapes(text, dbu, vias):
     """Every wire, via and rectangle of the special nets, as (layer, x0, y0, x1, y1) in um."""
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
@@ -245,8 +261,9 @@ def usable_tracks(positions, low, high, margin, keepouts):
     return len(inside), taken
 
 
-def parse_nets(body, dbu):
-    """Yield (name, connections, segments) with segments as (layer, x0, y0, x1, y1) in um."""
+def parse_nets(body, dbu, metals):
+    """Yield (name, connections, segments) with segments as (layer, x0, y0, x1, y1) in um.
+    A via at a path's point moves the path to the via's other layer."""
     for statement in body.split(";"):
         statement = statement.strip()
         if not statement.startswith("-"):
@@ -261,12 +278,14 @@ def parse_nets(body, dbu):
         segments = []
         layer = None
         previous = None
+        anchor = None
         index = position
         while index < len(tokens):
             token = tokens[index]
             if token in ("ROUTED", "FIXED", "COVER", "NEW"):
                 layer = tokens[index + 1]
                 previous = None
+                anchor = None
                 index += 2
                 if index < len(tokens) and tokens[index] != "(":
                     index += 1
@@ -275,14 +294,14 @@ def parse_nets(body, dbu):
                 x = tokens[index + 1]
                 y = tokens[index + 2]
                 close = tokens.index(")", index)
-                if previous is None:
-                    point = (int(x) / dbu, int(y) / dbu)
-                else:
-                    point = (previous[0] if x == "*" else int(x) / dbu,
-                             previous[1] if y == "*" else int(y) / dbu)
+                # "*" repeats the coordinate of the path's last point, a
+                # via's point included.
+                point = (anchor[0] if x == "*" else int(x) / dbu,
+                         anchor[1] if y == "*" else int(y) / dbu)
                 if previous is not None and point != previous:
                     segments.append((layer, previous[0], previous[1], point[0], point[1]))
                 previous = point
+                anchor = point
                 index = close + 1
                 continue
             if token in ("RECT", "VIRTUAL"):
@@ -294,9 +313,13 @@ def parse_nets(body, dbu):
             if token == "+":
                 layer = None
             elif layer is not None:
-                # A via changes the layer, which the DEF does not name here,
-                # so the path is not followed past it.
-                previous = None
+                if token not in metals:
+                    fail(f"net {name} names {token} in its path, which is no via of the technology LEF "
+                         f"or the VIAS section")
+                lower, upper = metals[token]
+                if layer not in (lower, upper):
+                    fail(f"net {name} has the via {token} ({lower} to {upper}) on {layer}")
+                layer = upper if layer == lower else lower
             index += 1
         yield name, connections, segments
 
@@ -401,7 +424,8 @@ def main():
     # within spacing of a power-grid shape on the same layer anywhere in
     # the band, because the tower bus and the streams run its full length.
     tracks = read_tracks(def_text, dbu)
-    shapes = power_shapes(def_text, dbu, read_vias(def_text, dbu))
+    def_vias = read_vias(def_text, dbu)
+    shapes = power_shapes(def_text, dbu, def_vias)
     spine_layers_used = [layer for layer in top_layers
                          if layer not in LOCAL_LAYERS and technology[layer].direction == "HORIZONTAL"]
     north_layers_used = [layer for layer in top_layers
@@ -465,7 +489,7 @@ def main():
     spine_layers = defaultdict(int)
     over_north = defaultdict(int)
     routed_nets = 0
-    nets = list(parse_nets(body, dbu))
+    nets = list(parse_nets(body, dbu, via_metals(options.tech_lef, def_vias, order)))
     buses = chains(nets, masters)
     for name, connections, segments in nets:
         if not segments:
