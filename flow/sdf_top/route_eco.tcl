@@ -81,12 +81,16 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written before the extraction below, which drops the
+# router's patches: written after it, run top_route_5's final database
+# lost them and the sign-off command counted 29,191 minimum-area and
+# 5,795 corner-spacing markers against the router's 275 violations.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
 # ----------------------------------------------------------------------
 # After
 # ----------------------------------------------------------------------
 eco_parasitics detailed after
 eco_timing $report detailed after
 close $report
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
