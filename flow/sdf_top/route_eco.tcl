@@ -31,12 +31,40 @@ set carry_nets [eco_carry_nets]
 set_dont_touch $carry_nets
 remove_fillers
 global_route -start_incremental
+# Slew and capacitance on the extracted routes: run top_route_5's final
+# database had 141 pins over the slew limit at the slow corner.
+repair_design -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence "sizeup,swap" -verbose
 # The passes are capped as on the global routes, where one scan input
 # took a buffer a pass without moving (grt_eco.tcl).
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -max_passes 250 -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -sequence "sizeup,swap" -verbose
 unset_dont_touch $carry_nets
+
+# Every output port that switches gets a buffer of its own: the scan
+# outputs of the partitions' chains and of the top's last chain reach
+# their ports straight from a partition pin or a flop (the sign-off
+# command's port_buffers item).
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} {
+        utl::error FLW 9154 "route_eco: port [$bterm getName] has no pin shape"
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name port_buffer_[regsub -all {\W} [$bterm getName] _]
+    utl::info FLW 9155 "route_eco: port [$bterm getName] buffered, driven by [[$driver getInst] getName]"
+}
 detailed_placement
 check_placement -verbose
 
