@@ -216,10 +216,11 @@ flat-timing:
 	grep -Eq '^fast\.result +PASS$$' $(BUILD)/flat_timing/summary.txt
 
 # The parasitics that flat timing reads, at the slow corner alone: every
-# loaded net of both levels must have them, whatever the slack.
+# loaded net of both levels must have them, whatever the slack. The check
+# is silent, so that its message shows only when it fails.
 flat-timing-parasitics:
 	-tclsh scripts/flat_timing.tcl $(BUILD)/flat_timing_parasitics --corner slow
-	grep -Eq '^slow\.unannotated_loaded_nets +0$$' $(BUILD)/flat_timing_parasitics/summary.txt || \
+	@grep -Eq '^slow\.unannotated_loaded_nets +0$$' $(BUILD)/flat_timing_parasitics/summary.txt || \
 	    { echo "flat_timing: loaded nets lack parasitics"; exit 1; }
 
 bus-tracks:

@@ -34,8 +34,9 @@ top_route_4     sdf_top   GDS, sign-off     -94.0       -21.86     -41.1       0
 part_route_3    sdf_part  GDS, sign-off     +136.8      0          +1.9        0         0      rebuilt from an empty build
                                                                                                 folder; SIGNOFF PASS, the same
                                                                                                 figures [7]_
-top_route_5     sdf_top   global-route ECO  -44.0       -0.12      -19.4       0         n/a    grid halo and cut pitch, slew
-                                            [8]_                                                repair in the ECO
+top_route_5     sdf_top   GDS, sign-off     -52.1       -0.34      -0.9        0         275    grid halo and cut pitch, slew
+                                            [8]_                                         [9]_   repair at global route; routed
+                                                                                                ECO routes every net again
 ==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
 
 .. [1] At the macro write-address pins, which need 50 ps of hold; left for
@@ -57,6 +58,10 @@ top_route_5     sdf_top   global-route ECO  -44.0       -0.12      -19.4       0
 .. [7] ``make part-final`` on 12 threads from commit 84710da; the record is
    ``top_route_5.rst``.
 
-.. [8] Flow estimate from the global routes after the global-route ECO;
-   the detailed route was still running when the run was recorded.
+.. [8] Sign-off command on the final database after the routed ECO
+   (global-route ECO: -44.0 ps setup, -19.4 ps hold, flow estimate).
+
+.. [9] Router violations left by the routed ECO's detailed route. The
+   final database lost the router's patches (an extraction ran before it
+   was written), so the sign-off command counted 35,241 markers.
 

@@ -11,9 +11,10 @@ Both levels were rebuilt from an empty build folder: the partition with
 The partition came out the same as run part_route_2, and its sign-off run
 passed again with the same figures (below). The top was built from commit
 d18b0b4 with the later flow changes that this record names, which rerun
-only the global-route ECO. At the commit that adds this record the
-top's detailed route is running; the figures below end at the
-global-route ECO.
+only the global-route ECO. Its routed ECO ran twice: at commit 4d3b164
+it crashed, and at commit 36b4891, which routes every net again, it
+finished; the final stage and the top's whole sign-off run
+(``signoff run signoff/sdf_top.toml -j 10 --record``) followed.
 
 Cause
 =====
@@ -217,13 +218,86 @@ next attempt is a driver for each strip segment placed at the strip
 before the tree is built, fed through the channels, so that no branch
 crosses a partition.
 
-Not reached
-===========
+Detailed route, routed ECO and sign-off
+=======================================
 
-At this record's commit: the detailed route, the routed ECO, the final
-database and the top's sign-off run, so the drop, the deck's V6 spacing
-and the router's violations have no new figures yet. The drop figures
-above are the flow's own analysis on a placed copy, not the sign-off
-command's; the sign-off command's drop check on the globally routed
-database stopped, since its extraction needs routed nets. The strip
-trees were tried only on the placement trial.
+The flow's detailed route (77 minutes on 12 threads) left 146
+violations. The routed ECO then read setup -78.4 ps and hold -35.8 ps
+from the extracted routes, resized 41 cells, swapped 5 pins and added 38
+hold buffers, and destroyed the wires of the 1,633 nets that had
+changed. Its detailed route took every net's global route as a guide,
+while the unchanged nets kept their wires: its first pass read 1,377,328
+violations and the router crashed (a segmentation fault after repeated
+"bp.y() >= ep.y()"), as in run top_route_4. With every signal net's
+wires destroyed (commit 36b4891) the same repair was routed again;
+the stage took about two hours and left 275 violations; timing after it was setup
+-52.1 ps (TNS -0.34 ns) and hold -0.9 ps.
+
+The sign-off run on the final database (SIGNOFF FAIL, 21 checks pass):
+
+=====================================  ==============================
+Check                                  Result
+=====================================  ==============================
+slack                                  setup -52.1 ps (func, SS, 45
+                                       endpoints, TNS -0.34 ns), hold
+                                       -0.9 ps (FF, 4 endpoints, scan
+                                       inputs)
+clocks                                 port skew 92.6 ps (SS), 262 of
+                                       1,236 port registers over; 13
+                                       of 16 items pass
+ir                                     1.56% (VDD), 1.58% (VSS); failed
+                                       only on its pending row
+electrical                             141 pins over the slew limit
+                                       (SS, worst 0.622 ns); 7 scan
+                                       outputs without a port buffer
+routing                                35,241 markers: 29,191 minimum
+                                       area, 5,795 corner spacing, 160
+                                       short, 95 others
+drc (285 of 1,425 windows)             23,766 V1 enclosure, 2,457 M3
+                                       and 433 M2 corner, 16 others; no
+                                       V6 spacing marker
+lvs                                    15 shorts, 9 wires missing
+                                       from the GDS
+mutants                                25 of 30 (as before)
+faults                                 9 of 10; the flat-timing fault
+                                       errored (below)
+=====================================  ==============================
+
+The routing and DRC markers have one main cause: the routed ECO wrote
+``5_route.odb`` after the extraction of its timing report, and
+``extract_parasitics`` drops the router's patches, so the final DEF has
+no patch at all (the sign-off command notes "no wire has a patch"). The
+ECO writes its database first since commit 83dea08. The slew misses are
+nets that the routed ECO, with no ``repair_design``, left as the routes
+came out; the scan outputs ``scan_out[0]`` to ``[6]`` are driven straight
+from a partition pin or a flop. The routed ECO now repairs both (commit
+46f3c7f). The flat-timing fault errored because make echoed the check's
+recipe, whose text holds the fault's message; the recipe is silent now.
+None of these three fixes has been through a top run.
+
+Project checks on the final database:
+
+=====================================  ==============================
+Check                                  Result
+=====================================  ==============================
+Flat timing, slow                      setup -53.6 ps (51 endpoints),
+                                       hold -7.0 ps
+Flat timing, fast                      hold -26.5 ps (378 endpoints);
+                                       inside the partitions down to
+                                       -3.0 ps
+Bus tracks                             spine cuts 32.5 to 57.4% of 803
+                                       usable tracks; PASS
+Scan shift                             8 chains, 6 x 6,719, 4,631 and
+                                       207; PASS
+Clock, slow                            clk 508.3 / 564.6 / 690.8 ps,
+                                       skew 182.6 ps; hclk skew 24.9 ps
+VT share                               SLVT 0.0%; all 5,849 flops and
+                                       clock cells LVT
+=====================================  ==============================
+
+The track script crashed on this run's DEF, whose paths continue through
+vias with ``*`` taken from the via's point, and it had dropped every
+segment after a via (about 1% counted); it follows the paths through
+their vias since commit b40887a.
+
+The layout picture ``runs/top_final.png`` is this run's final database.

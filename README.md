@@ -13,20 +13,20 @@ east through exactly two flop stages.
 
 ![Routed top: six partitions in two rows, the spine between them](runs/top_final.png)
 
-The picture is the routed top of run top_route_4: the six partitions, the
+The picture is the routed top of run top_route_5: the six partitions, the
 spine between the two rows with the record, sorter and host regions, the
 stream stations in the strips and the tower stages at both ends of the
 spine. The routed partition is in `runs/part_final.png` (run
-part_route_2). The top's figures in this README come from run top_route_4,
-built from commit 8e1fd85 (its final database is the detailed route
-without the routed ECO, see the run record); the partition's come from
-commit 152fa23 with the flow changes listed in its run record, and a
-rebuild from an empty build folder (run part_route_3) passed the sign-off
-again with the same figures. Run top_route_5 rebuilds the top with the
-grid and ECO fixes below; at this commit it has reached the global-route
-ECO (setup -44.0 ps, hold -19.4 ps, flow estimate) and its detailed route
-is running, so no top figure in the table comes from it. Each record in
-`runs/` describes its run.
+part_route_2). The top's figures in this README come from run
+top_route_5, built from commit d18b0b4 with the flow changes that its
+record names, its routed ECO from commit 36b4891; the sign-off run on it
+was made with `--record`. The partition's come from commit 152fa23 with
+the flow changes listed in its run record, and a rebuild from an empty
+build folder (run part_route_3) passed the sign-off again with the same
+figures. Three later flow changes (the routed ECO writes its database
+before its extraction, repairs slew and buffers the scan output ports)
+have not yet been through a top run. Each record in `runs/` describes
+its run.
 
 ## Targets and results
 
@@ -37,11 +37,11 @@ measured it; `runs/runs.rst` lists the runs and their records.
 |---|---|---|---|
 | Partition sign-off at its own level | SIGNOFF PASS | SIGNOFF PASS, 28 checks | part_route_2 |
 | Trigger clock, partition (slow / fast corner, 5% OCV, 30 ps) | 1.0 GHz, slack >= 0 | setup +136.8 ps, hold +1.9 ps, both modes, three corners | part_route_2 |
-| Trigger clock, top | 1.0 GHz, slack >= 0 | setup -94.0 ps (TNS -21.86 ns), hold -41.1 ps (FF), sign-off, both modes: open | top_route_4 |
-| Top routed, GDS, sign-off run | SIGNOFF PASS | GDS with 79 router violations; whole sign-off run: slack, routing, lvs, drc, electrical, clocks, ir and mutants open: open | top_route_4 |
-| Flat timing, both levels | slack >= 0 | setup -94.0 ps (slow), hold -66.7 ps (fast); inside the partitions -2.6 ps: open | top_route_4 |
-| Static IR drop, top | 2% (sign-off) | 25.9% (VDD), 21.6% (VSS): open | top_route_4 |
-| Spine tracks, bus plan | <= 60% of usable | 37.2 to 55.5% of 803 | top_route_4 |
+| Trigger clock, top | 1.0 GHz, slack >= 0 | setup -52.1 ps (TNS -0.34 ns, 45 endpoints), hold -0.9 ps (FF, 4 endpoints), sign-off, both modes: open | top_route_5 |
+| Top routed, GDS, sign-off run | SIGNOFF PASS | GDS with 275 router violations; whole sign-off run: slack, routing, lvs, drc, electrical, clocks and mutants open, faults in error: open | top_route_5 |
+| Flat timing, both levels | slack >= 0 | setup -53.6 ps (slow), hold -26.5 ps (fast); inside the partitions -3.0 ps: open | top_route_5 |
+| Static IR drop, top | 2% (sign-off) | 1.56% (VDD), 1.58% (VSS) | top_route_5 |
+| Spine tracks, bus plan | <= 60% of usable | 32.5 to 57.4% of 803 | top_route_5 |
 | Event interval, sustained workload | <= 25 cycles | 25.00 | bench `workload` |
 | End cycle to last candidate word | <= 200 cycles | 176; 196 for six windows starting in one cycle | bench, all runs |
 | Last cell to last candidate word | <= 200 (requirements) | 311: not met, by design (see specification section 5.2) | bench `workload` |
@@ -49,14 +49,14 @@ measured it; `runs/runs.rst` lists the runs and their records.
 | Stream port to partition first register | <= 5, equal for all six | 3 for all 600 bits | stream-latency trace, top_place_1 |
 | Partition starting utilization | 53% | 53.1% (55.5% final) | part_route_2 |
 | Static IR drop, partition | 1% | 0.93% | part_route_2 |
-| SLVT share | <= 32% of cells, clock cells LVT | partition 15.0%, top 0.0%, all flops and clock cells LVT | part_route_2, top_route_4 |
+| SLVT share | <= 32% of cells, clock cells LVT | partition 15.0%, top 0.0%, all flops and clock cells LVT | part_route_2, top_route_5 |
 | Partition cells (plan) | 26,000 (limit 52,000) | 44,018 at synthesis, 47,855 final | part_route_2 |
 | Top's own cells (plan) | 14,000 (limit 28,000) | 22,251 at synthesis | top_place_2 |
 | Coverage | 90% lines and branches | top 99.7% / 97.9%; partition 100% / 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | partition 27 of 30, 16 of 20; top 25 of 30 (open), 18 of 20 | sign-off mutants |
-| Scan chains | 4 per partition, 8 at the top | partition 1,680 / 1,680 / 1,680 / 1,679; top 6 x 6,719, 4,631 and 207; all shifted in simulation | part_route_2, top_route_4 |
+| Scan chains | 4 per partition, 8 at the top | partition 1,680 / 1,680 / 1,680 / 1,679; top 6 x 6,719, 4,631 and 207; all shifted in simulation | part_route_2, top_route_5 |
 | Clock tree, partition (slow) | (no bar) | insertion 238 ps mean, skew 41.6 ps, slew 51 ps | part_route_2 |
-| Clock tree, top (slow) | port registers within 50 ps of the mean | insertion 558 ps mean, skew 149.4 ps; 165 of 1,236 port registers over: open | top_route_4 |
+| Clock tree, top (slow) | port registers within 50 ps of the mean | insertion 564.6 ps mean, skew 182.6 ps; 262 of 1,236 port registers over, worst 92.6 ps: open | top_route_5 |
 
 ## RTL freeze
 
@@ -91,10 +91,9 @@ simulation through every chain, clock insertion and skew, utilization, VT
 share, flat timing of both levels with all six partition copies, the bus
 plan's track count and the four-state reset simulation on the RTL and on
 the synthesized and final netlists. It has not yet run to its end in one
-go: the partition's part of it takes about 90 minutes on 15 cores, the
-top's about four hours, and the top's routed ECO crashes in its detailed
-route (run top_route_4), so the top's final stage was run by hand on the
-detailed route in that run.
+go: the partition's part of it takes about 90 minutes on 15 cores and the
+top's about five and a half hours on 12 threads (run top_route_5, whose
+routed ECO routes every net again).
 Other targets: `make part-final`, `make top-final`, `make top-views`,
 `make flat-timing`.
 
@@ -136,58 +135,58 @@ scan chains are traced and shifted in simulation, its clock tree and VT mix
 are reported, and every register file has a leaf clock buffer of its own.
 The four-state reset simulation passes on the RTL and on the synthesized
 and final netlists of both levels. The RTL is frozen. The top is routed to
-GDS on the widened spine and has had its first whole sign-off run (run
-top_route_4): lock, design, bench, coverage, gatesim, size, equiv, rtl,
-structure and crossings (after the listings that the run called for),
-placement, macros, grid, power, corners, parasitics, sdc, constrained,
-exceptions, levels and goals pass. Its scan chains shift in simulation through the
-partitions, the bus plan's spine cuts stay within 60% of the usable
-tracks, and flat timing of both levels has run at both corners.
+GDS on the widened spine and has had two whole sign-off runs (runs
+top_route_4 and top_route_5). In run top_route_5 lock, design, bench,
+coverage, gatesim, size, equiv, rtl, structure, crossings, placement,
+macros, grid, power, corners, parasitics, sdc, constrained, exceptions,
+levels and goals pass, and the static drop is within its bar (1.56% and
+1.58% against 2%; the `ir` check failed only on its pending row, since
+removed). Its scan chains shift in simulation through the partitions, the
+bus plan's spine cuts stay within 60% of the usable tracks, and flat
+timing of both levels has run at both corners.
 
 Open, each listed in `signoff/pending`, a run record or below with its
 figure:
 
-- The top misses timing: setup -94.0 ps (TNS -21.86 ns) and hold
-  -41.1 ps at the sign-off command, mostly result station to sorter paths
-  for setup and stream port inputs for hold. The timing ECO on the global
-  routes took setup from -158.7 to -15.9 ps, and extraction after detailed
-  routing read it 78 ps worse. The routed ECO's repair reached -26.5 ps
-  setup and +5.0 ps hold, and then crashed in its detailed route (a
-  segmentation fault), so its result is not in the final database. The
-  root cause is the top's clock tree, which spreads the `clk` registers
-  over 149 ps and puts 165 of the 1,236 port registers more than 50 ps
-  from the mean (the `clocks` check). The tree builder delays the register
-  tree to the partitions' insertion (15 to 16 buffers), and the stream port
-  registers in the north strip hang on leaf buffers whose arrivals differ
-  by up to 150 ps behind long leaf wires (run top_route_5). A trial with
-  a tree of its own for each strip brought the stream port registers
-  within 89 ps of each other (160 before) but moved the tower stages at
-  the ends late, so the port registers as a whole still spread over
-  139 ps; it is not in the flow.
-- The router left 79 violations, and 9 of them are shorts (`routing`,
-  `lvs`). All lie at the west edges of record regions, where the sorters'
-  gated clock nets with double spacing meet the stacked vias that take the
-  rails to a pair of M7 straps. Those 24 nets route without the rule in
-  run top_route_5.
-- 593 pins exceed the slew limit (worst 1.007 ns): no `repair_design`
-  ran after global routing in run top_route_4 (`electrical`). The
-  global-route ECO runs it now (593 buffers in run top_route_5).
-- The top's static IR drop is 25.9% (VDD) against 2% (run top_route_4).
-  The worst cells sat on the rails next to the partitions, which the
-  grid's one-row halo kept from their stacks to M7. With the halo at zero
-  in y, the flow's own drop analysis of the placed top reads 1.14%; the
-  sign-off figure waits for run top_route_5.
-- DRC: 38,361 V6 spacing markers in the sampled windows (run
-  top_route_4), in the via stacks that join the rails to the M7 straps.
-  The stacks now have a cut pitch of 80 nm; the deck has not run on them
-  yet (`drc`).
+- The top misses timing: setup -52.1 ps (TNS -0.34 ns, 45 endpoints,
+  result station to sorter paths) and hold -0.9 ps (4 scan inputs) at the
+  sign-off command (run top_route_5). The routed ECO, which crashed in
+  runs top_route_4 and top_route_5 while it kept the unchanged nets'
+  wires, now routes every net again from the guides; it took setup from
+  -78.4 to -52.1 ps and hold from -35.8 to -0.9 ps.
+- The top's clock tree spreads the `clk` registers over 182.6 ps (slow)
+  and puts 262 of the 1,236 port registers more than 50 ps from the mean,
+  worst 92.6 ps (`clocks`). The stream port registers in the north strip
+  hang on branch buffers in the spine whose nets the router takes about
+  180 um along M6 and 93 um up M7 over the partitions, and the tree
+  builder's wire model sees those branches short by up to about 120 ps.
+  Three attempts have missed: trees of their own for the strips, and leaf
+  buffers moved to nearer branches judged on placement parasitics and on
+  the global routes (run top_route_5's record). The next attempt is a
+  driver for each strip segment placed at the strip before the tree, fed
+  through the channels.
+- The routed ECO of run top_route_5 wrote its database after an
+  extraction that drops the router's patches, so the sign-off run counted
+  29,191 minimum-area and 5,795 corner-spacing markers where the router
+  had left 275 violations (`routing`), and the deck's V1 enclosure and
+  corner-spacing markers come from the same cause (`drc`). 15 shorts,
+  among them VDD to VSS, lie at the router's violations (`lvs`). The ECO
+  writes its database first now; not yet through a top run.
+- 141 pins exceed the slew limit at the slow corner (worst 0.622 ns) and
+  seven scan outputs reach their ports with no buffer (`electrical`). The
+  routed ECO now runs `repair_design` and buffers those ports; not yet
+  through a top run.
+- The `faults` check errored on the flat-timing fault: make echoed the
+  recipe, whose text holds the fault's message, so the message showed
+  without the fault. The recipe is silent now.
 - Flat timing shows hold inside three partitions below zero at the fast
-  corner (worst -2.6 ps), where the partition alone has +1.9 ps.
+  corner (worst -3.0 ps), where the partition alone has +1.9 ps.
 - The power grid's via stacks from the rails to every M7 strap take 662
   of the spine's 778 M6 tracks, so the bus plan's planned counts for the
   six inner cuts (706 and 772 wires) exceed the limit of 481. The routed
-  top uses 37.2 to 55.5% of the usable tracks, with a further 131 to 300
-  segments a cut on M2. The track script assigns most sorter-list wires
+  top uses 32.5 to 57.4% of the usable tracks, with a further 121 to 318
+  segments a cut on M2 (run top_route_5; the track script follows each
+  path through its vias since that run). The track script assigns most sorter-list wires
   to its "other" class.
 - The top's mutant bar: 25 of 30 against 26, and 18 of 20 in control
   logic (`signoff/pending`). The equivalence proof leaves all five
