@@ -272,8 +272,10 @@ nets that the routed ECO, with no ``repair_design``, left as the routes
 came out; the scan outputs ``scan_out[0]`` to ``[6]`` are driven straight
 from a partition pin or a flop. The routed ECO now repairs both (commit
 46f3c7f). The flat-timing fault errored because make echoed the check's
-recipe, whose text holds the fault's message; the recipe is silent now.
-None of these three fixes has been through a top run.
+recipe, whose text holds the fault's message; with the recipe silent,
+``signoff run signoff/sdf_top.toml --only faults`` on the same final
+database passed all 10 faults.
+The first two fixes have not been through a top run.
 
 Project checks on the final database:
 

@@ -176,9 +176,10 @@ figure:
   seven scan outputs reach their ports with no buffer (`electrical`). The
   routed ECO now runs `repair_design` and buffers those ports; not yet
   through a top run.
-- The `faults` check errored on the flat-timing fault: make echoed the
-  recipe, whose text holds the fault's message, so the message showed
-  without the fault. The recipe is silent now.
+- The `faults` check errored on the flat-timing fault in the whole run:
+  make echoed the recipe, whose text holds the fault's message, so the
+  message showed without the fault. With the recipe silent, `signoff run
+  --only faults` on the same final database passed all 10 faults.
 - Flat timing shows hold inside three partitions below zero at the fast
   corner (worst -3.0 ps), where the partition alone has +1.9 ps.
 - The power grid's via stacks from the rails to every M7 strap take 662
@@ -226,10 +227,9 @@ figure:
   against 26,000 and the top 22,251 of its own against 14,000, within the
   specification's cell limits.
 - The widened spine (design review T1) has not had a review of its own.
-- The top's scan faults are wired against the final netlist and were seen
-  to fail only on a netlist written from the globally routed database.
-  The flat-timing fault and the bus-track fault are drafted and not wired
-  (the bus-track fault was seen to fail on a copy of the final DEF).
+- The top's faults (scan chains, flat timing's parasitics, the bus
+  plan's track count and the rest) ran against run top_route_5's final
+  database and all failed as they should (`signoff run --only faults`).
 - Weaknesses seen: the top's stitch script repeats the partition's
   chain-building loop; the scan swap finds synchronizers by instance name;
   a scan that starts up to three cycles early is not caught by the bench;
