@@ -278,14 +278,12 @@ def parse_nets(body, dbu, metals):
         segments = []
         layer = None
         previous = None
-        anchor = None
         index = position
         while index < len(tokens):
             token = tokens[index]
             if token in ("ROUTED", "FIXED", "COVER", "NEW"):
                 layer = tokens[index + 1]
                 previous = None
-                anchor = None
                 index += 2
                 if index < len(tokens) and tokens[index] != "(":
                     index += 1
@@ -296,12 +294,11 @@ def parse_nets(body, dbu, metals):
                 close = tokens.index(")", index)
                 # "*" repeats the coordinate of the path's last point, a
                 # via's point included.
-                point = (anchor[0] if x == "*" else int(x) / dbu,
-                         anchor[1] if y == "*" else int(y) / dbu)
+                point = (previous[0] if x == "*" else int(x) / dbu,
+                         previous[1] if y == "*" else int(y) / dbu)
                 if previous is not None and point != previous:
                     segments.append((layer, previous[0], previous[1], point[0], point[1]))
                 previous = point
-                anchor = point
                 index = close + 1
                 continue
             if token in ("RECT", "VIRTUAL"):
