@@ -13,6 +13,13 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# The flow's own stages set the list of cells that repair must not use
+# (flow/top.mk); a stage script of the project sets it itself. Without it
+# run top_route_5's final database held 400 HB4xp67 delay cells, 63 of
+# them from the global-route ECO (grt_eco.tcl, open) and the rest from
+# this stage's hold repair.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set report [open $::env(ECO_REPORT) w]
 eco_parasitics detailed before
 eco_timing $report detailed before
