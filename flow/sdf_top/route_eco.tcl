@@ -37,7 +37,6 @@ set before [eco_net_signatures $block]
 set carry_nets [eco_carry_nets]
 set_dont_touch $carry_nets
 remove_fillers
-global_route -start_incremental
 # Slew and capacitance on the extracted routes: run top_route_5's final
 # database had 141 pins over the slew limit at the slow corner.
 repair_design -verbose
@@ -80,7 +79,7 @@ check_placement -verbose
 # changed nets' wires destroyed, the first pass of run top_route_5 read
 # 1,377,328 violations and the router then crashed (a segmentation fault
 # after "bp.y() >= ep.y()"), as in run top_route_4. Every signal net loses
-# its wires and is routed again from the guides.
+# its wires and is routed again.
 set changed [eco_unroute_changed $block $before]
 set destroyed 0
 foreach net [$block getNets] {
@@ -92,7 +91,16 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 9152 "route_eco: [llength $changed] nets changed, wires of $destroyed more nets destroyed, all routed again"
-global_route -end_incremental
+
+# The guides come from a new global route of the whole block. The
+# incremental route from the old guides, after the slew repair and the
+# port buffers, was still maze routing on one thread after more than
+# 50 minutes, where the flow's own global route of the block takes
+# about 15. The first try of this route left an overflow of 105 (M6,
+# four gcells at x 490 um by the sorter of partition 5's records), which
+# the detailed router is left to clear.
+global_route -congestion_iterations 30 -verbose -resistance_aware -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 
 # ----------------------------------------------------------------------
