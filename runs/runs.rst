@@ -37,6 +37,9 @@ part_route_3    sdf_part  GDS, sign-off     +136.8      0          +1.9        0
 top_route_5     sdf_top   GDS, sign-off     -52.1       -0.34      -0.9        0         275    grid halo and cut pitch, slew
                                             [8]_                                         [9]_   repair at global route; routed
                                                                                                 ECO routes every net again
+top_route_6     sdf_top   GDS, sign-off     -550.3      -64.65     -86.3       105       13     routed ECO with slew repair,
+                                            [10]_                              [11]_            port buffers and a global
+                                                                                                route of the whole block
 ==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
 
 .. [1] At the macro write-address pins, which need 50 ps of hold; left for
@@ -65,3 +68,9 @@ top_route_5     sdf_top   GDS, sign-off     -52.1       -0.34      -0.9        0
    final database lost the router's patches (an extraction ran before it
    was written), so the sign-off command counted 35,241 markers.
 
+.. [10] Sign-off command on the final database. The routed ECO's new
+   global route detoured 67 nets around the east end of the spine, two of
+   them clock nets; the record is ``top_route_6.rst``.
+
+.. [11] Overflow of the routed ECO's global route of the whole block,
+   left to the detailed router.

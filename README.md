@@ -13,20 +13,19 @@ east through exactly two flop stages.
 
 ![Routed top: six partitions in two rows, the spine between them](runs/top_final.png)
 
-The picture is the routed top of run top_route_5: the six partitions, the
+The picture is the routed top of run top_route_6: the six partitions, the
 spine between the two rows with the record, sorter and host regions, the
 stream stations in the strips and the tower stages at both ends of the
 spine. The routed partition is in `runs/part_final.png` (run
 part_route_2). The top's figures in this README come from run
-top_route_5, built from commit d18b0b4 with the flow changes that its
-record names, its routed ECO from commit 36b4891; the sign-off run on it
-was made with `--record`. The partition's come from commit 152fa23 with
-the flow changes listed in its run record, and a rebuild from an empty
-build folder (run part_route_3) passed the sign-off again with the same
-figures. Three later flow changes (the routed ECO writes its database
-before its extraction, repairs slew and buffers the scan output ports)
-have not yet been through a top run. Each record in `runs/` describes
-its run.
+top_route_6: the detailed route of run top_route_5 (commit d18b0b4 with
+the flow changes that its record names) and a routed ECO and final stage
+from commit ec816b1; the sign-off run on it was made with `--record`.
+Where run top_route_5 did better, its figure is given beside. The
+partition's come from commit 152fa23 with the flow changes listed in its
+run record, and a rebuild from an empty build folder (run part_route_3)
+passed the sign-off again with the same figures. Each record in `runs/`
+describes its run.
 
 ## Targets and results
 
@@ -37,11 +36,11 @@ measured it; `runs/runs.rst` lists the runs and their records.
 |---|---|---|---|
 | Partition sign-off at its own level | SIGNOFF PASS | SIGNOFF PASS, 28 checks | part_route_2 |
 | Trigger clock, partition (slow / fast corner, 5% OCV, 30 ps) | 1.0 GHz, slack >= 0 | setup +136.8 ps, hold +1.9 ps, both modes, three corners | part_route_2 |
-| Trigger clock, top | 1.0 GHz, slack >= 0 | setup -52.1 ps (TNS -0.34 ns, 45 endpoints), hold -0.9 ps (FF, 4 endpoints), sign-off, both modes: open | top_route_5 |
-| Top routed, GDS, sign-off run | SIGNOFF PASS | GDS with 275 router violations; whole sign-off run: slack, routing, lvs, drc, electrical, clocks and mutants open, faults in error: open | top_route_5 |
-| Flat timing, both levels | slack >= 0 | setup -53.6 ps (slow), hold -26.5 ps (fast); inside the partitions -3.0 ps: open | top_route_5 |
-| Static IR drop, top | 2% (sign-off) | 1.56% (VDD), 1.58% (VSS) | top_route_5 |
-| Spine tracks, bus plan | <= 60% of usable | 32.5 to 57.4% of 803 | top_route_5 |
+| Trigger clock, top | 1.0 GHz, slack >= 0 | setup -550.3 ps (TNS -64.65 ns, 983 endpoints), hold -86.3 ps (FF, 315 endpoints), sign-off, both modes: open (run top_route_5: -52.1 ps and -0.9 ps) | top_route_6 |
+| Top routed, GDS, sign-off run | SIGNOFF PASS | GDS with 13 router violations; whole sign-off run: 22 checks pass, DRC passes in its windows; slack, routing, lvs, electrical, clocks and mutants open, faults in error: open | top_route_6 |
+| Flat timing, both levels | slack >= 0 | setup -550.3 ps (slow), hold -86.3 ps (fast); inside the partitions -2.5 ps: open (run top_route_5: -53.6 ps and -26.5 ps) | top_route_6 |
+| Static IR drop, top | 2% (sign-off) | 1.56% (VDD), 1.58% (VSS) | top_route_6 |
+| Spine tracks, bus plan | <= 60% of usable | 35.1 to 61.0% of 803: open (32.5 to 57.4% in run top_route_5) | top_route_6 |
 | Event interval, sustained workload | <= 25 cycles | 25.00 | bench `workload` |
 | End cycle to last candidate word | <= 200 cycles | 176; 196 for six windows starting in one cycle | bench, all runs |
 | Last cell to last candidate word | <= 200 (requirements) | 311: not met, by design (see specification section 5.2) | bench `workload` |
@@ -49,14 +48,14 @@ measured it; `runs/runs.rst` lists the runs and their records.
 | Stream port to partition first register | <= 5, equal for all six | 3 for all 600 bits | stream-latency trace, top_place_1 |
 | Partition starting utilization | 53% | 53.1% (55.5% final) | part_route_2 |
 | Static IR drop, partition | 1% | 0.93% | part_route_2 |
-| SLVT share | <= 32% of cells, clock cells LVT | partition 15.0%, top 0.0%, all flops and clock cells LVT | part_route_2, top_route_5 |
+| SLVT share | <= 32% of cells, clock cells LVT | partition 15.0%, top 0.0%, all flops and clock cells LVT | part_route_2, top_route_6 |
 | Partition cells (plan) | 26,000 (limit 52,000) | 44,018 at synthesis, 47,855 final | part_route_2 |
 | Top's own cells (plan) | 14,000 (limit 28,000) | 22,251 at synthesis | top_place_2 |
 | Coverage | 90% lines and branches | top 99.7% / 97.9%; partition 100% / 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | partition 27 of 30, 16 of 20; top 25 of 30 (open), 18 of 20 | sign-off mutants |
-| Scan chains | 4 per partition, 8 at the top | partition 1,680 / 1,680 / 1,680 / 1,679; top 6 x 6,719, 4,631 and 207; all shifted in simulation | part_route_2, top_route_5 |
+| Scan chains | 4 per partition, 8 at the top | partition 1,680 / 1,680 / 1,680 / 1,679; top 6 x 6,719, 4,631 and 207; all shifted in simulation | part_route_2, top_route_6 |
 | Clock tree, partition (slow) | (no bar) | insertion 238 ps mean, skew 41.6 ps, slew 51 ps | part_route_2 |
-| Clock tree, top (slow) | port registers within 50 ps of the mean | insertion 564.6 ps mean, skew 182.6 ps; 262 of 1,236 port registers over, worst 92.6 ps: open | top_route_5 |
+| Clock tree, top (slow) | port registers within 50 ps of the mean | insertion 583.8 ps mean, skew 278.5 ps; 499 of 1,236 port registers over, worst 79.9 ps: open (run top_route_5: skew 182.6 ps, worst 92.6 ps) | top_route_6 |
 
 ## RTL freeze
 
@@ -135,53 +134,62 @@ scan chains are traced and shifted in simulation, its clock tree and VT mix
 are reported, and every register file has a leaf clock buffer of its own.
 The four-state reset simulation passes on the RTL and on the synthesized
 and final netlists of both levels. The RTL is frozen. The top is routed to
-GDS on the widened spine and has had two whole sign-off runs (runs
-top_route_4 and top_route_5). In run top_route_5 lock, design, bench,
+GDS on the widened spine and has had three whole sign-off runs (runs
+top_route_4 to top_route_6). In run top_route_6 lock, design, bench,
 coverage, gatesim, size, equiv, rtl, structure, crossings, placement,
-macros, grid, power, corners, parasitics, sdc, constrained, exceptions,
-levels and goals pass, and the static drop is within its bar (1.56% and
-1.58% against 2%; the `ir` check failed only on its pending row, since
-removed). Its scan chains shift in simulation through the partitions, the
-bus plan's spine cuts stay within 60% of the usable tracks, and flat
-timing of both levels has run at both corners.
+macros, grid, power, ir (1.56% and 1.58% against 2%), corners,
+parasitics, sdc, constrained, exceptions, levels and goals pass, and the
+deck finds no judged DRC marker in its sampled windows. Its scan chains
+shift in simulation through the partitions, and flat timing of both
+levels has run at both corners.
 
 Open, each listed in `signoff/pending`, a run record or below with its
 figure:
 
-- The top misses timing: setup -52.1 ps (TNS -0.34 ns, 45 endpoints,
-  result station to sorter paths) and hold -0.9 ps (4 scan inputs) at the
-  sign-off command (run top_route_5). The routed ECO, which crashed in
-  runs top_route_4 and top_route_5 while it kept the unchanged nets'
-  wires, now routes every net again from the guides; it took setup from
-  -78.4 to -52.1 ps and hold from -35.8 to -0.9 ps.
-- The top's clock tree spreads the `clk` registers over 182.6 ps (slow)
-  and puts 262 of the 1,236 port registers more than 50 ps from the mean,
-  worst 92.6 ps (`clocks`). The stream port registers in the north strip
-  hang on branch buffers in the spine whose nets the router takes about
-  180 um along M6 and 93 um up M7 over the partitions, and the tree
-  builder's wire model sees those branches short by up to about 120 ps.
-  Three attempts have missed: trees of their own for the strips, and leaf
-  buffers moved to nearer branches judged on placement parasitics and on
-  the global routes (run top_route_5's record). The next attempt is a
-  driver for each strip segment placed at the strip before the tree, fed
-  through the channels.
-- The routed ECO of run top_route_5 wrote its database after an
-  extraction that drops the router's patches, so the sign-off run counted
-  29,191 minimum-area and 5,795 corner-spacing markers where the router
-  had left 275 violations (`routing`), and the deck's V1 enclosure and
-  corner-spacing markers come from the same cause (`drc`). 15 shorts,
-  among them VDD to VSS, lie at the router's violations (`lvs`). The ECO
-  writes its database first now; not yet through a top run.
-- 141 pins exceed the slew limit at the slow corner (worst 0.622 ns) and
-  seven scan outputs reach their ports with no buffer (`electrical`). The
-  routed ECO now runs `repair_design` and buffers those ports; not yet
-  through a top run.
-- The `faults` check errored on the flat-timing fault in the whole run:
-  make echoed the recipe, whose text holds the fault's message, so the
-  message showed without the fault. With the recipe silent, `signoff run
-  --only faults` on the same final database passed all 10 faults.
+- The top misses timing: setup -550.3 ps (TNS -64.65 ns, 983 endpoints)
+  and hold -86.3 ps (315 endpoints) at the sign-off command (run
+  top_route_6). Its routed ECO routed the whole block globally afresh,
+  because the incremental global route after the ECO's repair was still
+  maze routing after 50 minutes. The new route detoured 67 nets at the
+  east end of the spine through the strips (a 112 fF reset net to the
+  east tower stage, 1.612 ns slew at its sink), two of them clock nets,
+  and the clock routes changed with the rest. Run top_route_5, whose
+  routed ECO kept the old guides, read setup -52.1 ps and hold -0.9 ps.
+  The next routed ECO keeps the clock nets and the unchanged nets on
+  their guides and keeps its buffers out of the rows under the
+  partitions' edges at the east end of the spine.
+- The top's clock tree spreads the `clk` registers over 278.5 ps (slow;
+  182.6 ps in run top_route_5, before the clock nets were routed again)
+  and puts 499 of the 1,236 port registers more than 50 ps from the mean,
+  worst 79.9 ps (`clocks`). The stream port registers in the north strip
+  hang on branch buffers in the spine whose nets the router takes along
+  the spine to the nearest channel, up it and back along the strip, and
+  the tree builder sees those branches as straight wires. Three attempts
+  in the flow have missed (trees of their own for the strips, leaf buffers
+  moved on placement parasitics and on the global routes). A fourth,
+  outside the flow (`runs/trials/strip_clock_feed.tcl`, run
+  top_route_6's record), builds each strip segment's and tower stage's
+  tree apart and joins it to the root through channel buffers after the
+  tree. On the global routes of a copy it put every port register within
+  14.5 ps of the mean and the `clk` spread at 64.7 ps (slow), with setup
+  at -142.0 ps before the ECO against -118.7 ps. It has not been through
+  a top run.
+- The router left 13 violations, which the sign-off command counts as
+  they are (`routing`, 35,241 markers in run top_route_5 before the ECO
+  wrote its database ahead of its extraction); 2 of them are shorts to
+  the rails (`lvs`).
+- 332 pins exceed the slew limit at the slow corner and 26 the
+  capacitance limit (`electrical`), on the detoured nets.
+- The routed top uses 61.0% of the usable spine tracks at partition 0's
+  east edge against 60%, so the `faults` check's `spine_crowded` fault
+  errored: the track check fails without it.
 - Flat timing shows hold inside three partitions below zero at the fast
-  corner (worst -3.0 ps), where the partition alone has +1.9 ps.
+  corner (worst -2.5 ps), where the partition alone has +1.9 ps.
+- The global-route ECO does not set the flow's don't-use list (the
+  routed ECO does since commit 31d5f3c), so 259 `HB4xp67` delay cells
+  remain in run top_route_6. The partition holds 112 `HAxp5` half
+  adders from the platform's adder mapping in synthesis, which the
+  don't-use list does not reach.
 - The power grid's via stacks from the rails to every M7 strap take 662
   of the spine's 778 M6 tracks, so the bus plan's planned counts for the
   six inner cuts (706 and 772 wires) exceed the limit of 481. The routed
@@ -230,6 +238,8 @@ figure:
 - The top's faults (scan chains, flat timing's parasitics, the bus
   plan's track count and the rest) ran against run top_route_5's final
   database and all failed as they should (`signoff run --only faults`).
+  On run top_route_6's, 9 of 10 did, and the track-count fault errored
+  as above.
 - Weaknesses seen: the top's stitch script repeats the partition's
   chain-building loop; the scan swap finds synchronizers by instance name;
   a scan that starts up to three cycles early is not caught by the bench;
