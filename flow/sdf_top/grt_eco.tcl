@@ -13,6 +13,10 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# A stage script of the project sets the flow's don't-use list itself
+# (flow/top.mk), as route_eco.tcl does.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set report [open $::env(ECO_REPORT) w]
 eco_parasitics global before
 eco_timing $report global before

@@ -185,9 +185,10 @@ figure:
   errored: the track check fails without it.
 - Flat timing shows hold inside three partitions below zero at the fast
   corner (worst -2.5 ps), where the partition alone has +1.9 ps.
-- The global-route ECO does not set the flow's don't-use list (the
-  routed ECO does since commit 31d5f3c), so 259 `HB4xp67` delay cells
-  remain in run top_route_6. The partition holds 112 `HAxp5` half
+- The global-route ECO did not set the flow's don't-use list, so 259
+  `HB4xp67` delay cells remain in run top_route_6. Both ECOs set it now
+  (the global-route ECO since the commit after that run's record, not
+  yet through a top run). The partition holds 112 `HAxp5` half
   adders from the platform's adder mapping in synthesis, which the
   don't-use list does not reach.
 - The power grid's via stacks from the rails to every M7 strap take 662
