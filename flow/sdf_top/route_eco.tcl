@@ -2,8 +2,8 @@
 # route_eco.tcl  Timing ECO on the routed and filled database
 # ======================================================================
 # Reads the filled database (ECO_IN), repairs from extracted parasitics,
-# routes the changed nets in detail and writes 5_route.odb. ECO_REPORT
-# gets the timing before and after.
+# routes every signal net again and writes 5_route.odb. ECO_REPORT gets
+# the timing before and after.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_route.sdc
