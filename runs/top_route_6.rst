@@ -177,6 +177,11 @@ Hold, worst corner (before ECO)    -55.4 ps           -30.3 ps
 Setup on the global routes is worse than in run top_route_5. Most of the
 loss is the reset synchronizer's fan-out into the strips and the east
 tower stage and the result station to sorter paths, which move by about
-25 ps between otherwise equal runs. The global-route ECO on the trial's
-routes ran only as far as noted in the closing section below. Neither the detailed route nor the sign-off
-command has run on it.
+25 ps between otherwise equal runs. The flow's global-route ECO
+(``grt_eco.tcl``, four threads) then ran on the trial's routes. Its
+repair took setup to -49.1 ps by the global routes' estimate (worst at
+the ``cand_data[19]`` output; -44.0 ps in run top_route_5) and needed
+only 6 hold buffers (63 in run top_route_5), but its incremental route
+of the 5,879 changed nets ended with congestion (GRT-0116), so the stage
+stopped there. Neither the detailed route nor the sign-off command has
+run on the trial.

@@ -172,8 +172,9 @@ figure:
   tree apart and joins it to the root through channel buffers after the
   tree. On the global routes of a copy it put every port register within
   14.5 ps of the mean and the `clk` spread at 64.7 ps (slow), with setup
-  at -142.0 ps before the ECO against -118.7 ps. It has not been through
-  a top run.
+  at -142.0 ps before the ECO against -118.7 ps. The global-route ECO on
+  it repaired setup to -49.1 ps with 6 hold buffers, and its incremental
+  route then ended with congestion. It has not been through a top run.
 - The router left 13 violations, which the sign-off command counts as
   they are (`routing`, 35,241 markers in run top_route_5 before the ECO
   wrote its database ahead of its extraction); 2 of them are shorts to
