@@ -29,9 +29,10 @@ every sample of the stack). The flow's own global route of the block
 takes about 15 minutes. Since every signal net is routed again in
 detail anyway, the ECO was changed to route the whole block globally
 afresh (commit ec816b1). That route ends with an overflow of 105, mostly
-on M6 at x 490 um beside the result station of partition 2, where the
-ECO's buffers are packed under the partition's edge, so the congestion
-is allowed and left to the detailed router.
+on M6 in four gcells at x 490 um, y 114 to 146 um. The upper two lie
+beside the result station of partition 2, where the ECO's buffers are
+packed under the partition's edge. The congestion is allowed and left to
+the detailed router.
 
 Fixes in this run
 =================

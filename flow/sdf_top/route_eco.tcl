@@ -96,9 +96,9 @@ utl::info FLW 9152 "route_eco: [llength $changed] nets changed, wires of $destro
 # incremental route from the old guides, after the slew repair and the
 # port buffers, was still maze routing on one thread after more than
 # 50 minutes, where the flow's own global route of the block takes
-# about 15. The first try of this route left an overflow of 105 (M6,
-# four gcells at x 490 um by the sorter of partition 5's records), which
-# the detailed router is left to clear.
+# about 15. The first try of this route left an overflow of 105 (mostly
+# M6, four gcells at x 490 um, y 114 to 146 um, in the east part of the
+# spine), which the detailed router is left to clear.
 global_route -congestion_iterations 30 -verbose -resistance_aware -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
