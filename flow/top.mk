@@ -198,6 +198,7 @@ HASH_top-views = $(TOP_PART_DB) $(TOP_PART_SPEF) flow/sdf_top/partition_views.tc
 HASH_top-cts   = $(TOP_RESULTS)/3_place.odb $(TOP_PART_VIEWS)/sdf_part_slow.lib \
                  $(TOP_PART_VIEWS)/sdf_part_fast.lib constraints/sdf_top.sdc \
                  $(TOP_HOOKS_DIR)/pre_cts.tcl $(TOP_HOOKS_DIR)/post_cts.tcl $(TOP_HOOKS_DIR)/clock_report.tcl \
+                 $(TOP_HOOKS_DIR)/clock_feed.tcl \
                  $(TOP_HOOKS_DIR)/view_check.tcl
 HASH_top-route = $(TOP_STAMPS)/top-cts.hash $(TOP_HOOKS_DIR)/post_global_route.tcl
 HASH_top-grt-eco = $(TOP_STAMPS)/top-route.hash $(TOP_HOOKS_DIR)/grt_eco.tcl $(TOP_HOOKS_DIR)/eco_common.tcl \

@@ -48,7 +48,13 @@ check_placement -verbose
 
 set changed [eco_unroute_changed $block $before]
 utl::info FLW 9152 "grt_eco: [llength $changed] nets to route again"
-global_route -end_incremental
+# The incremental route keeps the layer assignment by resistance of the
+# flow's route (without -resistance_aware it assigns by congestion alone)
+# and stops after its first maze pass: with a stop on overflow, the route
+# after the clock feeds of run top_route_6's trial ended in congestion
+# (GRT-0116). The detailed router clears what overflow is left.
+global_route -end_incremental -congestion_iterations 30 -verbose -resistance_aware -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/5_1_1_grt_eco_congestion.rpt
 
 # ----------------------------------------------------------------------
 # After

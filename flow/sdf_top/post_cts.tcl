@@ -10,8 +10,17 @@
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 
-estimate_parasitics -placement
+# The strip segments' and tower stages' own trees are joined to the clock
+# root through buffer chains whose lengths come from the measured
+# arrivals (clock_feed.tcl), and the port budgets are read again against
+# the joined tree.
 source $::env(TOP_HOOKS)/clock_report.tcl
+source $::env(TOP_HOOKS)/clock_feed.tcl
+set_propagated_clock [all_clocks]
+strip_clock_attach -placement 0
+source $::env(TOP_SDC)
+
+estimate_parasitics -placement
 clock_report 4_cts_tree
 
 # The register leaves spread by about 90 ps at the fast corner, so hold

@@ -2,7 +2,8 @@
 # route_eco.tcl  Timing ECO on the routed and filled database
 # ======================================================================
 # Reads the filled database (ECO_IN), repairs from extracted parasitics,
-# routes every signal net again and writes 5_route.odb. ECO_REPORT gets
+# routes the changed nets globally, every signal net again in detail, and
+# writes 5_route.odb. ECO_REPORT gets
 # the timing before and after.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -37,6 +38,7 @@ set before [eco_net_signatures $block]
 set carry_nets [eco_carry_nets]
 set_dont_touch $carry_nets
 remove_fillers
+global_route -start_incremental
 # Slew and capacitance on the extracted routes: run top_route_5's final
 # database had 141 pins over the slew limit at the slow corner.
 repair_design -verbose
@@ -74,13 +76,26 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 check_placement -verbose
 
+# The changed nets get global routes of their own; every other net keeps
+# its guide. The incremental route stops after its first maze pass
+# (-allow_congestion), since with a stop on overflow it went on ripping
+# up nets around the crowded east end of the spine: in run top_route_6
+# it was still maze routing on one thread after 50 minutes. The
+# whole-block route that took its place there detoured 67 nets (two of
+# them clock nets) through the strips around that end of the spine, and
+# setup fell to -550.3 ps. The route keeps the flow's layer assignment
+# by resistance; without -resistance_aware the incremental route assigns
+# layers by congestion alone.
+set changed [eco_unroute_changed $block $before]
+global_route -end_incremental -congestion_iterations 30 -verbose -resistance_aware -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+
 # The router takes the global routes of every net as guides, so wires
 # kept on unchanged nets lie under new routes of their own: with only the
 # changed nets' wires destroyed, the first pass of run top_route_5 read
 # 1,377,328 violations and the router then crashed (a segmentation fault
 # after "bp.y() >= ep.y()"), as in run top_route_4. Every signal net loses
-# its wires and is routed again.
-set changed [eco_unroute_changed $block $before]
+# its wires and is routed again from its guide.
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -91,16 +106,6 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 9152 "route_eco: [llength $changed] nets changed, wires of $destroyed more nets destroyed, all routed again"
-
-# The guides come from a new global route of the whole block. The
-# incremental route from the old guides, after the slew repair and the
-# port buffers, was still maze routing on one thread after more than
-# 50 minutes, where the flow's own global route of the block takes
-# about 15. The first try of this route left an overflow of 105 (mostly
-# M6, four gcells at x 490 um, y 114 to 146 um, in the east part of the
-# spine), which the detailed router is left to clear.
-global_route -congestion_iterations 30 -verbose -resistance_aware -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 
 # ----------------------------------------------------------------------

@@ -1,11 +1,12 @@
 # ======================================================================
-# strip_clock_feed.tcl  Trial: strip and tower clock feeds by hand
+# clock_feed.tcl  Strip and tower clock feeds
 # ======================================================================
-# A trial on a copy of the top's tree stage, not part of the flow. The
-# pre-tree hook calls strip_clock_feed after the clock wire model is set,
-# and the post-tree hook calls strip_clock_attach (attach "after") or
-# strip_clock_align (attach "tree") before the constraints are read
-# again.
+# Sourced by the tree stage's hooks: pre_cts.tcl calls strip_clock_feed
+# after the clock wire model is set, and post_cts.tcl calls
+# strip_clock_attach (attach "after", the flow's mode) before the
+# constraints are read again. The other mode, attach "tree" with
+# strip_clock_align, was tried outside the flow in run top_route_6 and is
+# kept for comparison; the flow does not call it.
 #
 # The stock tree hangs strip leaves on branch buffers in the spine. No
 # global route enters a partition, so such a branch runs along the spine
