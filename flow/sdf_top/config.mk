@@ -121,6 +121,14 @@ export ENABLE_RESISTANCE_AWARE = 1
 # after its reroute: the legalizer, with the stage's cell padding, moved
 # cells up to 35 um.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The route may end with overflow, which the detailed router clears. With
+# the strip clock feeds of run top_route_7 the flow's route ended at 362
+# (290 on M6; the report lists 69 gcells, each 1 to 3 tracks over), in the
+# gcell column at x 109.4 um across the spine beside partition 3's sorter
+# and at x 488.5 um beside partition 5's; both lie under a pair of M7
+# straps (VSS and VDD at x 109.7 to 111.3 and 487.7 to 489.3 um), whose
+# via stacks take M6 tracks there.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/post_global_route.tcl
 
 # ----------------------------------------------------------------------
