@@ -106,12 +106,12 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/top-cts.hash
 	$(TOP_ORFS) clean_cts
 	$(TOP_ORFS) do-cts
 
-# Global routing stops on overflow, before detailed routing starts.
-# The flow's global route is kept as 5_1_0_grt.odb, and the timing ECO
-# on its routes writes the 5_1_grt.odb that detailed routing reads.
+# The global route (global_route.tcl) allows overflow for the detailed
+# router to clear. It is kept as 5_1_0_grt.odb, and the timing ECO on its
+# routes writes the 5_1_grt.odb that detailed routing reads.
 $(TOP_RESULTS)/5_1_0_grt.odb: $(TOP_STAMPS)/top-route.hash $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) clean_route
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/sdf_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
 	mv $(TOP_RESULTS)/5_1_grt.odb $@
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/top-grt-eco.hash $(TOP_RESULTS)/5_1_0_grt.odb
@@ -200,7 +200,7 @@ HASH_top-cts   = $(TOP_RESULTS)/3_place.odb $(TOP_PART_VIEWS)/sdf_part_slow.lib 
                  $(TOP_HOOKS_DIR)/pre_cts.tcl $(TOP_HOOKS_DIR)/post_cts.tcl $(TOP_HOOKS_DIR)/clock_report.tcl \
                  $(TOP_HOOKS_DIR)/clock_feed.tcl \
                  $(TOP_HOOKS_DIR)/view_check.tcl
-HASH_top-route = $(TOP_STAMPS)/top-cts.hash $(TOP_HOOKS_DIR)/post_global_route.tcl
+HASH_top-route = $(TOP_STAMPS)/top-cts.hash $(TOP_HOOKS_DIR)/global_route.tcl $(TOP_HOOKS_DIR)/post_global_route.tcl
 HASH_top-grt-eco = $(TOP_STAMPS)/top-route.hash $(TOP_HOOKS_DIR)/grt_eco.tcl $(TOP_HOOKS_DIR)/eco_common.tcl \
                    $(TOP_HOOKS_DIR)/clock_report.tcl constraints/sdf_top.sdc
 HASH_top-droute = $(TOP_STAMPS)/top-grt-eco.hash

@@ -142,8 +142,9 @@ Clock feed trial
 ================
 
 A fourth attempt at the port skew was made on a copy of this run's
-placed database, outside the flow (``runs/trials/strip_clock_feed.tcl``,
-three threads). It also corrects the cause given in run top_route_5. No
+placed database, outside the flow (then ``runs/trials/strip_clock_feed.tcl``,
+since commit 1e20d48 the flow's ``flow/sdf_top/clock_feed.tcl``; three
+threads). It also corrects the cause given in run top_route_5. No
 global route enters a partition. A branch from a buffer in the spine to
 leaves in the north strip runs along the spine to the nearest channel,
 up it and back along the strip (``clknet_5_9_0_clk_regs``: 173 um of M6

@@ -127,7 +127,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # gcell column at x 109.4 um across the spine beside partition 3's sorter
 # and at x 488.5 um beside partition 5's; both lie under a pair of M7
 # straps (VSS and VDD at x 109.7 to 111.3 and 487.7 to 489.3 um), whose
-# via stacks take M6 tracks there.
+# via stacks take M6 tracks there. The stage runs global_route.tcl, since
+# the flow's own script ends with an incremental route that stops on the
+# allowed overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/post_global_route.tcl
 
