@@ -356,9 +356,14 @@ ci-part-early: ci-part-flow
 
 # The top's synthesis leaves the partitions as black boxes. In CI it
 # reads the estimated partition views, so that it never waits for, or
-# rebuilds, the partition's placement that runs beside it.
+# rebuilds, the partition's placement that runs beside it. It works in a
+# folder of its own: in the top's build folder, a synthesis from the
+# estimate made the flow place the top again on its next run.
+CI_TOP_WORK := $(CI_OUT)/sdf_top
 ci-top-early:
-	$(call ci_step,top-early,test -f signoff/sdf_top.toml && $(MAKE) --no-print-directory top-synth TOP_PART_VIEWS=$(TOP_ESTIMATE) && \
-	    signoff run signoff/sdf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/signoff-top-early)
+	$(call ci_step,top-early,test -f signoff/sdf_top.toml && \
+	    $(MAKE) --no-print-directory top-synth TOP_WORK=$(CI_TOP_WORK) TOP_PART_VIEWS=$(CI_TOP_WORK)/estimate && \
+	    signoff run signoff/sdf_top.toml --early $(CI_TOP_WORK)/results/asap7/sdf_top/base/1_2_yosys.v \
+	    --out $(CI_OUT)/signoff-top-early)
 
 -include flow/top.mk

@@ -77,8 +77,20 @@ top-estimate: $(TOP_ESTIMATE)/sdf_part.lef
 # ----------------------------------------------------------------------
 # Flow stages
 # ----------------------------------------------------------------------
+# The synthesized database holds the partition's abstract from the views
+# that it read, and the flow's synthesis looks only at the dates of the
+# sources. The views' hash is kept beside it, and the synthesis is
+# cleaned when the views differ: run top_route_7 was first placed on the
+# estimate's abstract, whose pins lie elsewhere, after a synthesis from
+# the estimate had replaced the one from the partition's views.
+TOP_SYNTH_VIEWS = sha256sum $(TOP_PART_VIEWS)/sdf_part.lef $(TOP_PART_VIEWS)/sdf_part_slow.lib | cut -c1-64
+
 top-synth: $(if $(filter $(TOP_ESTIMATE),$(TOP_PART_VIEWS)),top-estimate,top-views)
+	@if [ "$$($(TOP_SYNTH_VIEWS))" != "$$(cat $(TOP_STAMPS)/synth-views 2>/dev/null)" ]; then \
+	    echo "partition views of the top's synthesis changed"; $(TOP_ORFS) clean_synth; fi
 	$(TOP_ORFS) synth
+	@mkdir -p $(TOP_STAMPS)
+	$(TOP_SYNTH_VIEWS) > $(TOP_STAMPS)/synth-views
 
 top-floorplan: top-synth
 	$(TOP_ORFS) floorplan

@@ -1,0 +1,104 @@
+.. ======================================================================
+.. top_route_7.rst  Strip clock feeds in the flow, incremental ECO routes
+.. ======================================================================
+
+=====================================================================
+Run top_route_7: strip clock feeds in the flow (not finished)
+=====================================================================
+
+The top's flow ran again from the clock tree with
+``make top-final TOP_CORES=12``, first at commit 1e20d48 and, after two
+stops in the global route, from the global route at commit 484db3b. This
+record was written while the run was still going; the stages that it
+had not finished have no figures here. No sign-off run has been made on
+it. The README's top figures are still those of run top_route_6.
+
+Changes
+=======
+
+- The strip clock feeds of run top_route_6's trial are in the tree
+  stage (``clock_feed.tcl``, commit 1e20d48). ``pre_cts.tcl`` gives
+  every strip segment and tower stage a tree of its own under a
+  temporary clock; ``post_cts.tcl`` joins each feed root to the clock
+  root through a buffer chain whose length comes from the measured
+  arrivals, then reads the constraints again.
+- Both ECOs route globally by the incremental route again, with
+  ``-resistance_aware`` (without it the incremental route assigns layers
+  by congestion alone, as in every earlier global-route ECO) and with
+  ``-allow_congestion``. The routed ECO's route of the whole block, which
+  detoured 67 nets in run top_route_6, is gone.
+- The flow's global route allows overflow (``GLOBAL_ROUTE_ARGS``) and
+  runs from a stage script of the project (``global_route.tcl``).
+
+Stops
+=====
+
+- The top's synthesis had been run again by CI's early check, with the
+  partition's estimate views, into the same build folder, so the
+  floorplan and placement ran again before the tree (11 minutes of
+  global placement). The CI step and the flow share
+  ``build/sdf_top``; this is listed as open.
+- First stop: the flow's global route ended with an overflow of 362
+  (290 on M6, 37 on M4, 34 on M2, 1 on M5) after 30 extra iterations
+  and stopped the flow (GRT-0116). The congestion report lists 69 gcells
+  (42 one track over, 23 two, 4 three), nearly all in the gcell column
+  at x 109.4 um across the spine beside partition 3's sorter (y 95 to
+  146 um) and at x 488.5 um beside partition 5's sorter. Both columns
+  lie under a pair of M7 straps (VSS and VDD at x 109.7 to 111.3 um and
+  487.7 to 489.3 um), whose via stacks take M6 tracks. Run top_route_5's
+  route, on the stock tree, had no overflow; the tree here differs in
+  its strip feeds, its sorter clock nets and its 7,898 hold buffers
+  (8,608 there), and which of them tipped the two columns over was not
+  traced. The overflow is now allowed for the detailed router to clear.
+- Second stop: with the overflow allowed, the first route passed, and
+  the flow's script then stopped in its closing incremental route for
+  power recovery, which takes no ``-allow_congestion`` and checks the
+  whole block (GRT-0116 again, 21 minutes in). ``global_route.tcl``
+  does the flow script's steps without that route (power recovery is
+  off at the top, so it changes nothing).
+
+Global-route ECO on the trial's copy
+====================================
+
+Before the run, the changed global-route ECO ran on the trial copy's
+global route from run top_route_6 (outside the flow, two threads, about
+60 minutes). Its incremental route finished at once: 6,498 nets changed,
+1,356 of them routed again, no overflow on them. Its repair did worse
+than the trial's earlier ECO, which ran before the ECO set the
+don't-use list:
+
+======================================  ===============  ===============
+Figure                                  earlier ECO      this ECO
+======================================  ===============  ===============
+Setup before / after (slow)             -142.0 / -49.1   -142.0 / -78.4
+Hold after (slow / fast)                not reached      +8.0 / -11.1
+Slew buffers                            660              690
+Hold buffers                            6                8
+Largest legalization move               4.8 um           35.4 um
+Route                                   GRT-0116         no overflow
+======================================  ===============  ===============
+
+The cause of the worse setup and the 35.4 um move has not been traced.
+
+Results so far
+==============
+
+=====================================  ==============================
+Figure                                 Value
+=====================================  ==============================
+Tree stage                             4 minutes 47 seconds
+Strip registers on feeds               1,202, on 6 segments a strip;
+                                       chain target 624.7 ps (slow)
+Tree, ``clk`` registers, slow          584.0 / 622.3 / 681.5 ps, spread
+(min / mean / max)                     97.6 ps (112.7 ps in run
+                                       top_route_5)
+Tree, ``clk`` registers, fast          316.2 / 337.4 / 382.4 ps, spread
+                                       66.1 ps (80.5 ps)
+Partition flops against the top's      -20.2 to -26.6 ps (slow), -12.0
+mean                                   to -20.0 ps (fast)
+Hold buffers after the tree            7,898 (8,608)
+After the tree and its repair          setup -177.4 ps (TNS -4.99 ns),
+                                       hold +9.9 ps (-111.6 ps and +9.8
+                                       ps)
+Global route, first stop               overflow 362, 20 minutes
+=====================================  ==============================
