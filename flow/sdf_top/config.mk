@@ -122,7 +122,8 @@ export ENABLE_RESISTANCE_AWARE = 1
 # cells up to 35 um.
 export SKIP_INCREMENTAL_REPAIR = 1
 # The route may end with overflow, which the detailed router clears. With
-# the strip clock feeds of run top_route_7 the flow's route ended at 362
+# the strip clock feeds, in the first attempt of run top_route_7 (placed
+# by mistake on the partition estimate's abstract), the route ended at 362
 # (290 on M6; the report lists 69 gcells, each 1 to 3 tracks over), in the
 # gcell column at x 109.4 um across the spine beside partition 3's sorter
 # and at x 488.5 um beside partition 5's; both lie under a pair of M7
