@@ -6,8 +6,9 @@
 # antenna repair, the guides, the stage hook and 5_1_grt.odb. The flow's
 # script ends every stage with an incremental route for power recovery
 # (RECOVER_POWER is 0 here, so it changes nothing), and that call takes
-# no -allow_congestion: in run top_route_7 it stopped the stage with
-# GRT-0116 on an overflow that the first route had allowed. The repair
+# no -allow_congestion: in run top_route_7's first attempt it stopped the
+# stage with GRT-0116 on an overflow that the first route had allowed.
+# The repair
 # between them is off at the top (SKIP_INCREMENTAL_REPAIR) and is done by
 # grt_eco.tcl, so this script leaves out both.
 
