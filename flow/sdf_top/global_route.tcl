@@ -8,9 +8,8 @@
 # (RECOVER_POWER is 0 here, so it changes nothing), and that call takes
 # no -allow_congestion: in run top_route_7's first attempt it stopped the
 # stage with GRT-0116 on an overflow that the first route had allowed.
-# The repair
-# between them is off at the top (SKIP_INCREMENTAL_REPAIR) and is done by
-# grt_eco.tcl, so this script leaves out both.
+# The repair between them is off at the top (SKIP_INCREMENTAL_REPAIR)
+# and is done by grt_eco.tcl, so this script leaves out both.
 
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
