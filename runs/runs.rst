@@ -40,6 +40,9 @@ top_route_5     sdf_top   GDS, sign-off     -52.1       -0.34      -0.9        0
 top_route_6     sdf_top   GDS, sign-off     -550.3      -64.65     -86.3       105       13     routed ECO with slew repair,
                                             [10]_                              [11]_            port buffers and a global
                                                                                                 route of the whole block
+top_route_7     sdf_top   not finished      n/a         n/a        n/a         n/a       n/a    strip clock feeds, incremental
+                          [12]_                                                                 ECO routes; first attempt on
+                                                                                                the estimate's abstract
 ==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
 
 .. [1] At the macro write-address pins, which need 50 ps of hold; left for
@@ -74,3 +77,6 @@ top_route_6     sdf_top   GDS, sign-off     -550.3      -64.65     -86.3       1
 
 .. [11] Overflow of the routed ECO's global route of the whole block,
    left to the detailed router.
+
+.. [12] Running when its record, ``top_route_7.rst``, was written; the
+   record gives the stages it had finished.

@@ -6,12 +6,17 @@
 Run top_route_7: strip clock feeds in the flow (not finished)
 =====================================================================
 
-The top's flow ran again from the clock tree with
-``make top-final TOP_CORES=12``, first at commit 1e20d48 and, after two
-stops in the global route, from the global route at commit 484db3b. This
-record was written while the run was still going; the stages that it
-had not finished have no figures here. No sign-off run has been made on
-it. The README's top figures are still those of run top_route_6.
+The top's flow ran again with ``make top-final TOP_CORES=12``, first at
+commit 1e20d48 and then from the global route at commits 8cbdf87 and
+484db3b.
+That first attempt turned out to be placed on the partition estimate's
+abstract (see Stops) and was stopped; its figures are not kept, except
+the global route's overflow, which led to two flow changes. The second
+attempt ran from the top's synthesis at commit 50ee13f (the commits up
+to 2a43815 change comments only). This record was
+written while it was still going; the stages that it had not finished
+have no figures here. No sign-off run has been made on it. The README's
+top figures are still those of run top_route_6.
 
 Changes
 =======
@@ -33,29 +38,34 @@ Changes
 Stops
 =====
 
-- The top's synthesis had been run again by CI's early check, with the
-  partition's estimate views, into the same build folder, so the
-  floorplan and placement ran again before the tree (11 minutes of
-  global placement). The CI step and the flow share
-  ``build/sdf_top``; this is listed as open.
-- First stop: the flow's global route ended with an overflow of 362
-  (290 on M6, 37 on M4, 34 on M2, 1 on M5) after 30 extra iterations
-  and stopped the flow (GRT-0116). The congestion report lists 69 gcells
-  (42 one track over, 23 two, 4 three), nearly all in the gcell column
-  at x 109.4 um across the spine beside partition 3's sorter (y 95 to
-  146 um) and at x 488.5 um beside partition 5's sorter. Both columns
-  lie under a pair of M7 straps (VSS and VDD at x 109.7 to 111.3 um and
-  487.7 to 489.3 um), whose via stacks take M6 tracks. Run top_route_5's
-  route, on the stock tree, had no overflow; the tree here differs in
-  its strip feeds, its sorter clock nets and its 7,898 hold buffers
-  (8,608 there), and which of them tipped the two columns over was not
-  traced. The overflow is now allowed for the detailed router to clear.
-- Second stop: with the overflow allowed, the first route passed, and
-  the flow's script then stopped in its closing incremental route for
-  power recovery, which takes no ``-allow_congestion`` and checks the
-  whole block (GRT-0116 again, 21 minutes in). ``global_route.tcl``
-  does the flow script's steps without that route (power recovery is
-  off at the top, so it changes nothing).
+- The first attempt's global route ended with an overflow of 362 (290
+  on M6, 37 on M4, 34 on M2, 1 on M5) after 30 extra iterations and
+  stopped the flow (GRT-0116). The congestion report lists 69 gcells (42
+  one track over, 23 two, 4 three), nearly all in the gcell column at x
+  109.4 um across the spine beside partition 3's sorter (y 95 to 146 um)
+  and at x 488.5 um beside partition 5's sorter. Both columns lie under a
+  pair of M7 straps (VSS and VDD at x 109.7 to 111.3 um and 487.7 to
+  489.3 um), whose via stacks take M6 tracks. Run top_route_5's route, on
+  the stock tree, had no overflow; what tipped the two columns over was
+  not traced. The overflow is now allowed for the detailed router to
+  clear (commits 8cbdf87 and 484db3b).
+- With the overflow allowed, the first route passed, and the flow's
+  script then stopped in its closing incremental route for power
+  recovery, which takes no ``-allow_congestion`` and checks the whole
+  block (GRT-0116 again, 21 minutes in). ``global_route.tcl`` does the
+  flow script's steps without that route (power recovery is off at the
+  top, so it changes nothing).
+- During that third global route, the partition's abstract in the top's
+  database was found to be the estimate's (``cfg_addr[0]`` at x 6.912 um
+  on the partition's south edge, where the partition's views put it at
+  4.800 um). CI's early check had synthesized the top from the estimate
+  into the flow's own build folder, and the flow's synthesis looks only
+  at the dates of its sources, so the floorplan and placement that
+  followed read the estimate's abstract. The run was stopped. The CI
+  check now works in a folder of its own, and the top's synthesis is
+  cleaned when the hash of the views it read differs (commit 50ee13f).
+  The final database of run top_route_6 has the partition's own abstract
+  (``cfg_addr[0]`` at 4.800 um); its placement predates the CI step.
 
 Global-route ECO on the trial's copy
 ====================================
@@ -83,22 +93,29 @@ The cause of the worse setup and the 35.4 um move has not been traced.
 Results so far
 ==============
 
+Second attempt, from the top's synthesis:
+
 =====================================  ==============================
 Figure                                 Value
 =====================================  ==============================
-Tree stage                             4 minutes 47 seconds
+Partition abstract in the synthesized  ``cfg_addr[0]`` at x 4.800 um,
+database                               the views' position
+Global placement                       11 minutes
+Tree stage                             4 minutes 57 seconds; the same
+                                       figures as the trial's tree in
+                                       run top_route_6's record
 Strip registers on feeds               1,202, on 6 segments a strip;
-                                       chain target 624.7 ps (slow)
-Tree, ``clk`` registers, slow          584.0 / 622.3 / 681.5 ps, spread
-(min / mean / max)                     97.6 ps (112.7 ps in run
+                                       chain target 627.4 ps (slow)
+Tree, ``clk`` registers, slow          588.7 / 625.2 / 673.9 ps, spread
+(min / mean / max)                     85.2 ps (112.7 ps in run
                                        top_route_5)
-Tree, ``clk`` registers, fast          316.2 / 337.4 / 382.4 ps, spread
-                                       66.1 ps (80.5 ps)
-Partition flops against the top's      -20.2 to -26.6 ps (slow), -12.0
-mean                                   to -20.0 ps (fast)
-Hold buffers after the tree            7,898 (8,608)
-After the tree and its repair          setup -177.4 ps (TNS -4.99 ns),
-                                       hold +9.9 ps (-111.6 ps and +9.8
+Tree, ``clk`` registers, fast          313.3 / 338.1 / 370.6 ps, spread
+                                       57.3 ps (80.5 ps)
+Partition flops against the top's      -7.4 to -43.6 ps (slow), +2.3 to
+mean                                   -30.5 ps (fast); partitions 1
+                                       and 4 earliest
+Hold buffers after the tree            7,894 (8,608)
+After the tree and its repair          setup -106.5 ps (TNS -2.66 ns),
+                                       hold +8.7 ps (-111.6 ps and +9.8
                                        ps)
-Global route, first stop               overflow 362, 20 minutes
 =====================================  ==============================
