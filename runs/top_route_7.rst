@@ -45,10 +45,13 @@ Stops
   109.4 um across the spine beside partition 3's sorter (y 95 to 146 um)
   and at x 488.5 um beside partition 5's sorter. Both columns lie under a
   pair of M7 straps (VSS and VDD at x 109.7 to 111.3 um and 487.7 to
-  489.3 um), whose via stacks take M6 tracks. Run top_route_5's route, on
-  the stock tree, had no overflow; what tipped the two columns over was
-  not traced. The overflow is now allowed for the detailed router to
-  clear (commits 8cbdf87 and 484db3b).
+  489.3 um), whose via stacks take M6 tracks. The overflow is now
+  allowed for the detailed router to clear (commits 8cbdf87 and 484db3b).
+  The same route on the partition's own abstract, in the second attempt,
+  ended with none: the estimate's abstract gives the router other
+  resources (M6 718,077 and M7 869,688 against 705,204 and 623,052), so
+  the overflow came with the wrong abstract, and the allowance has not
+  been needed since.
 - With the overflow allowed, the first route passed, and the flow's
   script then stopped in its closing incremental route for power
   recovery, which takes no ``-allow_congestion`` and checks the whole
@@ -118,4 +121,16 @@ Hold buffers after the tree            7,894 (8,608)
 After the tree and its repair          setup -106.5 ps (TNS -2.66 ns),
                                        hold +8.7 ps (-111.6 ps and +9.8
                                        ps)
+Global route (``global_route.tcl``)    0 overflow, 15 minutes; usage
+                                       M2 to M7 27.1 / 14.3 / 26.6 /
+                                       7.5 / 27.2 / 6.8%; no antenna
+                                       violations
+Global-route ECO, before its repair    setup -142.0 ps (TNS -21.39 ns),
+                                       hold -30.3 ps (slow) and -19.2 ps
+                                       (fast), the trial's figures
 =====================================  ==============================
+
+The global-route ECO was running when this record was written. From the
+same figures before its repair, the trial copy's run of the same script
+(above) ended at setup -78.4 ps; the detailed route, the routed ECO, the final stage and
+the sign-off run follow it.
