@@ -23,9 +23,11 @@ the flow changes that its record names) and a routed ECO and final stage
 from commit ec816b1; the sign-off run on it was made with `--record`.
 Where run top_route_5 did better, its figure is given beside. Since
 commit 1e20d48 the top's flow from the clock tree on is not the one that
-made these figures: the strip clock feeds are in the tree stage and both
-ECO global routes are incremental again (run top_route_7, whose record
-says how far it got). The partition's come from commit 152fa23 with the flow changes listed in its
+made these figures: the strip clock feeds are in the tree stage, the
+global route has a stage script of its own and both ECO global routes
+are incremental again (run top_route_7, not finished; its record says
+how far it got). The partition's come from commit 152fa23 with the flow
+changes listed in its
 run record, and a rebuild from an empty build folder (run part_route_3)
 passed the sign-off again with the same figures. Each record in `runs/`
 describes its run.
@@ -160,9 +162,9 @@ figure:
   routed ECO kept the old guides, read setup -52.1 ps and hold -0.9 ps.
   Since commit 1e20d48 the routed ECO's global route is incremental
   again: it routes only the changed nets, keeps the layer assignment by
-  resistance and stops on overflow no more (run top_route_7). Keeping the
-  ECO's buffers out of the rows under the partitions' edges at the east
-  end of the spine has not been tried.
+  resistance and no longer stops on overflow (run top_route_7). Keeping
+  the ECO's buffers out of the rows under the partitions' edges at the
+  east end of the spine has not been tried.
 - The top's clock tree spreads the `clk` registers over 278.5 ps (slow;
   182.6 ps in run top_route_5, before the clock nets were routed again)
   and puts 499 of the 1,236 port registers more than 50 ps from the mean,
@@ -173,14 +175,18 @@ figure:
   in the flow have missed (trees of their own for the strips, leaf buffers
   moved on placement parasitics and on the global routes). A fourth,
   first tried outside the flow (run top_route_6's record) and in the
-  flow since commit 1e20d48 (`flow/sdf_top/clock_feed.tcl`), builds each strip segment's and tower stage's
-  tree apart and joins it to the root through channel buffers after the
-  tree. On the global routes of a copy it put every port register within
-  14.5 ps of the mean and the `clk` spread at 64.7 ps (slow), with setup
-  at -142.0 ps before the ECO against -118.7 ps. The global-route ECO on
-  it repaired setup to -49.1 ps with 6 hold buffers, and its incremental
-  route then ended with congestion. Run top_route_7 is the first top
-  run with it; its record gives how far it got.
+  flow since commit 1e20d48 (`flow/sdf_top/clock_feed.tcl`), builds each
+  strip segment's and tower stage's tree apart and joins it to the root
+  through channel buffers after the tree. On the global routes of a copy
+  it put every port register within 14.5 ps of the mean and the `clk`
+  spread at 64.7 ps (slow), with setup at -142.0 ps before the ECO
+  against -118.7 ps. The global-route ECO on it repaired setup to -49.1
+  ps with 6 hold buffers, and its incremental route then ended with
+  congestion; with the don't-use list and the incremental route that
+  allows overflow, it reached -78.4 ps and routed with no overflow. Run
+  top_route_7 is the first top run with the feeds (`clk` spread 85.2 ps
+  after the tree on placement parasitics, 112.7 ps in run top_route_5);
+  its record gives how far it got.
 - The router left 13 violations, which the sign-off command counts as
   they are (`routing`, 35,241 markers in run top_route_5 before the ECO
   wrote its database ahead of its extraction); 2 of them are shorts to
