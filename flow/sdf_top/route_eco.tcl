@@ -77,15 +77,15 @@ detailed_placement
 check_placement -verbose
 
 # The changed nets get global routes of their own; every other net keeps
-# its guide. The incremental route stops after its first maze pass
-# (-allow_congestion), since with a stop on overflow it went on ripping
-# up nets around the crowded east end of the spine: in run top_route_6
-# it was still maze routing on one thread after 50 minutes. The
-# whole-block route that took its place there detoured 67 nets (two of
-# them clock nets) through the strips around that end of the spine, and
-# setup fell to -550.3 ps. The route keeps the flow's layer assignment
-# by resistance; without -resistance_aware the incremental route assigns
-# layers by congestion alone.
+# its guide. The incremental route may leave overflow (-allow_congestion)
+# for the detailed router. Without it, in run top_route_6, it was still
+# maze routing on one thread after 50 minutes; with it, the global-route
+# ECO on the trial copy of run top_route_7's record routed its 1,356
+# nets at once. The whole-block route that took its place in run
+# top_route_6 detoured 67 nets (two of them clock nets) through the
+# strips around the east end of the spine, and setup fell to -550.3 ps.
+# The route keeps the flow's layer assignment by resistance, which
+# without -resistance_aware it leaves out.
 set changed [eco_unroute_changed $block $before]
 global_route -end_incremental -congestion_iterations 30 -verbose -resistance_aware -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
