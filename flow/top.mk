@@ -79,18 +79,17 @@ top-estimate: $(TOP_ESTIMATE)/sdf_part.lef
 # ----------------------------------------------------------------------
 # The synthesized database holds the partition's abstract from the views
 # that it read, and the flow's synthesis looks only at the dates of the
-# sources. The views' hash is kept beside it, and the synthesis is
-# cleaned when the views differ: run top_route_7 was first placed on the
+# sources. The synthesis is cleaned when the hash of the views changes
+# (top-synth.hash below): run top_route_7 was first placed on the
 # estimate's abstract, whose pins lie elsewhere, after a synthesis from
 # the estimate had replaced the one from the partition's views.
-TOP_SYNTH_VIEWS = sha256sum $(TOP_PART_VIEWS)/sdf_part.lef $(TOP_PART_VIEWS)/sdf_part_slow.lib | cut -c1-64
-
 top-synth: $(if $(filter $(TOP_ESTIMATE),$(TOP_PART_VIEWS)),top-estimate,top-views)
-	@if [ "$$($(TOP_SYNTH_VIEWS))" != "$$(cat $(TOP_STAMPS)/synth-views 2>/dev/null)" ]; then \
-	    echo "partition views of the top's synthesis changed"; $(TOP_ORFS) clean_synth; fi
+	$(MAKE) --no-print-directory $(TOP_STAMPS)/top-synth.cleaned
 	$(TOP_ORFS) synth
-	@mkdir -p $(TOP_STAMPS)
-	$(TOP_SYNTH_VIEWS) > $(TOP_STAMPS)/synth-views
+
+$(TOP_STAMPS)/top-synth.cleaned: $(TOP_STAMPS)/top-synth.hash
+	$(TOP_ORFS) clean_synth
+	touch $@
 
 top-floorplan: top-synth
 	$(TOP_ORFS) floorplan
@@ -207,6 +206,7 @@ top_config_section = awk -v want='$(1)' ' \
 TOP_HOOKS_DIR := flow/sdf_top
 
 HASH_top-views = $(TOP_PART_DB) $(TOP_PART_SPEF) flow/sdf_top/partition_views.tcl constraints/sdf_part.sdc
+HASH_top-synth = $(TOP_PART_VIEWS)/sdf_part.lef $(TOP_PART_VIEWS)/sdf_part_slow.lib
 HASH_top-cts   = $(TOP_RESULTS)/3_place.odb $(TOP_PART_VIEWS)/sdf_part_slow.lib \
                  $(TOP_PART_VIEWS)/sdf_part_fast.lib constraints/sdf_top.sdc \
                  $(TOP_HOOKS_DIR)/pre_cts.tcl $(TOP_HOOKS_DIR)/post_cts.tcl $(TOP_HOOKS_DIR)/clock_report.tcl \
@@ -221,6 +221,7 @@ HASH_top-eco   = $(TOP_STAMPS)/top-droute.hash $(TOP_HOOKS_DIR)/route_eco.tcl $(
 HASH_top-final = $(TOP_STAMPS)/top-eco.hash $(TOP_HOOKS_DIR)/pre_final_report.tcl $(TOP_PART_GDS)
 
 SETTINGS_top-views = echo '$(TOP_PART_DB) $(TOP_PART_TREE)'
+SETTINGS_top-synth = true
 SETTINGS_top-cts   = $(call top_config_section,Clock tree and repair); echo '$(TOOL_VERSIONS)'
 SETTINGS_top-route = $(call top_config_section,Routing)
 SETTINGS_top-grt-eco = $(call top_config_section,Routing)
