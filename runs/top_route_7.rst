@@ -13,10 +13,14 @@ That first attempt turned out to be placed on the partition estimate's
 abstract (see Stops) and was stopped; its figures are not kept, except
 the global route's overflow, which led to two flow changes. The second
 attempt ran from the top's synthesis at commit 50ee13f (the commits up
-to 2a43815 change comments only). This record was
-written while it was still going; the stages that it had not finished
-have no figures here. No sign-off run has been made on it. The README's
-top figures are still those of run top_route_6.
+to 2a43815 change comments only). It stopped in its global-route ECO
+and went on from the start of that stage at commit 62d8aa6, whose
+changes to the flow since 50ee13f are comments in the stage scripts and
+config.mk and the synthesis check in top.mk; the stage gave the same
+figures as the trial copy's. This record
+was written while the run was still going; the stages that it had not
+finished have no figures here. No sign-off run has been made on it. The
+README's top figures are still those of run top_route_6.
 
 Changes
 =======
@@ -93,6 +97,98 @@ Route                                   GRT-0116         no overflow
 
 The cause of the worse setup and the 35.4 um move has not been traced.
 
+Detours in the global route
+===========================
+
+The global-route ECO's worst path after its repair, in the trial copy and
+in this run alike, ends at the candidate port ``cand_data[19]`` (setup
+-78.4 ps; ``cand_data[37]`` -58.5 ps and four more ports below -18 ps).
+The path runs from the merger's output register at x 375 um through two
+placement buffers to x 458 um, and then through two buffers that the
+ECO's slew repair put at (379.9, 62.9) and (489.9, 0.8) um, to the
+output buffer at the port (564.6, 118.8) um; the slews at their inputs
+are 187, 287 and 327 ps. The repair placed those buffers along the net's
+global route, which the stage's global route had already laid as a
+detour: west along M6 to x 380 um, down M7 to the die's south edge, east
+along M6 at y 0.6 um and up M7 to the port, about 500 um of route for
+106 um between the pins.
+
+A scan of the global route's database (guides against the half-perimeter
+of each net's pins) finds 327 nets whose route is more than 100 um
+longer than their pins' span, 59 mm of extra route in all, every one of
+them through a strip at the die's north or south edge (129 from the east
+end of the spine, 106 from the middle, 92 from the west). The route's
+congestion reports of its extra iterations give the cause: after
+iteration 5 the overflow was spread over 10,055 gcells, after iteration
+15 it stood in 717, and from iteration 20 only in the gcell column at x
+490.2 um across the spine (horizontal, 17 to 24 tracks a gcell against
+one or two more), which the route cleared by iteration 30 by moving
+nets out of the spine. That column is the west edge of the record
+regions of partitions 2 and 5 (x 489.8 um in both halves of the spine):
+the placement piles the two sorters against the edge nearest the merger
+(73% and 67% cell area in the 4 um beside it, north and south, and
+under 10% in the spine between x 376 and 484 um), and the two piles'
+own wiring and the tower bus, the candidate port and the list entries
+all cross the same column. At the west edges of the other record
+regions (x 110 and 300 um) the guides are nearly as dense, but the
+overflow there was gone by iteration 10 (32 and 0 gcells after iteration
+5, against 107 and then 149 at x 490 um).
+
+A trial outside the flow took out half of the rails' via stacks to M7
+in the spine, staggered (every other rail under each strap), and ran
+the same global route on this run's clock-tree database: the router's
+M6 resource rose by 0.1% (705,204 to 705,865) and the wire length fell
+by 0.2%, so the stacks are not what the router runs short of at that
+column.
+
+Floorplan trials
+================
+
+Two trials ran outside the flow from this run's synthesis, each through
+the flow's floorplan, placement, tree stage and ``global_route.tcl`` and
+then ``grt_eco.tcl``, with the project's hooks copied and changed, on
+three and two threads (the run itself uses twelve, so placement differs
+in detail). Neither went on to detailed routing.
+
+- Offset record regions: the south regions (partitions 3 to 5) start
+  half their width (24 um) further west, so that the two sorter piles at
+  x 490 um, and likewise at 110 and 300 um, no longer share a column.
+- Offset record regions and a region for the candidate output registers
+  (58 registers, 12 um wide at x 526 to 538 um in the south half), as
+  the architecture places that register near the east edge.
+
+=====================================  ==============  ==============  ==============
+Figure                                 this run        offset          offset, cand
+=====================================  ==============  ==============  ==============
+Global route: extra iterations         27              17              17
+Global route: run time                 15 min          5.6 min         5.6 min
+Global route: wire length              656,663 um      608,608 um      612,739 um
+Detoured nets (over 100 um)            327             251             248
+of them between two spine pins         45              0               0
+Before the ECO: setup (slow)           -142.0 ps       -122.7 ps       -104.0 ps
+Before the ECO: TNS (slow)             -21.39 ns       -10.82 ns       -17.07 ns
+After the ECO: setup (slow)            -78.4 ps        -8.9 ps         -230.3 ps
+After the ECO: TNS (slow)              -3.38 ns        -0.02 ns        -399.0 ns
+After the ECO: hold (slow / fast)      +8.0 / -11.1    +7.7 / +3.1     +11.1 / +2.1
+Slew buffers                           690             495             462
+Hold buffers                           8               234             1
+Largest legalization move              35.4 um         47.0 um         8.4 um
+Nets routed again by the ECO           1,356 of 6,498  3,093 of 4,446  4 of 5,152
+=====================================  ==============  ==============  ==============
+
+The detoured nets left in both trials all join a strip at the die's
+north or south edge to the spine, where the route has to go round a
+partition through a channel; none of the spine's own nets goes round
+any more.
+
+The second trial's ECO ended at -230.3 ps on a path from the reset
+trigger synchronizer to the clock gate of partition 5's sorter, with
+293 ps on one placement buffer's net, and its incremental route routed
+only 4 of the 5,152 changed nets again. Every net still had a route in
+the written database. The cause has not been traced, so the candidate
+register region is not taken into the flow; the offset is (commit after
+this record), and the next top run is the first to use it in full.
+
 Results so far
 ==============
 
@@ -128,9 +224,16 @@ Global route (``global_route.tcl``)    0 overflow, 15 minutes; usage
 Global-route ECO, before its repair    setup -142.0 ps (TNS -21.39 ns),
                                        hold -30.3 ps (slow) and -19.2 ps
                                        (fast), the trial's figures
+Global-route ECO, after its repair     setup -78.4 ps (TNS -3.38 ns),
+                                       hold +8.0 ps (slow) and -11.1
+                                       ps (fast), the trial copy's
+                                       figures to the digit; 63 minutes
+Detailed route                         262 violations after its 17
+                                       iterations (338 after the 15th)
+Routed ECO, before its repair          setup -144.4 ps (TNS -17.75 ns),
+                                       hold +2.6 ps (slow) and -5.3 ps
+                                       (fast), extracted
 =====================================  ==============================
 
-The global-route ECO was running when this record was written. From the
-same figures before its repair, the trial copy's run of the same script
-(above) ended at setup -78.4 ps; the detailed route, the routed ECO, the final stage and
-the sign-off run follow it.
+The routed ECO was running when this record was last written; the final
+stage and the sign-off run follow it.
