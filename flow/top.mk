@@ -91,8 +91,17 @@ $(TOP_STAMPS)/top-synth.cleaned: $(TOP_STAMPS)/top-synth.hash
 	$(TOP_ORFS) clean_synth
 	touch $@
 
+# The flow's floorplan and placement, too, look only at dates, so they are
+# cleaned when the hash of their hooks, the constraints or their sections
+# of config.mk changes (top-place.hash below), and the clock tree's hash
+# follows the placed database.
 top-floorplan: top-synth
+	$(MAKE) --no-print-directory $(TOP_STAMPS)/top-place.cleaned
 	$(TOP_ORFS) floorplan
+
+$(TOP_STAMPS)/top-place.cleaned: $(TOP_STAMPS)/top-place.hash
+	$(TOP_ORFS) clean_floorplan clean_place
+	touch $@
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
@@ -207,6 +216,9 @@ TOP_HOOKS_DIR := flow/sdf_top
 
 HASH_top-views = $(TOP_PART_DB) $(TOP_PART_SPEF) flow/sdf_top/partition_views.tcl constraints/sdf_part.sdc
 HASH_top-synth = $(TOP_PART_VIEWS)/sdf_part.lef $(TOP_PART_VIEWS)/sdf_part_slow.lib
+HASH_top-place = $(TOP_RESULTS)/1_synth.odb constraints/sdf_top.sdc \
+                 $(TOP_HOOKS_DIR)/floorplan.tcl $(TOP_HOOKS_DIR)/pins.tcl $(TOP_HOOKS_DIR)/stations.tcl \
+                 $(TOP_HOOKS_DIR)/pdn.tcl $(TOP_HOOKS_DIR)/scan_stitch.tcl flow/scripts/scan_swap.tcl
 HASH_top-cts   = $(TOP_RESULTS)/3_place.odb $(TOP_PART_VIEWS)/sdf_part_slow.lib \
                  $(TOP_PART_VIEWS)/sdf_part_fast.lib constraints/sdf_top.sdc \
                  $(TOP_HOOKS_DIR)/pre_cts.tcl $(TOP_HOOKS_DIR)/post_cts.tcl $(TOP_HOOKS_DIR)/clock_report.tcl \
@@ -222,6 +234,7 @@ HASH_top-final = $(TOP_STAMPS)/top-eco.hash $(TOP_HOOKS_DIR)/pre_final_report.tc
 
 SETTINGS_top-views = echo '$(TOP_PART_DB) $(TOP_PART_TREE)'
 SETTINGS_top-synth = true
+SETTINGS_top-place = $(call top_config_section,Floorplan); $(call top_config_section,Placement)
 SETTINGS_top-cts   = $(call top_config_section,Clock tree and repair); echo '$(TOOL_VERSIONS)'
 SETTINGS_top-route = $(call top_config_section,Routing)
 SETTINGS_top-grt-eco = $(call top_config_section,Routing)

@@ -75,7 +75,15 @@ utl::info FLW 9104 [format "spine %.3f to %.3f um, channels %.3f um" \
 # Spine regions
 # ----------------------------------------------------------------------
 # Each partition's result station and sorter sit in the half of the spine
-# on its own side, centred on its record pins. The AHB-Lite port, the
+# on its own side, beside its record pins: a north region is centred on
+# them and a south region lies half its width further west. Placement
+# piles each sorter against its region's west edge, nearest the merger.
+# With both halves' regions centred, the north and south piles shared a
+# column (x 490 um beside partitions 2 and 5), whose horizontal overflow
+# the global route cleared by sending 45 nets of the spine around through
+# the die's edge strips, the candidate bus among them (run top_route_7).
+# With the south regions offset, the same route on a trial copy sent none
+# of the spine's own nets round and was 7% shorter. The AHB-Lite port, the
 # handshake and the counters sit above the south edge's AHB-Lite pins.
 # Global placement keeps other cells out of a region, so each region is
 # only a few times the area of its units and leaves the rest of the spine
@@ -110,6 +118,7 @@ set spine_bottom [expr {$south_y + $height + $halo}]
 set spine_top    [expr {$north_y - $halo}]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2.0}]
 set records_width 48.0
+set records_offset [expr {$records_width / 2}]
 set host_width    70.0
 
 dict for {index inst} $partitions {
@@ -122,7 +131,8 @@ dict for {index inst} $partitions {
     }
     set centre [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
     set box [$inst getBBox]
-    set x0 [expr {max([$box xMin] / double($dbu), $centre - $records_width / 2)}]
+    set offset [expr {$index < 3 ? 0.0 : $records_offset}]
+    set x0 [expr {max([$box xMin] / double($dbu), $centre - $records_width / 2 - $offset)}]
     set x1 [expr {min([$box xMax] / double($dbu), $x0 + $records_width)}]
     if {$index < 3} {
         spine_region "records_$index" $x0 $spine_middle $x1 $spine_top \
