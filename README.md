@@ -26,7 +26,9 @@ commit 1e20d48 the top's flow from the clock tree on is not the one that
 made these figures: the strip clock feeds are in the tree stage, the
 global route has a stage script of its own and both ECO global routes
 are incremental again (run top_route_7, not finished; its record says
-how far it got). The partition's come from commit 152fa23 with the flow
+how far it got). Since commit 9d4ee79 the floorplan, too, differs: the
+south record regions lie half their width west of the north ones, and
+no routed run has used it yet. The partition's come from commit 152fa23 with the flow
 changes listed in its
 run record, and a rebuild from an empty build folder (run part_route_3)
 passed the sign-off again with the same figures. Each record in `runs/`
@@ -165,6 +167,21 @@ figure:
   resistance and no longer stops on overflow (run top_route_7). Keeping
   the ECO's buffers out of the rows under the partitions' edges at the
   east end of the spine has not been tried.
+- The global route of run top_route_7 sent 327 nets round through the
+  die's edge strips, 100 to 400 um longer than their pins' span, 45 of
+  them between two pins in the spine (the candidate bus among them),
+  while it cleared a horizontal overflow in the gcell column at x 490 um.
+  There the placement piles partitions 2 and 5's sorters against the
+  west edges of their record regions, both at x 489.8 um. The
+  global-route ECO then buffered along the detours and ended at -78.4
+  ps on a candidate port. On a trial copy with the south record regions
+  offset by half their width, the same route sent none of the spine's
+  own nets round and its ECO ended at -8.9 ps; the floorplan has the
+  offset since commit 9d4ee79, not yet through a routed run. A second
+  trial, with the candidate output registers in a region near the east
+  edge as the architecture places them, ended its ECO at -230.3 ps
+  after an incremental route that rerouted 4 of 5,152 changed nets;
+  not traced, and not taken into the flow (run top_route_7's record).
 - The top's clock tree spreads the `clk` registers over 278.5 ps (slow;
   182.6 ps in run top_route_5, before the clock nets were routed again)
   and puts 499 of the 1,236 port registers more than 50 ps from the mean,
