@@ -40,8 +40,8 @@ top_route_5     sdf_top   GDS, sign-off     -52.1       -0.34      -0.9        0
 top_route_6     sdf_top   GDS, sign-off     -550.3      -64.65     -86.3       105       13     routed ECO with slew repair,
                                             [10]_                              [11]_            port buffers and a global
                                                                                                 route of the whole block
-top_route_7     sdf_top   not finished      n/a         n/a        n/a         n/a       n/a    strip clock feeds, incremental
-                          [12]_                                                                 ECO routes; first attempt on
+top_route_7     sdf_top   GDS, sign-off     -1750.2     -177.0     -500.2      540       152    strip clock feeds, incremental
+                                            [12]_                              [13]_            ECO routes; first attempt on
                                                                                                 the estimate's abstract
 ==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
 
@@ -78,5 +78,11 @@ top_route_7     sdf_top   not finished      n/a         n/a        n/a         n
 .. [11] Overflow of the routed ECO's global route of the whole block,
    left to the detailed router.
 
-.. [12] Running when its record, ``top_route_7.rst``, was written; the
-   record gives the stages it had finished.
+.. [12] Sign-off command on the final database. The routed ECO's
+   incremental global route gave the nets that it changed, clock nets
+   among them, routes several hundred micrometres long; the extracted
+   routes before it read setup -144.4 ps and hold -5.3 ps. The record is
+   ``top_route_7.rst``.
+
+.. [13] Overflow of the routed ECO's incremental global route, left to
+   the detailed router.

@@ -3,7 +3,7 @@
 .. ======================================================================
 
 =====================================================================
-Run top_route_7: strip clock feeds in the flow (not finished)
+Run top_route_7: strip clock feeds in the flow
 =====================================================================
 
 The top's flow ran again with ``make top-final TOP_CORES=12``, first at
@@ -17,10 +17,9 @@ to 2a43815 change comments only). It stopped in its global-route ECO
 and went on from the start of that stage at commit 62d8aa6, whose
 changes to the flow since 50ee13f are comments in the stage scripts and
 config.mk and the synthesis check in top.mk; the stage gave the same
-figures as the trial copy's. This record
-was written while the run was still going; the stages that it had not
-finished have no figures here. No sign-off run has been made on it. The
-README's top figures are still those of run top_route_6.
+figures as the trial copy's. The run reached the final stage and GDS,
+and the whole sign-off ran on it with ``--record``; the README's top
+figures come from it.
 
 Changes
 =======
@@ -189,8 +188,8 @@ the written database. The cause has not been traced, so the candidate
 register region is not taken into the flow; the offset is (commit after
 this record), and the next top run is the first to use it in full.
 
-Results so far
-==============
+Results
+=======
 
 Second attempt, from the top's synthesis:
 
@@ -233,7 +232,96 @@ Detailed route                         262 violations after its 17
 Routed ECO, before its repair          setup -144.4 ps (TNS -17.75 ns),
                                        hold +2.6 ps (slow) and -5.3 ps
                                        (fast), extracted
+Routed ECO, repair                     57 slew buffers, 97 cells sized
+                                       up, 52 hold buffers; 2,577 nets
+                                       changed, largest legalization
+                                       move 41.5 um
+Routed ECO, incremental route          1,639 nets routed, overflow 540
+                                       (M6 174, M2 111, M4 100)
+Routed ECO, detailed route             152 violations after 17
+                                       iterations, 92 minutes
+Routed ECO, after (extracted)          setup -1,750.2 ps (TNS -178.39
+                                       ns), hold -500.2 ps (slow) and
+                                       -450.4 ps (fast)
 =====================================  ==============================
 
-The routed ECO was running when this record was last written; the final
-stage and the sign-off run follow it.
+Routed ECO
+==========
+
+The routed ECO made the top worse by more than a nanosecond. Its worst
+setup path runs from the reset trigger synchronizer to a result station
+register of partition 0 through a buffer that drives 129.8 fF and a hold
+buffer that drives 103.5 fF, with a slew of 1,572 ps at the register;
+the worst hold path ends at a result station register of partition 3
+whose clock arrives at 845 ps (fast corner), about 500 ps after the
+other registers. The final clock report has the ``clk`` registers
+between 540.4 and 1,121.7 ps (slow), a tree slew of 1,354.5 ps, so clock
+nets too have routes several hundred micrometres long.
+
+The ECO's incremental global route read M2 and M6 resources of 752,322
+and 574,142 against 1,045,489 and 705,204 in the stage's own global
+route, and ended with an overflow of 540 on the 1,639 nets that it
+routed; then every net's wires were destroyed and routed again from its
+guide. A test on the filled database afterwards (outside the flow, two
+threads) destroyed every signal net's wires before the incremental
+route's end: the resources read the same and the route found no demand
+from any other net, so the kept wires are not what takes the resources.
+What does, and why the changed nets' routes are long, has not been
+traced.
+
+The detailed router left 152 violations. Of the sign-off's 154 routing
+markers, 132 lie between x 487 and 489.5 um, in the column of
+partitions 2 and 5's sorter piles (see Detours in the global route).
+
+Sign-off and checks
+===================
+
+``signoff run signoff/sdf_top.toml -j 10 --record`` on the final
+database: SIGNOFF FAIL (not signed off). 21 checks pass: lock, size,
+placement, structure, design, crossings, grid, equiv, macros,
+parasitics, corners, coverage, gatesim, bench, power, rtl, exceptions,
+constrained, sdc, levels and goals. Open or failed:
+
+=====================================  ==============================
+Check                                  Figure
+=====================================  ==============================
+slack                                  setup -1,750.2 ps (func, SS,
+                                       781 endpoints, TNS -177 ns);
+                                       hold -500.2 ps (SS), -450.4 ps
+                                       (FF, 341 endpoints)
+routing                                154 markers, 132 between x 487
+                                       and 489.5 um
+lvs                                    12 shorts at those markers
+drc                                    5 judged markers in 285 sampled
+                                       windows, at the same places
+electrical                             441 pins over the slew limit
+                                       (worst 2.679 ns), 43 over the
+                                       capacitance limit (119.9 fF)
+clocks                                 port skew 57.5 ps, 135 of 1,236
+                                       port registers over 50 ps; sink
+                                       slew 66.5 ps at TT against 60
+ir                                     2.43% (VDD), 3.15% (VSS) at the
+                                       last buffer of the south-west
+                                       strip feed's delay chain, (192.0,
+                                       95.0) um
+mutants                                25 of 30 (18 of 20 in control),
+                                       the same survivors as before
+faults                                 9 of 10 fail as they should;
+                                       the track-count fault errors,
+                                       since the track check fails
+                                       without it
+=====================================  ==============================
+
+``ir`` and ``drc`` failed because they were not yet listed as open
+when the run started; they are in ``signoff/pending`` now.
+
+Other checks on the final database: flat timing (``make flat-timing``)
+reads setup -1,750.2 ps (slow) and hold -452.6 ps (fast), with hold
+inside four partitions below zero at the fast corner (worst -6.9 ps, in
+partition 5); the bus-track script (``make bus-tracks``) finds 35.6 to
+70.2% of the usable spine tracks used, two cuts over 60%; the scan shift
+simulation passes on all eight chains (6 x 6,719, 4,631 and 207); the
+clock report gives the ``clk`` registers 540.4 / 598.9 / 1,121.7 ps
+(min / mean / max, slow), skew 581.3 ps; the VT share is 0.0% SLVT with
+every flop and clock cell LVT. The layout picture ``runs/top_final.png``
+is of this run's final database.

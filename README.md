@@ -13,22 +13,21 @@ east through exactly two flop stages.
 
 ![Routed top: six partitions in two rows, the spine between them](runs/top_final.png)
 
-The picture is the routed top of run top_route_6: the six partitions, the
+The picture is the routed top of run top_route_7: the six partitions, the
 spine between the two rows with the record, sorter and host regions, the
 stream stations in the strips and the tower stages at both ends of the
 spine. The routed partition is in `runs/part_final.png` (run
 part_route_2). The top's figures in this README come from run
-top_route_6: the detailed route of run top_route_5 (commit d18b0b4 with
-the flow changes that its record names) and a routed ECO and final stage
-from commit ec816b1; the sign-off run on it was made with `--record`.
-Where run top_route_5 did better, its figure is given beside. Since
-commit 1e20d48 the top's flow from the clock tree on is not the one that
-made these figures: the strip clock feeds are in the tree stage, the
-global route has a stage script of its own and both ECO global routes
-are incremental again (run top_route_7, not finished; its record says
-how far it got). Since commit 9d4ee79 the floorplan, too, differs: the
-south record regions lie half their width west of the north ones, and
-no routed run has used it yet. The partition's come from commit 152fa23 with the flow
+top_route_7, the first with the strip clock feeds in the tree stage, the
+global route's own stage script and incremental ECO global routes: its
+synthesis and stages up to the global route ran at commit 50ee13f and the
+rest at commit 62d8aa6 (the flow is the same; its record says which
+commits changed comments), and the sign-off run on it was made with
+`--record`. Its routed ECO made timing far worse (see below), so the
+better figures of runs top_route_6 and top_route_5 are given beside.
+Since commit 9d4ee79 the floorplan differs: the south record regions lie
+half their width west of the north ones, which no routed run has used
+yet. The partition's come from commit 152fa23 with the flow
 changes listed in its
 run record, and a rebuild from an empty build folder (run part_route_3)
 passed the sign-off again with the same figures. Each record in `runs/`
@@ -43,11 +42,11 @@ measured it; `runs/runs.rst` lists the runs and their records.
 |---|---|---|---|
 | Partition sign-off at its own level | SIGNOFF PASS | SIGNOFF PASS, 28 checks | part_route_2 |
 | Trigger clock, partition (slow / fast corner, 5% OCV, 30 ps) | 1.0 GHz, slack >= 0 | setup +136.8 ps, hold +1.9 ps, both modes, three corners | part_route_2 |
-| Trigger clock, top | 1.0 GHz, slack >= 0 | setup -550.3 ps (TNS -64.65 ns, 983 endpoints), hold -86.3 ps (FF, 315 endpoints), sign-off, both modes: open (run top_route_5: -52.1 ps and -0.9 ps) | top_route_6 |
-| Top routed, GDS, sign-off run | SIGNOFF PASS | GDS with 13 router violations; whole sign-off run: 22 checks pass, DRC passes in its windows; slack, routing, lvs, electrical, clocks and mutants open, faults in error: open | top_route_6 |
-| Flat timing, both levels | slack >= 0 | setup -550.3 ps (slow), hold -86.3 ps (fast); inside the partitions -2.5 ps: open (run top_route_5: -53.6 ps and -26.5 ps) | top_route_6 |
-| Static IR drop, top | 2% (sign-off) | 1.56% (VDD), 1.58% (VSS) | top_route_6 |
-| Spine tracks, bus plan | <= 60% of usable | 35.1 to 61.0% of 803: open (32.5 to 57.4% in run top_route_5) | top_route_6 |
+| Trigger clock, top | 1.0 GHz, slack >= 0 | setup -1,750.2 ps (TNS -177 ns, 781 endpoints), hold -500.2 ps (SS; -450.4 ps and 341 endpoints at FF), sign-off, both modes: open (run top_route_6: -550.3 ps and -86.3 ps; run top_route_5: -52.1 ps and -0.9 ps) | top_route_7 |
+| Top routed, GDS, sign-off run | SIGNOFF PASS | GDS with 152 router violations; whole sign-off run: 21 checks pass; slack, routing, lvs, electrical, clocks and mutants open, ir and drc failed (listed as open since), faults open (the track check fails without its fault): open | top_route_7 |
+| Flat timing, both levels | slack >= 0 | setup -1,750.2 ps (slow), hold -452.6 ps (fast); inside the partitions -6.9 ps: open (run top_route_6: -550.3 ps and -86.3 ps, -2.5 ps inside) | top_route_7 |
+| Static IR drop, top | 2% (sign-off) | 2.43% (VDD), 3.15% (VSS), at one clock feed buffer: open (run top_route_6: 1.56% and 1.58%) | top_route_7 |
+| Spine tracks, bus plan | <= 60% of usable | 35.6 to 70.2% of 803, two cuts over: open (35.1 to 61.0% in run top_route_6) | top_route_7 |
 | Event interval, sustained workload | <= 25 cycles | 25.00 | bench `workload` |
 | End cycle to last candidate word | <= 200 cycles | 176; 196 for six windows starting in one cycle | bench, all runs |
 | Last cell to last candidate word | <= 200 (requirements) | 311: not met, by design (see specification section 5.2) | bench `workload` |
@@ -55,14 +54,14 @@ measured it; `runs/runs.rst` lists the runs and their records.
 | Stream port to partition first register | <= 5, equal for all six | 3 for all 600 bits | stream-latency trace, top_place_1 |
 | Partition starting utilization | 53% | 53.1% (55.5% final) | part_route_2 |
 | Static IR drop, partition | 1% | 0.93% | part_route_2 |
-| SLVT share | <= 32% of cells, clock cells LVT | partition 15.0%, top 0.0%, all flops and clock cells LVT | part_route_2, top_route_6 |
+| SLVT share | <= 32% of cells, clock cells LVT | partition 15.0%, top 0.0%, all flops and clock cells LVT | part_route_2, top_route_7 |
 | Partition cells (plan) | 26,000 (limit 52,000) | 44,018 at synthesis, 47,855 final | part_route_2 |
 | Top's own cells (plan) | 14,000 (limit 28,000) | 22,251 at synthesis | top_place_2 |
 | Coverage | 90% lines and branches | top 99.7% / 97.9%; partition 100% / 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | partition 27 of 30, 16 of 20; top 25 of 30 (open), 18 of 20 | sign-off mutants |
-| Scan chains | 4 per partition, 8 at the top | partition 1,680 / 1,680 / 1,680 / 1,679; top 6 x 6,719, 4,631 and 207; all shifted in simulation | part_route_2, top_route_6 |
+| Scan chains | 4 per partition, 8 at the top | partition 1,680 / 1,680 / 1,680 / 1,679; top 6 x 6,719, 4,631 and 207; all shifted in simulation | part_route_2, top_route_7 |
 | Clock tree, partition (slow) | (no bar) | insertion 238 ps mean, skew 41.6 ps, slew 51 ps | part_route_2 |
-| Clock tree, top (slow) | port registers within 50 ps of the mean | insertion 583.8 ps mean, skew 278.5 ps; 499 of 1,236 port registers over, worst 79.9 ps: open (run top_route_5: skew 182.6 ps, worst 92.6 ps) | top_route_6 |
+| Clock tree, top (slow) | port registers within 50 ps of the mean | insertion 598.9 ps mean, skew 581.3 ps; 135 of 1,236 port registers over, worst 57.5 ps: open (run top_route_6: skew 278.5 ps, 499 over, worst 79.9 ps) | top_route_7 |
 
 ## RTL freeze
 
@@ -141,21 +140,30 @@ scan chains are traced and shifted in simulation, its clock tree and VT mix
 are reported, and every register file has a leaf clock buffer of its own.
 The four-state reset simulation passes on the RTL and on the synthesized
 and final netlists of both levels. The RTL is frozen. The top is routed to
-GDS on the widened spine and has had three whole sign-off runs (runs
-top_route_4 to top_route_6). In run top_route_6 lock, design, bench,
-coverage, gatesim, size, equiv, rtl, structure, crossings, placement,
-macros, grid, power, ir (1.56% and 1.58% against 2%), corners,
-parasitics, sdc, constrained, exceptions, levels and goals pass, and the
-deck finds no judged DRC marker in its sampled windows. Its scan chains
-shift in simulation through the partitions, and flat timing of both
-levels has run at both corners.
+GDS on the widened spine and has had four whole sign-off runs (runs
+top_route_4 to top_route_7). In run top_route_7 lock, size, placement, structure, design,
+crossings, grid, equiv, macros, parasitics, corners, coverage, gatesim,
+bench, power, rtl, exceptions, constrained, sdc, levels and goals pass,
+and 9 of the 10 faults fail as they should. Its scan
+chains shift in simulation through the partitions, and flat timing of
+both levels has run at both corners.
 
 Open, each listed in `signoff/pending`, a run record or below with its
 figure:
 
-- The top misses timing: setup -550.3 ps (TNS -64.65 ns, 983 endpoints)
-  and hold -86.3 ps (315 endpoints) at the sign-off command (run
-  top_route_6). Its routed ECO routed the whole block globally afresh,
+- The top misses timing: setup -1,750.2 ps (TNS -177 ns, 781
+  endpoints) and hold -500.2 ps at the sign-off command (run
+  top_route_7). Its routed ECO's incremental global route, run while the
+  filled database's resources read well below the stage's own route
+  (M2 752,322 against 1,045,489), ended with an overflow of 540 on the
+  1,639 nets that it routed, and those routes, clock nets among them,
+  are several hundred micrometres long: a result station register's
+  clock arrives about 500 ps late, and two nets of the worst setup path
+  carry 130 and 104 fF. Destroying every wire before that route leaves
+  the resources as they are (a test on the filled database), so the
+  cause is not traced. Before the routed ECO, on its extracted routes,
+  setup read -144.4 ps and hold -5.3 ps.
+- In run top_route_6 the routed ECO routed the whole block globally afresh,
   because the incremental global route after the ECO's repair was still
   maze routing after 50 minutes. The new route detoured 67 nets at the
   east end of the spine through the strips (a 112 fF reset net to the
@@ -182,10 +190,11 @@ figure:
   edge as the architecture places them, ended its ECO at -230.3 ps
   after an incremental route that rerouted 4 of 5,152 changed nets;
   not traced, and not taken into the flow (run top_route_7's record).
-- The top's clock tree spreads the `clk` registers over 278.5 ps (slow;
-  182.6 ps in run top_route_5, before the clock nets were routed again)
-  and puts 499 of the 1,236 port registers more than 50 ps from the mean,
-  worst 79.9 ps (`clocks`). The stream port registers in the north strip
+- The top's clock tree spreads the `clk` registers over 581.3 ps (slow,
+  after the routed ECO's long clock routes; 85.2 ps after the tree) and
+  puts 135 of the 1,236 port registers more than 50 ps from the mean,
+  worst 57.5 ps (`clocks`; run top_route_6: 278.5 ps, 499 over, worst
+  79.9 ps). The stream port registers in the north strip
   hang on branch buffers in the spine whose nets the router takes along
   the spine to the nearest channel, up it and back along the strip, and
   the tree builder sees those branches as straight wires. Three attempts
@@ -203,22 +212,29 @@ figure:
   allows overflow, it reached -78.4 ps and routed with no overflow. Run
   top_route_7 is the first top run with the feeds (`clk` spread 85.2 ps
   after the tree on placement parasitics, 112.7 ps in run top_route_5);
-  its record gives how far it got.
-- The router left 13 violations, which the sign-off command counts as
-  they are (`routing`, 35,241 markers in run top_route_5 before the ECO
-  wrote its database ahead of its extraction); 2 of them are shorts to
-  the rails (`lvs`).
-- 332 pins exceed the slew limit at the slow corner and 26 the
-  capacitance limit (`electrical`), on the detoured nets.
-- The routed top uses 61.0% of the usable spine tracks at partition 0's
-  east edge against 60%, so the `faults` check's `spine_crowded` fault
-  errored: the track check fails without it.
-- Flat timing shows hold inside three partitions below zero at the fast
-  corner (worst -2.5 ps), where the partition alone has +1.9 ps.
-- The global-route ECO did not set the flow's don't-use list, so 259
-  `HB4xp67` delay cells remain in run top_route_6. Both ECOs set it now
-  (the global-route ECO since the commit after that run's record, not
-  yet through a top run). The partition holds 112 `HAxp5` half
+  at sign-off the port skew was 57.5 ps, after the routed ECO had
+  lengthened clock routes.
+- The router left 152 violations (13 in run top_route_6), which the
+  sign-off command counts as they are (`routing`, 154 markers, 132 of
+  them between x 487 and 489.5 um, the column of partitions 2 and 5's
+  sorter piles); 12 of them are shorts (`lvs`).
+- 441 pins exceed the slew limit at the slow corner and 43 the
+  capacitance limit (`electrical`), on the long routes of the routed
+  ECO.
+- Static IR drop reads 2.43% (VDD) and 3.15% (VSS) against 2% (`ir`),
+  at the last buffer of one strip feed's delay chain in the channel
+  between partitions 3 and 4 (1.56% and 1.58% in run top_route_6).
+- The routed top uses up to 70.2% of the usable spine tracks (partition
+  0's east edge; two cuts over 60%), so the `faults` check's
+  `spine_crowded` fault cannot be judged: the track check fails without
+  it.
+- Flat timing shows hold inside four partitions below zero at the fast
+  corner (worst -6.9 ps, -2.5 ps in run top_route_6), where the
+  partition alone has +1.9 ps.
+- In run top_route_6 the global-route ECO did not set the flow's
+  don't-use list, and 259 `HB4xp67` delay cells remained. Both ECOs set
+  it now, and run top_route_7's final netlist has none. The partition
+  holds 112 `HAxp5` half
   adders from the platform's adder mapping in synthesis, which the
   don't-use list does not reach.
 - The power grid's via stacks from the rails to every M7 strap take 662
@@ -269,8 +285,8 @@ figure:
 - The top's faults (scan chains, flat timing's parasitics, the bus
   plan's track count and the rest) ran against run top_route_5's final
   database and all failed as they should (`signoff run --only faults`).
-  On run top_route_6's, 9 of 10 did, and the track-count fault errored
-  as above.
+  On runs top_route_6's and top_route_7's, 9 of 10 did, and the
+  track-count fault errored as above.
 - Weaknesses seen: the top's stitch script repeats the partition's
   chain-building loop; the scan swap finds synchronizers by instance name;
   a scan that starts up to three cycles early is not caught by the bench;
