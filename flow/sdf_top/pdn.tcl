@@ -18,11 +18,70 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the block's supply pins, which the chip's M9 grid joins.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
+# M7 straps in pairs (VSS, VDD): the first strap's centre at the offset,
+# the pair from there - w/2 to there + w/2 + s + w
+set pdn_w 0.544
+set pdn_s 0.48
+set pdn_pitch 10.8
+set pdn_offset 2.0
+
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width $pdn_w -spacing $pdn_s -pitch $pdn_pitch -offset $pdn_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 6.0
+
+# Channel straps: a channel between two partition columns gets one pair
+# of the regular M7 straps (pitch 10.8 um), which can stand 6 um from
+# one end of its rows. In run top_route_7 the rails at the south row's
+# top edge drew the clock feed's chain buffers, CTS leaf buffers and port
+# buffers at the west channel's east end over 6 um of M1 and M2 from the
+# pair (sign-off drop 2.43% VDD and 3.15% VSS at (192.4, 95.0) um). Each
+# channel end with no regular pair within 4 um gets a pair of its own,
+# 2 um inside the partition's edge.
+set pdn_block [ord::get_db_block]
+set pdn_dbu   [expr {double([$pdn_block getDbUnitsPerMicron])}]
+set pdn_core_x0 [expr {[[$pdn_block getCoreArea] xMin] / $pdn_dbu}]
+set pdn_columns {}
+foreach inst [$pdn_block getInsts] {
+    if {[[$inst getMaster] getName] ne "sdf_part"} continue
+    set box [$inst getBBox]
+    lappend pdn_columns [list [expr {[$box xMin] / $pdn_dbu}] [expr {[$box xMax] / $pdn_dbu}]]
+}
+set pdn_columns [lsort -unique -real -index 0 $pdn_columns]
+if {[llength $pdn_columns] != 3} {
+    utl::error FLW 9190 "pdn.tcl: [llength $pdn_columns] partition columns, 3 expected"
+}
+for {set column 0} {$column < 2} {incr column} {
+    set edge0 [lindex $pdn_columns $column 1]
+    set edge1 [lindex $pdn_columns [expr {$column + 1}] 0]
+    set width [expr {$pdn_w * 2 + $pdn_s}]
+    set regular {}
+    for {set k 0} {$pdn_core_x0 + $pdn_offset + $k * $pdn_pitch < $edge1 + $pdn_pitch} {incr k} {
+        set first [expr {$pdn_core_x0 + $pdn_offset + $k * $pdn_pitch}]
+        lappend regular [list [expr {$first - $pdn_w / 2.0}] [expr {$first - $pdn_w / 2.0 + $width}]]
+    }
+    foreach {end centre} [list $edge0 [expr {$edge0 + 2.0 + $pdn_w / 2.0}] \
+                              $edge1 [expr {$edge1 - 2.0 - $width + $pdn_w / 2.0}]] {
+        set lo [expr {$centre - $pdn_w / 2.0}]
+        set hi [expr {$lo + $width}]
+        set needed 1
+        foreach span $regular {
+            lassign $span rlo rhi
+            if {$rhi > $edge0 && $rlo < $edge1 && min(abs($rlo - $end), abs($rhi - $end)) < 4.0} {
+                set needed 0
+            }
+            if {$rlo < $hi + $pdn_s && $rhi > $lo - $pdn_s} {
+                set needed 0
+            }
+        }
+        if {$needed} {
+            add_pdn_stripe -grid top -layer M7 -width $pdn_w -spacing $pdn_s -pitch $pdn_pitch \
+                -number_of_straps 1 -offset [format %.3f [expr {$centre - $pdn_core_x0}]]
+            utl::info FLW 9191 [format "pdn.tcl: channel straps %.3f to %.3f um" $lo $hi]
+        }
+    }
+}
 
 # Cut pitches keep the via arrays inside the deck's spacing rules. In
 # the rails' stacks to M7 the stock V6 arrays stand 66 nm apart, against
