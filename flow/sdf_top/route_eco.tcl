@@ -27,6 +27,10 @@ eco_timing $report detailed before
 
 set block [ord::get_db_block]
 set before [eco_net_signatures $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # ----------------------------------------------------------------------
 # Repair
@@ -38,6 +42,14 @@ set before [eco_net_signatures $block]
 set carry_nets [eco_carry_nets]
 set_dont_touch $carry_nets
 remove_fillers
+# The incremental route counts the other nets' routes against each
+# gcell's capacity, so near the spine's full gcells the changed nets took
+# detours: in run top_route_7 its 1,639 nets came to 110,593 um with an
+# overflow of 540 (up to 140 um of route for nets of 4 um). The detailed
+# router works on real tracks, so the ECO's route leaves out the flow's
+# layer adjustment (0.25 from the floorplan on): on the copy of that run,
+# 75,234 um and an overflow of 230.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
 global_route -start_incremental
 # Slew and capacitance on the extracted routes: run top_route_5's final
 # database had 141 pins over the slew limit at the slow corner.
@@ -73,7 +85,32 @@ foreach bterm [$block getBTerms] {
         -buffer_name port_buffer_[regsub -all {\W} [$bterm getName] _]
     utl::info FLW 9155 "route_eco: port [$bterm getName] buffered, driven by [[$driver getInst] getName]"
 }
+# The clock network's cells stay where they are in legalization: the
+# buffers, gates and feeds that drive a clock net, unless resized. In run
+# top_route_7's copy, legalization moved cells up to 41.5 um, so their
+# nets changed and were routed again. With every unchanged cell locked,
+# two hold buffers beside the west tower station's registers found no
+# site (DPL-0033), so the others may move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    set clock 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clock 1
+        }
+    }
+    if {!$clock} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+utl::info FLW 9157 "route_eco: [llength $locked] clock cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # The changed nets get global routes of their own; every other net keeps
@@ -89,6 +126,41 @@ check_placement -verbose
 set changed [eco_unroute_changed $block $before]
 global_route -end_incremental -congestion_iterations 30 -verbose -resistance_aware -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+
+# Detours of the changed nets, for the log: a net whose guides run more
+# than three times its pins' half perimeter plus 40 um. On the copy of run
+# top_route_7, 144 of 1,536 nets (97 of them from x 320 to 360 um in the
+# spine).
+set detours 0
+set dbu [$block getDbUnitsPerMicron]
+foreach name $changed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set length 0.0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set length [expr {$length + max([$box dx], [$box dy]) / double($dbu)}]
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend xs $x; lappend ys $y }
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} { lappend xs $x; lappend ys $y }
+    }
+    if {[llength $xs] < 2} continue
+    set hpwl [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$length > 3.0 * $hpwl + 40.0} {
+        incr detours
+        utl::info FLW 9158 [format "route_eco: detour %s, guides %.1f um, pins' half perimeter %.1f um at (%.1f, %.1f) um" \
+            $name $length $hpwl [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}]]
+    }
+}
+utl::info FLW 9159 "route_eco: $detours of [llength $changed] changed nets detoured"
 
 # The router takes the global routes of every net as guides, so wires
 # kept on unchanged nets lie under new routes of their own: with only the
