@@ -236,27 +236,30 @@ whose x-range spans the cut inside the spine, read from the routed DEF by
 ``scripts/bus_tracks.py``. A net is assigned to a bus through its chain of
 buffers and inverters. The share counts M4 and M6 against their 803 usable
 tracks, and M2 is listed beside them. The counts below are those of the
-routed top of run top_route_4.
+routed top of run top_route_8.
 
 =============================  =====  =====  =====  ========  =======
 Cut (x in um)                  M2     M4     M6     M4 + M6   Share
 =============================  =====  =====  =====  ========  =======
-Column 0 west edge (4.32)      248    257    122    379       47.2%
-Column 0 east edge (182.30)    258    271    149    420       52.3%
-Channel 0-1 centre (188.14)    219    240    119    359       44.7%
-Column 1 west edge (193.97)    300    305    141    446       55.5%
-Column 1 east edge (371.95)    264    290    141    431       53.7%
-Channel 1-2 centre (377.78)    169    207    128    335       41.7%
-Column 2 west edge (383.62)    260    244    148    392       48.8%
-Column 2 east edge (561.60)    131    237    62     299       37.2%
+Column 0 west edge (4.32)      221    314    178    492       61.3%
+Column 0 east edge (182.30)    294    258    160    418       52.1%
+Channel 0-1 centre (188.14)    263    241    94     335       41.7%
+Column 1 west edge (193.97)    316    259    146    405       50.4%
+Column 1 east edge (371.95)    243    239    137    376       46.8%
+Channel 1-2 centre (377.78)    205    222    85     307       38.2%
+Column 2 west edge (383.62)    235    241    136    377       46.9%
+Column 2 east edge (561.60)    120    238    110    348       43.3%
 =============================  =====  =====  =====  ========  =======
 
-Every cut stays within the limit, because the router carries 131 to 300
-long segments a cut on M2 between the rails, which the plan left out. On
-M6 it uses up to 149 tracks, more than the 116 counted as usable, since a
-wire there can step round the strap pads on other layers. The script
-assigns most of the sorter-list wires to its class "other", because their
-chains pass the merger's logic.
+Seven cuts stay within the limit. The cut at column 0's west edge, 4 um
+inside the west end where the tower bus enters the spine, uses 61.3% and
+is over it (the router also left its violations there, see the run's
+record). The router carries 120 to 316 long segments a cut on M2
+between the rails, which the plan left out. On M6 it uses up to 178
+tracks, more than the 116 counted as usable, since a wire there can step
+round the strap pads on other layers. The script assigns most of the
+sorter-list wires to its class "other", because their chains pass the
+merger's logic.
 
 4.2 Over the north row
 ----------------------
@@ -290,7 +293,7 @@ The same 100 wires cross the spine and the south row of their column on
 M7. Over the south row, the AHB-Lite, clock, reset and scan pins of the
 south edge add at most 108 wires, which lie under the two channels of the
 south row and can reach the spine without crossing a partition. In the
-routed top of run top_route_4 the script finds 0, 1 and 2 M7 wires across
+routed top of run top_route_8 the script finds 0, 2 and 2 M7 wires across
 the north row's cut over columns 0, 1 and 2.
 
 5. Segment timing
@@ -303,31 +306,34 @@ together with the top's functional constraints, at the slow and the fast
 corner (``scripts/flat_timing.tcl``). The segment names are the keys of that
 script's summary. The slacks below are the worst of both corners and, for a
 segment of each stream or partition, of all six, from the routed top of run
-top_route_4.
+top_route_8. Hold is at the fast corner unless marked.
 
-================================================  ==============================================  ====================  ====================
+================================================  ==============================================  ====================  ========================
 Segment                                           From, to                                        Setup slack           Hold slack
-================================================  ==============================================  ====================  ====================
-``streamK.port_in`` (K = 0 to 5)                  ``csK_*`` pins, port registers                  +269.1 ps (K = 5)     -66.7 ps (K = 0)
-``streamK.port_to_station``                       port registers, stations                        +64.7 ps (K = 4)      +9.1 ps (K = 0)
-``streamK.station_to_partition``                  stations, partition input register              +500.6 ps (K = 4)     +36.2 ps (K = 5)
-``recordsK.partition_to_station``                 partition ``res_*``, ``sts_*``, result station  +608.5 ps (K = 5)     +3.0 ps (K = 0)
-``recordsK.station_to_sorter``                    result station, sorter                          -58.6 ps (K = 3)      -8.2 ps (K = 4)
-``records.stations_to_order_queue``               result stations, order queue                    +514.3 ps             +74.4 ps
-``config.sender_to_receiver``                     ``hclk`` sender, ``clk`` receiver               +537.5 ps             none, crossing
-``config.receiver_to_partitionK``                 receiver, partition ``cfg_*``                   +131.5 ps (K = 3)     +73.1 ps (K = 1)
-``reset.partitionK``                              reset control, partition ``rst_n``              +554.6 ps (K = 4)     +57.5 ps (K = 0)
-``tower.port_in``                                 ``tower_in``, west stage                        +215.4 ps             -10.0 ps
-``tower.west_to_east``                            west stage, east stage                          +250.8 ps             +191.1 ps
-``tower.port_out``                                east stage, ``tower_out``                       +228.2 ps             +43.7 ps
-``candidates.sorters_to_merger``                  sorters and order queue, merger                 -6.0 ps               +17.3 ps
-``candidates.port_out``                           merger, ``cand_*``                              +153.6 ps             +47.9 ps
-================================================  ==============================================  ====================  ====================
+================================================  ==============================================  ====================  ========================
+``streamK.port_in`` (K = 0 to 5)                  ``csK_*`` pins, port registers                  +335.1 ps (K = 0)     -16.9 ps (K = 1, slow)
+``streamK.port_to_station``                       port registers, stations                        +351.7 ps (K = 5)     +18.4 ps (K = 0)
+``streamK.station_to_partition``                  stations, partition input register              +604.8 ps (K = 5)     +35.1 ps (K = 1)
+``recordsK.partition_to_station``                 partition ``res_*``, ``sts_*``, result station  +442.6 ps (K = 4)     +4.3 ps (K = 1)
+``recordsK.station_to_sorter``                    result station, sorter                          +8.4 ps (K = 3)       +2.5 ps (K = 2)
+``records.stations_to_order_queue``               result stations, order queue                    +528.7 ps             +51.0 ps
+``config.sender_to_receiver``                     ``hclk`` sender, ``clk`` receiver               +464.3 ps             none, crossing
+``config.receiver_to_partitionK``                 receiver, partition ``cfg_*``                   +332.8 ps (K = 2)     +61.2 ps (K = 1)
+``reset.partitionK``                              reset control, partition ``rst_n``              +566.7 ps (K = 3)     +61.7 ps (K = 0)
+``tower.port_in``                                 ``tower_in``, west stage                        +205.6 ps             -10.7 ps
+``tower.west_to_east``                            west stage, east stage                          +228.7 ps             +195.3 ps
+``tower.port_out``                                east stage, ``tower_out``                       +186.6 ps             +68.0 ps
+``candidates.sorters_to_merger``                  sorters and order queue, merger                 +53.1 ps              +6.7 ps
+``candidates.port_out``                           merger, ``cand_*``                              +141.2 ps             +59.4 ps
+================================================  ==============================================  ====================  ========================
 
 The configuration handshake into the ``clk`` domain is bounded by a maximum
 delay of one ``clk`` period and has no hold check, as set in the top's
 constraints. Every other segment must show positive setup and hold slack at
-both corners. In run top_route_4 the stream ports, the result stations'
-paths to the sorters, the sorters' lists to the merger and the tower bus's
-input stage miss, because the top's clock tree spreads the ``clk``
-registers over 149 ps.
+both corners. In run top_route_8 two segments miss, both in hold at the
+inputs: the stream ports (stream 1 -16.9 ps at the slow corner and -12.8
+ps at the fast; streams 2, 3, 4 and 5 miss at one corner or both, stream
+0 passes) and the tower bus's input stage (-10.7 ps fast, -3.6 ps slow).
+The flat timing's worst setup path (-157.5 ps, slow) lies outside the
+segments: the reset trigger synchronizer's synchronous reset into the
+stream stations' registers.

@@ -43,6 +43,9 @@ top_route_6     sdf_top   GDS, sign-off     -550.3      -64.65     -86.3       1
 top_route_7     sdf_top   GDS, sign-off     -1750.2     -177.0     -500.2      540       152    strip clock feeds, incremental
                                             [12]_                              [13]_            ECO routes; first attempt on
                                                                                                 the estimate's abstract
+top_route_8     sdf_top   GDS, sign-off     -157.5      -15.94     -1.9        21        65     offset record regions, channel
+                                            [14]_                              [15]_            straps; routed ECO route without
+                                                                                                the layer adjustment
 ==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
 
 .. [1] At the macro write-address pins, which need 50 ps of hold; left for
@@ -86,3 +89,11 @@ top_route_7     sdf_top   GDS, sign-off     -1750.2     -177.0     -500.2      5
 
 .. [13] Overflow of the routed ECO's incremental global route, left to
    the detailed router.
+
+.. [14] Sign-off command on the final database. Every setup miss is the
+   reset trigger synchronizer's synchronous reset into the stream
+   stations' registers; the extracted routes before the routed ECO read
+   -131.5 ps and hold -11.2 ps. The record is ``top_route_8.rst``.
+
+.. [15] Overflow of the routed ECO's incremental global route (682 nets),
+   left to the detailed router.
