@@ -200,6 +200,11 @@ still had the chain's last buffer drive ``scan_out[6]`` beside the new
 ``assign``; the scan check traced chain 6 whole and then failed it in
 simulation, without the fault's message. The fault script now renames
 the old net, and the written netlist has the buffer on a net of its own.
+``signoff run signoff/sdf_top.toml --only faults`` on the same final
+database then reported 9 of 10 faults failing as they should, this one
+with its message (chain 6 reaches the non-scan flop
+``u_reset_ctrl.u_trigger_sync_clk.stage[0]``); the track-count fault
+errored as before.
 
 Other checks on the final database: flat timing (``make flat-timing``)
 reads setup -157.5 ps (slow, 216 endpoints) and hold -16.9 ps (slow, 270

@@ -26,7 +26,15 @@ if {$stage eq ""} {
 }
 
 set port [$block findBTerm "scan_out\[6\]"]
+# The port's old net loses the port's name: written out under it, the
+# chain's last buffer still drove scan_out[6] beside the new assign (run
+# top_route_8's final netlist, where that net is named after the port),
+# and the fault was not the one meant.
+set old [$port getNet]
 $port disconnect
+if {$old ne "NULL" && [$old getName] eq [$port getName]} {
+    $old rename scan_out_6_cut
+}
 $port connect [[$stage findITerm QN] getNet]
 
 file mkdir [file dirname $netlist]

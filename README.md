@@ -262,8 +262,10 @@ figure:
   meant: the port's old net kept the port's name, so the written
   netlist still drove `scan_out[6]` from the chain's last buffer beside
   the new assign, and the scan check saw chain 6 whole and failed its
-  simulation instead. The fault script now renames that net (after the
-  sign-off run; see below for its own run).
+  simulation instead. The fault script now renames that net, and
+  `signoff run --only faults` on the same database then had 9 of 10
+  faults fail as they should, with the track-count fault erroring as
+  above.
 - Weaknesses seen: the top's stitch script repeats the partition's
   chain-building loop; the scan swap finds synchronizers by instance name;
   a scan that starts up to three cycles early is not caught by the bench;
