@@ -51,20 +51,13 @@ remove_fillers
 # 75,234 um and an overflow of 230.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
 global_route -start_incremental
-# Slew and capacitance on the extracted routes: run top_route_5's final
-# database had 141 pins over the slew limit at the slow corner.
-repair_design -verbose
-repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence "sizeup,swap" -verbose
-# The passes are capped as on the global routes, where one scan input
-# took a buffer a pass without moving (grt_eco.tcl).
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -max_passes 250 -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -sequence "sizeup,swap" -verbose
-unset_dont_touch $carry_nets
-
 # Every output port that switches gets a buffer of its own: the scan
 # outputs of the partitions' chains and of the top's last chain reach
 # their ports straight from a partition pin or a flop (the sign-off
-# command's port_buffers item).
+# command's port_buffers item). They come before the slew repair, which
+# then sees the wire from the driver to the port: added after it, as in
+# run top_route_8, the inputs of five of them read 0.36 to 0.71 ns of
+# slew at the slow corner against the 0.32 ns limit.
 set dbu [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} continue
@@ -85,6 +78,16 @@ foreach bterm [$block getBTerms] {
         -buffer_name port_buffer_[regsub -all {\W} [$bterm getName] _]
     utl::info FLW 9155 "route_eco: port [$bterm getName] buffered, driven by [[$driver getInst] getName]"
 }
+# Slew and capacitance on the extracted routes: run top_route_5's final
+# database had 141 pins over the slew limit at the slow corner.
+repair_design -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence "sizeup,swap" -verbose
+# The passes are capped as on the global routes, where one scan input
+# took a buffer a pass without moving (grt_eco.tcl).
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -max_passes 250 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -sequence "sizeup,swap" -verbose
+unset_dont_touch $carry_nets
+
 # The clock network's cells stay where they are in legalization: the
 # buffers, gates and feeds that drive a clock net, unless resized. In run
 # top_route_7's copy, legalization moved cells up to 41.5 um, so their
