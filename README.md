@@ -192,7 +192,8 @@ figure:
   the capacitance limit): the inputs of five scan-out port buffers,
   which the routed ECO inserts after its slew repair, worst 0.712 ns; 19
   placement buffers, three of them on the reset trigger's tree; and 36
-  other cells.
+  other cells. Since commit 56b88d0 the routed ECO inserts the port buffers
+  before its slew repair; no run has used it yet.
 - The routed top uses up to 61.3% of the usable spine tracks at column
   0's west edge, where the tower bus enters (38.2 to 52.1% elsewhere), so
   the `faults` check's `spine_crowded` fault cannot be judged: the track
