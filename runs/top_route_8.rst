@@ -138,10 +138,18 @@ Routed ECO, after (extracted)          setup -157.5 ps (TNS -15.94 ns),
 The routed ECO no longer undoes the earlier stages (run top_route_7
 ended at -1,750.2 ps), but it does not repair setup either: it repairs
 by sizing and pin swaps only, and the worst paths are the reset trigger
-synchronizer's synchronous reset into the stream stations' registers,
-through a chain of placement buffers whose nets take up to 301 ps on
-the extracted routes (193 ps on one). Every signal net is routed again
-in detail, and the routes of this chain came out worse than before.
+synchronizer's synchronous reset into the stream stations' registers.
+The placement put that synchronizer in the south strip, at (238.9, 1.6)
+um (its ``hclk`` side at x 205 um beside it), between the AHB-Lite pins
+in the west channel and ``rst_n`` in the east one. Its reset tree of
+placement buffers climbs from there to the spine at y 106 um, then to
+the north strip at y 237.6 um, and runs west along that strip from x
+275 to 8 um through four buffers 50 to 100 um apart; on the extracted
+routes the stages that drive the climb and the first run along the
+strip take 193 and 301 ps. Every signal net is routed again in detail
+by the ECO, and this tree came out slower than before it. A region for
+the reset control in the middle of the spine would halve the climb to
+either strip; it has not been tried.
 
 Sign-off and checks
 ===================

@@ -159,8 +159,11 @@ figure:
   +22.1 ps on the global routes; on the extracted routes before the
   routed ECO it read -131.5 ps. The routed ECO repairs setup by sizing
   and pin swaps only and routes every net again in detail, and it ended
-  at -157.5 ps. Neither a repair that buffers this tree on the routed
-  database nor a change to the reset's distribution has been tried.
+  at -157.5 ps. The placement put the trigger synchronizer in the south
+  strip at (238.9, 1.6) um, so the tree climbs 235 um to the north strip
+  and runs 270 um along it. Neither a region for the reset control in
+  the spine's middle nor a repair that buffers this tree on the routed
+  database has been tried.
 - The routed ECO of run top_route_7 ended at -1,750.2 ps because its
   incremental global route counts the other nets' routes against each
   gcell's capacity (its M2 resource of 752,322 against 1,045,489 in the
