@@ -145,7 +145,7 @@ in the west channel and ``rst_n`` in the east one. Its reset tree of
 placement buffers climbs from there to the spine at y 106 um, then to
 the north strip at y 237.6 um, and runs west along that strip from x
 275 to 8 um through four buffers 50 to 100 um apart; on the extracted
-routes the stages that drive the climb and the first run along the
+routes the buffer stages after the first climb and at the start of the run along the
 strip take 193 and 301 ps. Every signal net is routed again in detail
 by the ECO, and this tree came out slower than before it. A region for
 the reset control in the middle of the spine would halve the climb to
