@@ -45,10 +45,10 @@ remove_fillers
 # The incremental route counts the other nets' routes against each
 # gcell's capacity, so near the spine's full gcells the changed nets took
 # detours: in run top_route_7 its 1,639 nets came to 110,593 um with an
-# overflow of 540 (up to 140 um of route for nets of 4 um). The detailed
-# router works on real tracks, so the ECO's route leaves out the flow's
-# layer adjustment (0.25 from the floorplan on): on the copy of that run,
-# 75,234 um and an overflow of 230.
+# overflow of 540. The detailed router works on real tracks, so the ECO's
+# route leaves out the flow's layer adjustment (0.25 from the floorplan
+# on): on the copy of that run, 75,234 um and an overflow of 230; in run
+# top_route_8, 682 nets, 24,779 um and an overflow of 21.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
 global_route -start_incremental
 # Every output port that switches gets a buffer of its own: the scan
@@ -90,8 +90,9 @@ unset_dont_touch $carry_nets
 
 # The clock network's cells stay where they are in legalization: the
 # buffers, gates and feeds that drive a clock net, unless resized. In run
-# top_route_7's copy, legalization moved cells up to 41.5 um, so their
-# nets changed and were routed again. With every unchanged cell locked,
+# top_route_7's copy, legalization moved 1,319 of the cells that were
+# there before the repair, 30 clock buffers among them, so their nets
+# changed and were routed again. With every unchanged cell locked,
 # two hold buffers beside the west tower station's registers found no
 # site (DPL-0033), so the others may move.
 set locked {}
@@ -132,8 +133,8 @@ global_route -end_incremental -congestion_iterations 30 -verbose -resistance_awa
 
 # Detours of the changed nets, for the log: a net whose guides run more
 # than three times its pins' half perimeter plus 40 um. On the copy of run
-# top_route_7, 144 of 1,536 nets (97 of them from x 320 to 360 um in the
-# spine).
+# top_route_7, 144 of 1,536 nets; in run top_route_8, 68 of 1,006, most
+# beside result station 4 and sorter 3.
 set detours 0
 set dbu [$block getDbUnitsPerMicron]
 foreach name $changed {
