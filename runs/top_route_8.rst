@@ -226,3 +226,17 @@ registers 554.1 / 587.8 / 652.1 ps (min / mean / max, slow), skew 98.0
 ps, and 338.7 / 363.2 / 411.2 ps (fast); the VT share is 0.0% SLVT with
 every flop and clock cell LVT. The layout picture ``runs/top_final.png``
 is of this run's final database.
+
+After the run
+=============
+
+- The scan fault's script renames the port's old net (commit 906093c),
+  as above.
+- The routed ECO inserts the output-port buffers before its slew repair
+  (commit 56b88d0), so that the repair sees each driver's wire to its
+  port. No run has used it yet.
+- Open from this run: the reset trigger's tree (every setup miss), the
+  router's violations at the spine's west end beside the ``tower_in``
+  pins and beside result station 4, the hold misses at the stream and
+  tower input ports in flat timing, and the spine cut at column 0's west
+  edge at 61.3% of its usable tracks.
