@@ -152,3 +152,29 @@ set west_channel [expr {([[[dict get $partitions 3] getBBox] xMax] + [[[dict get
 set host_x0 [expr {max($west_channel - $host_width / 2, $records_end + 2.0)}]
 spine_region host $host_x0 $spine_bottom [expr {$host_x0 + $host_width}] $spine_middle \
     {u_ahb_port u_cfg_sender u_cfg_receiver u_counters}
+
+# The reset control sits in the middle of the die, in the spine's north
+# half, so that the trigger synchronizer's synchronous reset reaches the
+# stream stations of both strips over about half the die's height. In run
+# top_route_8 the placement put it in the south strip at (238.9, 1.6) um;
+# its reset tree climbed 235 um to the north strip and every setup miss
+# at sign-off (-157.5 ps) was on it. On a trial copy with the region at
+# x 270 to 295 um (placement to the global-route ECO, six threads), the
+# reset paths' slack on the global routes after that ECO read +42.5 ps
+# worst and +133 ps mean, against +30.5 and +67 ps in run top_route_8;
+# the ECO ended at -16.7 ps on scan-enable paths (+22.1 ps in the run),
+# and the hclk tree's mean insertion rose from 155 to 211 ps (slow).
+# A region that meets another stops the floorplan (FLW-9108; seen with
+# a 40 um wide region, which meets partition 1's record region).
+set die [$block getDieArea]
+set reset_x0 [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu - 12.5}]
+set reset_x1 [expr {$reset_x0 + 25.0}]
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        if {[$box xMin] < $reset_x1 * $dbu && [$box xMax] > $reset_x0 * $dbu
+            && [$box yMax] > $spine_middle * $dbu && [$box yMin] < $spine_top * $dbu} {
+            utl::error FLW 9108 "floorplan.tcl: the reset region meets region [$region getName]"
+        }
+    }
+}
+spine_region reset $reset_x0 $spine_middle $reset_x1 $spine_top {u_reset_ctrl}
