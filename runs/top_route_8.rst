@@ -235,6 +235,16 @@ After the run
 - The routed ECO inserts the output-port buffers before its slew repair
   (commit 56b88d0), so that the repair sees each driver's wire to its
   port. No run has used it yet.
+- The floorplan puts the reset control in a region at x 270.5 to 295.5
+  um in the spine's north half (commit cb3c694). A trial copy with the
+  region at x 270 to 295 um ran from the top's synthesis through the
+  global-route ECO (six threads): the reset paths' slack on the global
+  routes read -21.7 ps worst and +130.6 ps mean before that ECO and
+  +42.5 ps and +133.1 ps after it, against -21.5 / +20.7 ps and +30.5 /
+  +67.0 ps in this run (the 1,000 worst endpoints each). The ECO ended
+  at -16.7 ps on paths from ``scan_en`` (+22.1 ps in this run) and hold
+  +3.1 ps (slow) and -8.5 ps (fast); the ``hclk`` tree's mean insertion
+  rose from 155.0 to 211.4 ps (slow). No routed run has used the region.
 - Open from this run: the reset trigger's tree (every setup miss), the
   router's violations at the spine's west end beside the ``tower_in``
   pins and beside result station 4, the hold misses at the stream and

@@ -161,9 +161,12 @@ figure:
   and pin swaps only and routes every net again in detail, and it ended
   at -157.5 ps. The placement put the trigger synchronizer in the south
   strip at (238.9, 1.6) um, so the tree climbs 235 um to the north strip
-  and runs 270 um along it. Neither a region for the reset control in
-  the spine's middle nor a repair that buffers this tree on the routed
-  database has been tried.
+  and runs 270 um along it. Since commit cb3c694 the floorplan puts the
+  reset control in a region in the middle of the spine's north half; on
+  a trial copy to the global-route ECO the reset paths read +42.5 ps
+  worst and +133 ps mean on the global routes (+30.5 and +67 ps in run
+  top_route_8). No routed run has used it, and a repair that buffers
+  this tree on the routed database has not been tried.
 - The routed ECO of run top_route_7 ended at -1,750.2 ps because its
   incremental global route counts the other nets' routes against each
   gcell's capacity (its M2 resource of 752,322 against 1,045,489 in the
