@@ -247,6 +247,9 @@ After the run
   rose from 155.0 to 211.4 ps (slow). No routed run has used the region.
 - Open from this run: the reset trigger's tree (every setup miss), the
   router's violations at the spine's west end beside the ``tower_in``
-  pins and beside result station 4, the hold misses at the stream and
+  pins (on the die's first M7 strap pair, VSS at x 1.73 to 2.27 um and
+  VDD at 2.75 to 3.30 um, whose stacks from every rail put M3 pads in
+  the path of the wires from the west edge; read from the markers'
+  places and layers, not tested) and beside result station 4, the hold misses at the stream and
   tower input ports in flat timing, and the spine cut at column 0's west
   edge at 61.3% of its usable tracks.

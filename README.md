@@ -193,7 +193,11 @@ figure:
   (`routing`): 27 at the spine's west end beside the `tower_in` pins
   (x 1.7 to 3.2 um, shorts and spacing to the supplies on M2 and M3)
   and 22 beside result station 4, where the routed ECO's changed nets
-  detoured; 4 of them are shorts (`lvs`).
+  detoured; 4 of them are shorts (`lvs`). The west-end markers lie on
+  the die's first M7 strap pair (VSS at x 1.73 to 2.27 um, VDD at 2.75
+  to 3.30 um), whose stacks from every rail put M3 pads in the path of
+  the `tower_in` wires from the west edge; moving that pair in from the
+  edge has not been tried.
 - 60 pins exceed the slew limit at the slow corner (`electrical`; none
   the capacitance limit): the inputs of five scan-out port buffers,
   which the routed ECO inserts after its slew repair, worst 0.712 ns; 19
