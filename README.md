@@ -196,7 +196,8 @@ figure:
   detoured; 4 of them are shorts (`lvs`). The west-end markers lie on
   the die's first M7 strap pair (VSS at x 1.73 to 2.27 um, VDD at 2.75
   to 3.30 um), whose stacks from every rail put M3 pads in the path of
-  the `tower_in` wires from the west edge; moving that pair in from the
+  the `tower_in` wires from the west edge (read from the markers, not
+  tested); moving that pair in from the
   edge has not been tried.
 - 60 pins exceed the slew limit at the slow corner (`electrical`; none
   the capacitance limit): the inputs of five scan-out port buffers,
