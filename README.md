@@ -23,8 +23,8 @@ west of the north ones, M7 strap pairs at the channel ends and a routed
 ECO whose incremental route leaves out the layer adjustment: its
 floorplan to detailed route ran with the files of commit 1b8a8fb, its
 routed ECO and final stage with those of commit 2f4d5c3, and the
-sign-off run on it was made with `--record`. The fault script changed
-after it is named below. The partition's come from commit 152fa23 with the flow
+sign-off run on it was made with `--record`. The scan fault's script
+changed after the run (see below). The partition's come from commit 152fa23 with the flow
 changes listed in its
 run record, and a rebuild from an empty build folder (run part_route_3)
 passed the sign-off again with the same figures. Each record in `runs/`
