@@ -91,6 +91,14 @@ utl::info FLW 9104 [format "spine %.3f to %.3f um, channels %.3f um" \
 proc spine_region {name x0 y0 x1 y1 units} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
+    foreach other [$block getRegions] {
+        foreach box [$other getBoundaries] {
+            if {[$box xMin] < $x1 * $dbu && [$box xMax] > $x0 * $dbu
+                && [$box yMin] < $y1 * $dbu && [$box yMax] > $y0 * $dbu} {
+                utl::error FLW 9108 "floorplan.tcl: region $name meets region [$other getName]"
+            }
+        }
+    }
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
@@ -164,17 +172,10 @@ spine_region host $host_x0 $spine_bottom [expr {$host_x0 + $host_width}] $spine_
 # worst and +133 ps mean, against +30.5 and +67 ps in run top_route_8;
 # the ECO ended at -16.7 ps on scan-enable paths (+22.1 ps in the run),
 # and the hclk tree's mean insertion rose from 155 to 211 ps (slow).
-# A region that meets another stops the floorplan (FLW-9108; seen with
-# a 40 um wide region, which meets partition 1's record region).
+# spine_region stops the floorplan if the region meets another (FLW-9108;
+# seen with a 40 um wide reset region, which meets partition 1's record
+# region).
 set die [$block getDieArea]
 set reset_x0 [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu - 12.5}]
 set reset_x1 [expr {$reset_x0 + 25.0}]
-foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-        if {[$box xMin] < $reset_x1 * $dbu && [$box xMax] > $reset_x0 * $dbu
-            && [$box yMax] > $spine_middle * $dbu && [$box yMin] < $spine_top * $dbu} {
-            utl::error FLW 9108 "floorplan.tcl: the reset region meets region [$region getName]"
-        }
-    }
-}
 spine_region reset $reset_x0 $spine_middle $reset_x1 $spine_top {u_reset_ctrl}
