@@ -86,8 +86,20 @@ for {set column 0} {$column < 2} {incr column} {
 # Cut pitches keep the via arrays inside the deck's spacing rules. In
 # the rails' stacks to M7 the stock V6 arrays stand 66 nm apart, against
 # the deck's 45 nm spacing between cuts.
+#
+# The rails' stacks to M7 are one cut wide. With the stock arrays (seven
+# cuts across the strap on V2, V3, V4 and V6) each stack put a pad
+# 0.51 um wide on M3 and M4 at every rail of its net, so that no M3 wire
+# could cross a strap's footprint: in run top_route_9, 161 of the
+# detailed route's 165 violations lay inside the strap pairs'
+# footprints, 108 of them on M3, where logic is dense (result stations
+# 4 and 5, the spine's west end). With one cut the stack takes the kit's
+# single-cut vias, pads 28 to 46 nm wide. The grid regenerated so on run
+# top_route_8's final database read the same drop in the sign-off
+# command's own scripts as the stock arrays (1.56% VDD, 1.57% VSS, worst
+# inside partition 2).
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08} -max_columns 1
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
