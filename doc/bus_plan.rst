@@ -236,30 +236,28 @@ whose x-range spans the cut inside the spine, read from the routed DEF by
 ``scripts/bus_tracks.py``. A net is assigned to a bus through its chain of
 buffers and inverters. The share counts M4 and M6 against their 803 usable
 tracks, and M2 is listed beside them. The counts below are those of the
-routed top of run top_route_8.
+routed top of run top_route_9.
 
 =============================  =====  =====  =====  ========  =======
 Cut (x in um)                  M2     M4     M6     M4 + M6   Share
 =============================  =====  =====  =====  ========  =======
-Column 0 west edge (4.32)      221    314    178    492       61.3%
-Column 0 east edge (182.30)    294    258    160    418       52.1%
-Channel 0-1 centre (188.14)    263    241    94     335       41.7%
-Column 1 west edge (193.97)    316    259    146    405       50.4%
-Column 1 east edge (371.95)    243    239    137    376       46.8%
-Channel 1-2 centre (377.78)    205    222    85     307       38.2%
-Column 2 west edge (383.62)    235    241    136    377       46.9%
-Column 2 east edge (561.60)    120    238    110    348       43.3%
+Column 0 west edge (4.32)      259    333    111    444       55.3%
+Column 0 east edge (182.30)    342    303    112    415       51.7%
+Channel 0-1 centre (188.14)    282    252    86     338       42.1%
+Column 1 west edge (193.97)    366    319    107    426       53.1%
+Column 1 east edge (371.95)    304    241    75     316       39.4%
+Channel 1-2 centre (377.78)    251    204    55     259       32.3%
+Column 2 west edge (383.62)    314    233    63     296       36.9%
+Column 2 east edge (561.60)    130    234    95     329       41.0%
 =============================  =====  =====  =====  ========  =======
 
-Seven cuts stay within the limit. The cut at column 0's west edge, 4 um
-inside the west end where the tower bus enters the spine, uses 61.3% and
-is over it (the router also left its violations there, see the run's
-record). The router carries 120 to 316 long segments a cut on M2
-between the rails, which the plan left out. On M6 it uses up to 178
-tracks, more than the 116 counted as usable, since a wire there can step
-round the strap pads on other layers. The script assigns most of the
-sorter-list wires to its class "other", because their chains pass the
-merger's logic.
+Every cut stays within the limit: 32.3% to 55.3%, the most at column 0's
+west edge, 4 um inside the west end where the tower bus enters the spine
+(61.3% in run top_route_8; what lowered it was not traced). The router carries 130 to 366 long
+segments a cut on M2 between the rails, which the plan left out. On M6 it
+uses up to 112 tracks of the 116 counted as usable. The script assigns
+most of the sorter-list wires to its class "other", because their chains
+pass the merger's logic.
 
 4.2 Over the north row
 ----------------------
@@ -293,7 +291,7 @@ The same 100 wires cross the spine and the south row of their column on
 M7. Over the south row, the AHB-Lite, clock, reset and scan pins of the
 south edge add at most 108 wires, which lie under the two channels of the
 south row and can reach the spine without crossing a partition. In the
-routed top of run top_route_8 the script finds 0, 2 and 2 M7 wires across
+routed top of run top_route_9 the script finds 0, 2 and 1 M7 wires across
 the north row's cut over columns 0, 1 and 2.
 
 5. Segment timing
@@ -306,34 +304,32 @@ together with the top's functional constraints, at the slow and the fast
 corner (``scripts/flat_timing.tcl``). The segment names are the keys of that
 script's summary. The slacks below are the worst of both corners and, for a
 segment of each stream or partition, of all six, from the routed top of run
-top_route_8. Hold is at the fast corner unless marked.
+top_route_9. Hold is at the fast corner unless marked.
 
 ================================================  ==============================================  ====================  ========================
 Segment                                           From, to                                        Setup slack           Hold slack
 ================================================  ==============================================  ====================  ========================
-``streamK.port_in`` (K = 0 to 5)                  ``csK_*`` pins, port registers                  +335.1 ps (K = 0)     -16.9 ps (K = 1, slow)
-``streamK.port_to_station``                       port registers, stations                        +351.7 ps (K = 5)     +18.4 ps (K = 0)
-``streamK.station_to_partition``                  stations, partition input register              +604.8 ps (K = 5)     +35.1 ps (K = 1)
-``recordsK.partition_to_station``                 partition ``res_*``, ``sts_*``, result station  +442.6 ps (K = 4)     +4.3 ps (K = 1)
-``recordsK.station_to_sorter``                    result station, sorter                          +8.4 ps (K = 3)       +2.5 ps (K = 2)
-``records.stations_to_order_queue``               result stations, order queue                    +528.7 ps             +51.0 ps
-``config.sender_to_receiver``                     ``hclk`` sender, ``clk`` receiver               +464.3 ps             none, crossing
-``config.receiver_to_partitionK``                 receiver, partition ``cfg_*``                   +332.8 ps (K = 2)     +61.2 ps (K = 1)
-``reset.partitionK``                              reset control, partition ``rst_n``              +566.7 ps (K = 3)     +61.7 ps (K = 0)
-``tower.port_in``                                 ``tower_in``, west stage                        +205.6 ps             -10.7 ps
-``tower.west_to_east``                            west stage, east stage                          +228.7 ps             +195.3 ps
-``tower.port_out``                                east stage, ``tower_out``                       +186.6 ps             +68.0 ps
-``candidates.sorters_to_merger``                  sorters and order queue, merger                 +53.1 ps              +6.7 ps
-``candidates.port_out``                           merger, ``cand_*``                              +141.2 ps             +59.4 ps
+``streamK.port_in`` (K = 0 to 5)                  ``csK_*`` pins, port registers                  +306.7 ps (K = 0)     +4.6 ps (K = 2)
+``streamK.port_to_station``                       port registers, stations                        +310.9 ps (K = 5)     +18.9 ps (K = 0)
+``streamK.station_to_partition``                  stations, partition input register              +499.2 ps (K = 4)     +22.4 ps (K = 0)
+``recordsK.partition_to_station``                 partition ``res_*``, ``sts_*``, result station  +653.7 ps (K = 4)     +4.1 ps (K = 4)
+``recordsK.station_to_sorter``                    result station, sorter                          -135.5 ps (K = 3)     +3.0 ps (K = 4)
+``records.stations_to_order_queue``               result stations, order queue                    +517.2 ps             +66.7 ps
+``config.sender_to_receiver``                     ``hclk`` sender, ``clk`` receiver               +485.7 ps             none, crossing
+``config.receiver_to_partitionK``                 receiver, partition ``cfg_*``                   +327.1 ps (K = 5)     +60.6 ps (K = 4)
+``reset.partitionK``                              reset control, partition ``rst_n``              +447.5 ps (K = 3)     +71.9 ps (K = 4)
+``tower.port_in``                                 ``tower_in``, west stage                        +224.0 ps             -11.9 ps
+``tower.west_to_east``                            west stage, east stage                          +195.2 ps             +193.6 ps
+``tower.port_out``                                east stage, ``tower_out``                       +197.0 ps             +62.7 ps
+``candidates.sorters_to_merger``                  sorters and order queue, merger                 +1.7 ps               +11.7 ps
+``candidates.port_out``                           merger, ``cand_*``                              +163.1 ps             +65.1 ps
 ================================================  ==============================================  ====================  ========================
 
 The configuration handshake into the ``clk`` domain is bounded by a maximum
 delay of one ``clk`` period and has no hold check, as set in the top's
 constraints. Every other segment must show positive setup and hold slack at
-both corners. In run top_route_8 two segments miss, both in hold at the
-inputs: the stream ports (stream 1 -16.9 ps at the slow corner and -12.8
-ps at the fast; streams 2, 3, 4 and 5 miss at one corner or both, stream
-0 passes) and the tower bus's input stage (-10.7 ps fast, -3.6 ps slow).
-The flat timing's worst setup path (-157.5 ps, slow) lies outside the
-segments: the reset trigger synchronizer's synchronous reset into the
-stream stations' registers.
+both corners. In run top_route_9 two segments miss: result station 3 to
+sorter 3 in setup (-135.5 ps at the slow corner, 58 endpoints, the
+sign-off command's worst path too) and the tower bus's input stage in hold
+(-11.9 ps fast, -7.8 ps slow). The stream ports, which missed hold in run
+top_route_8 (-16.9 ps), pass.

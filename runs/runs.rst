@@ -46,6 +46,9 @@ top_route_7     sdf_top   GDS, sign-off     -1750.2     -177.0     -500.2      5
 top_route_8     sdf_top   GDS, sign-off     -157.5      -15.94     -1.9        21        65     offset record regions, channel
                                             [14]_                              [15]_            straps; routed ECO route without
                                                                                                 the layer adjustment
+top_route_9     sdf_top   GDS, sign-off     -134.2      -1.36      +2.2        0         169    reset control in the spine;
+                                            [16]_                              [17]_            port buffers before the
+                                                                                                routed ECO's slew repair
 ==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
 
 .. [1] At the macro write-address pins, which need 50 ps of hold; left for
@@ -97,3 +100,11 @@ top_route_8     sdf_top   GDS, sign-off     -157.5      -15.94     -1.9        2
 
 .. [15] Overflow of the routed ECO's incremental global route (682 nets),
    left to the detailed router.
+
+.. [16] Sign-off command on the final database; hold is met at every
+   corner (+2.2 ps worst, FF). Every setup miss
+   runs from result station 3 into sorter 3; the extracted routes before
+   the routed ECO read -26.2 ps. The record is ``top_route_9.rst``.
+
+.. [17] The routed ECO's incremental global route had no overflow; 44 of
+   its 1,553 changed nets detoured.

@@ -13,18 +13,15 @@ east through exactly two flop stages.
 
 ![Routed top: six partitions in two rows, the spine between them](runs/top_final.png)
 
-The picture is the routed top of run top_route_8: the six partitions, the
-spine between the two rows with the record, sorter and host regions, the
-stream stations in the strips and the tower stages at both ends of the
-spine. The routed partition is in `runs/part_final.png` (run
+The picture is the routed top of run top_route_9: the six partitions, the
+spine between the two rows with the record, sorter, host and reset
+regions, the stream stations in the strips and the tower stages at both
+ends of the spine. The routed partition is in `runs/part_final.png` (run
 part_route_2). The top's figures in this README come from run
-top_route_8, the first with the south record regions half their width
-west of the north ones, M7 strap pairs at the channel ends and a routed
-ECO whose incremental route leaves out the layer adjustment: its
-floorplan to detailed route ran with the files of commit 1b8a8fb, its
-routed ECO and final stage with those of commit 2f4d5c3, and the
-sign-off run on it was made with `--record`. The scan fault's script
-changed after the run (see below). The partition's come from commit 152fa23 with the flow
+top_route_9, the first with the reset control in a region of the spine
+and the routed ECO's port buffers before its slew repair: every stage
+from its floorplan to the GDS ran in one make with the files of commit
+9bebb0d, and the sign-off run on it was made with `--record`. The partition's come from commit 152fa23 with the flow
 changes listed in its
 run record, and a rebuild from an empty build folder (run part_route_3)
 passed the sign-off again with the same figures. Each record in `runs/`
@@ -39,11 +36,11 @@ measured it; `runs/runs.rst` lists the runs and their records.
 |---|---|---|---|
 | Partition sign-off at its own level | SIGNOFF PASS | SIGNOFF PASS, 28 checks | part_route_2 |
 | Trigger clock, partition (slow / fast corner, 5% OCV, 30 ps) | 1.0 GHz, slack >= 0 | setup +136.8 ps, hold +1.9 ps, both modes, three corners | part_route_2 |
-| Trigger clock, top | 1.0 GHz, slack >= 0 | setup -157.5 ps (TNS -15.94 ns, 216 endpoints, all on the reset trigger's synchronous reset into the stream stations), hold -1.9 ps (FF, one endpoint), sign-off, both modes: open (run top_route_7: -1,750.2 ps and -500.2 ps; run top_route_5: -52.1 ps and -0.9 ps) | top_route_8 |
-| Top routed, GDS, sign-off run | SIGNOFF PASS | GDS with 65 router violations; whole sign-off run: 21 checks pass, and clocks, ir and drc pass but for their pending rows (removed since); slack, routing, lvs, electrical and mutants open; faults failed (scan fault not the one meant, fixed since; the track check fails without its fault): open | top_route_8 |
-| Flat timing, both levels | slack >= 0 | setup -157.5 ps (slow), hold -16.9 ps (slow) and -12.8 ps (fast) at the stream ports; inside the partitions -1.0 ps (fast): open (run top_route_7: -1,750.2 ps and -452.6 ps, -6.9 ps inside) | top_route_8 |
-| Static IR drop, top | 2% (sign-off) | 1.56% (VDD), 1.57% (VSS) | top_route_8 |
-| Spine tracks, bus plan | <= 60% of usable | 38.2 to 61.3% of 803, one cut over (column 0's west edge): open (35.6 to 70.2% in run top_route_7) | top_route_8 |
+| Trigger clock, top | 1.0 GHz, slack >= 0 | setup -134.2 ps (SS only; TNS -1.36 ns, 58 endpoints, all from result station 3 into sorter 3), hold met at SS, TT and FF, sign-off, both modes: open (run top_route_8: -157.5 ps and -1.9 ps; run top_route_5: -52.1 ps and -0.9 ps) | top_route_9 |
+| Top routed, GDS, sign-off run | SIGNOFF PASS | GDS with 169 router violations; whole sign-off run: 22 checks pass; slack, routing, lvs, electrical and mutants open; clocks (slew at two pins) and drc (at one router violation) failed; faults failed only on its pending row, since every fault now fails as it should (row removed): open | top_route_9 |
+| Flat timing, both levels | slack >= 0 | setup -135.5 ps (slow, result station 3 to sorter 3), hold -7.8 ps (slow) and -11.9 ps (fast) at the tower bus's input stage; the stream ports pass; inside partitions 2 and 5 -1.1 ps (fast): open (run top_route_8: -157.5 ps, hold -16.9 ps at the stream ports) | top_route_9 |
+| Static IR drop, top | 2% (sign-off) | 1.56% (VDD), 1.57% (VSS) | top_route_9 |
+| Spine tracks, bus plan | <= 60% of usable | 32.3 to 55.3% of 803, every cut within (61.3% at column 0's west edge in run top_route_8) | top_route_9 |
 | Event interval, sustained workload | <= 25 cycles | 25.00 | bench `workload` |
 | End cycle to last candidate word | <= 200 cycles | 176; 196 for six windows starting in one cycle | bench, all runs |
 | Last cell to last candidate word | <= 200 (requirements) | 311: not met, by design (see specification section 5.2) | bench `workload` |
@@ -51,14 +48,14 @@ measured it; `runs/runs.rst` lists the runs and their records.
 | Stream port to partition first register | <= 5, equal for all six | 3 for all 600 bits | stream-latency trace, top_place_1 |
 | Partition starting utilization | 53% | 53.1% (55.5% final) | part_route_2 |
 | Static IR drop, partition | 1% | 0.93% | part_route_2 |
-| SLVT share | <= 32% of cells, clock cells LVT | partition 15.0%, top 0.0%, all flops and clock cells LVT | part_route_2, top_route_8 |
+| SLVT share | <= 32% of cells, clock cells LVT | partition 15.0%, top 0.0%, all flops and clock cells LVT | part_route_2, top_route_9 |
 | Partition cells (plan) | 26,000 (limit 52,000) | 44,018 at synthesis, 47,855 final | part_route_2 |
 | Top's own cells (plan) | 14,000 (limit 28,000) | 22,251 at synthesis | top_place_2 |
 | Coverage | 90% lines and branches | top 99.7% / 97.9%; partition 100% / 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | partition 27 of 30, 16 of 20; top 25 of 30 (open), 18 of 20 | sign-off mutants |
-| Scan chains | 4 per partition, 8 at the top | partition 1,680 / 1,680 / 1,680 / 1,679; top 6 x 6,719, 4,631 and 207; all shifted in simulation | part_route_2, top_route_8 |
+| Scan chains | 4 per partition, 8 at the top | partition 1,680 / 1,680 / 1,680 / 1,679; top 6 x 6,719, 4,631 and 207; all shifted in simulation | part_route_2, top_route_9 |
 | Clock tree, partition (slow) | (no bar) | insertion 238 ps mean, skew 41.6 ps, slew 51 ps | part_route_2 |
-| Clock tree, top (slow) | port registers within 50 ps of the mean | insertion 587.8 ps mean, skew 98.0 ps; port registers within 31.4 ps of the mean, none over (sign-off `clocks`) | top_route_8 |
+| Clock tree, top (slow) | port registers within 50 ps of the mean | insertion 574.8 ps mean, skew 96.7 ps; port registers within 35.0 ps of the mean, none over; clock slew at TT 68.5 ps at two pins against 60 ps (sign-off `clocks`) | top_route_9 |
 
 ## RTL freeze
 
@@ -137,36 +134,38 @@ scan chains are traced and shifted in simulation, its clock tree and VT mix
 are reported, and every register file has a leaf clock buffer of its own.
 The four-state reset simulation passes on the RTL and on the synthesized
 and final netlists of both levels. The RTL is frozen. The top is routed to
-GDS on the widened spine and has had five whole sign-off runs (runs
-top_route_4 to top_route_8). In run top_route_8 lock, size, placement,
+GDS on the widened spine and has had six whole sign-off runs (runs
+top_route_4 to top_route_9). In run top_route_9 lock, size, placement,
 structure, design, crossings, grid, equiv, macros, parasitics, corners,
-coverage, gatesim, bench, power, rtl, exceptions, constrained, sdc,
-levels and goals pass, and `clocks` (port registers within 31.4 ps of
-the mean), `ir` (1.56% and 1.57%) and `drc` pass on every item but the
-pending row that listed them as open; those rows are removed. Its scan
+coverage, gatesim, bench, power, ir (1.56% and 1.57%), rtl, exceptions,
+constrained, sdc, levels and goals pass; hold is met at every corner in
+both modes, the port registers are within 35.0 ps of their mean, the
+spine's cuts are within the track limit, and every fault of the top
+fails its check as it should (`faults` failed only on the pending row
+that listed the track fault as open; the row is removed). Its scan
 chains shift in simulation through the partitions, and flat timing of
 both levels has run at both corners.
 
 Open, each listed in `signoff/pending`, a run record or below with its
 figure:
 
-- The top misses timing: setup -157.5 ps (TNS -15.94 ns, 216
-  endpoints) and hold -1.9 ps (one endpoint at FF) at the sign-off
-  command (run top_route_8). Every setup miss is the reset trigger
-  synchronizer's synchronous reset into the stream stations' registers,
-  one net tree of placement buffers across the die whose stages take up
-  to 301 ps on the extracted routes. The global-route ECO had it at
-  +22.1 ps on the global routes; on the extracted routes before the
-  routed ECO it read -131.5 ps. The routed ECO repairs setup by sizing
-  and pin swaps only and routes every net again in detail, and it ended
-  at -157.5 ps. The placement put the trigger synchronizer in the south
-  strip at (238.9, 1.6) um, so the tree climbs 235 um to the north strip
-  and runs 270 um along it. Since commit cb3c694 the floorplan puts the
-  reset control in a region in the middle of the spine's north half; on
-  a trial copy to the global-route ECO the reset paths read +42.5 ps
-  worst and +133 ps mean on the global routes (+30.5 and +67 ps in run
-  top_route_8). No routed run has used it, and a repair that buffers
-  this tree on the routed database has not been tried.
+- The top misses setup at the slow corner: -134.2 ps (TNS -1.36 ns, 58
+  endpoints) at the sign-off command (run top_route_9); hold is met at
+  all three corners in both modes. Every miss runs from result station 3
+  into sorter 3's working and list registers. The extracted routes before
+  the routed ECO read -26.2 ps: the ECO routes every signal net again in
+  detail, its incremental global route detoured 44 of the nets that it
+  changed, most of them in sorter 3, and it repairs setup by sizing and
+  pin swaps only, so it lost 108 ps there. The reset trigger's paths,
+  every miss of run top_route_8 (-157.5 ps), no longer miss: the reset
+  control sits in a region in the middle of the spine's north half since
+  commit cb3c694 (trigger synchronizer at (273.6, 120.4) um, against
+  (238.9, 1.6) um). The global-route ECO ended at -38.5 ps, on paths from
+  the order queue into the merger, whose capture clock arrives 75 ps
+  before the launch's.
+- The clock tree's slew at TT exceeds 60 ps at two register clock pins
+  (68.5 ps at sorter 5's `list_valid`, `clocks`); port registers and the
+  other 4,860 sinks are within their limits.
 - The routed ECO of run top_route_7 ended at -1,750.2 ps because its
   incremental global route counts the other nets' routes against each
   gcell's capacity (its M2 resource of 752,322 against 1,045,489 in the
@@ -176,7 +175,8 @@ figure:
   leaves out the layer adjustment and the clock network's cells stay in
   place in legalization; in run top_route_8 it routed 682 nets with an
   overflow of 21, and 68 changed nets still detour (listed in its log;
-  most beside result station 4 and sorter 3).
+  most beside result station 4 and sorter 3); in run top_route_9 it had
+  no overflow and 44 of 1,553 changed nets detoured, most in sorter 3.
 - The global route of run top_route_8 sends 248 nets round through the
   die's edge strips, each between the spine and a strip, none between
   two spine pins (run top_route_7: 327, 45 of them within the spine,
@@ -188,44 +188,47 @@ figure:
   after an incremental route that rerouted 4 of 5,152 changed nets; not
   traced, and not taken into the flow (run top_route_7's record), so
   those registers stay with the merger.
-- The router left 65 violations (262 in run top_route_7's stage and 152
-  after its ECO), which the sign-off command counts as they are
-  (`routing`): 27 at the spine's west end beside the `tower_in` pins
-  (x 1.7 to 3.2 um, shorts and spacing to the supplies on M2 and M3)
-  and 22 beside result station 4, where the routed ECO's changed nets
-  detoured; 4 of them are shorts (`lvs`). The west-end markers lie on
-  the die's first M7 strap pair (VSS at x 1.73 to 2.27 um, VDD at 2.75
-  to 3.30 um), whose stacks from every rail put M3 pads in the path of
-  the `tower_in` wires from the west edge (read from the markers, not
-  tested); moving that pair in from the
-  edge has not been tried.
-- 60 pins exceed the slew limit at the slow corner (`electrical`; none
-  the capacitance limit): the inputs of five scan-out port buffers,
-  which the routed ECO inserts after its slew repair, worst 0.712 ns; 19
-  placement buffers, three of them on the reset trigger's tree; and 36
-  other cells. Since commit 56b88d0 the routed ECO inserts the port buffers
-  before its slew repair; no run has used it yet.
-- The routed top uses up to 61.3% of the usable spine tracks at column
-  0's west edge, where the tower bus enters (38.2 to 52.1% elsewhere), so
-  the `faults` check's `spine_crowded` fault cannot be judged: the track
-  check fails without it.
-- Flat timing misses hold at the stream input ports (stream 1 -16.9 ps
-  at the slow corner, -12.8 ps at the fast; four other streams miss at
-  one corner or both) and at the tower bus's input stage (-10.7 ps),
-  which the sign-off command, reading the partitions' views, does not
-  show; inside two partitions hold reads -1.0 ps at the fast corner,
-  where the partition alone has +1.9 ps.
+- The router left 169 violations (65 in run top_route_8), which the
+  sign-off command counts as they are (`routing`); 14 of them are
+  shorts (`lvs`), and the sampled DRC deck finds 27 markers at one of
+  them (`drc`, x 466 um beside result station 5). 157 of the 169 lie
+  inside the footprints of the M7 strap pairs: 116 beside result station
+  5 (x 466.1 to 467.7 um), 31 at the east edge of partition 4's record
+  region (x 325.7 to 327.3 um), 7 at the spine's west end. The rails'
+  stacks to M7 used the stock via arrays, seven cuts across the strap,
+  which put a pad 0.51 um wide on M3 and M4 at every rail of the strap's
+  net, so no M3 wire can cross a footprint and the pins under it have no
+  vertical tracks. Since commit eabb438 the stacks are one cut wide;
+  the grid regenerated so on run top_route_8's signed-off database read
+  the same drop (1.56% and 1.57%). No run has routed with it.
+- 100 pins exceed the slew limit at the slow corner (`electrical`; 65 at
+  TT, 44 at FF; none the capacitance limit): 65 of them the data inputs
+  of stream stations 3, 4 and 5, worst 0.499 ns, and 35 other cells. The
+  scan-out port buffers, 0.36 to 0.71 ns in run top_route_8, are within
+  the limit now that the routed ECO inserts them before its slew repair.
+- Flat timing misses hold at the tower bus's input stage (-11.9 ps at
+  the fast corner, -7.8 ps at the slow), which the sign-off command,
+  reading the partitions' views, does not show; the stream ports, which
+  missed by up to 16.9 ps in run top_route_8, pass. Inside partitions 2
+  and 5 hold reads -1.1 ps at the fast corner, where the partition alone
+  has +1.9 ps. The top's registers take the clock at 574.8 ps on average
+  (slow) and the partitions' registers at 458.6 to 554.1 ps, so the port
+  budgets, which count from the flat design's mean, find the top's input
+  registers late (read from the clock report; a change of the strip
+  clock feeds' target has not been tried).
 - In run top_route_6 the global-route ECO did not set the flow's
   don't-use list, and 259 `HB4xp67` delay cells remained. Both ECOs set
-  it now, and runs top_route_7's and top_route_8's final netlists have none. The partition
+  it now, and the final netlists of runs top_route_7 to top_route_9 have none. The partition
   holds 112 `HAxp5` half
   adders from the platform's adder mapping in synthesis, which the
   don't-use list does not reach.
 - The power grid's via stacks from the rails to every M7 strap take 662
-  of the spine's 778 M6 tracks, so the bus plan's planned counts for the
+  of the spine's 778 M6 tracks (stock arrays; the one-cut stacks of
+  commit eabb438 have not been counted), so the bus plan's planned counts for the
   six inner cuts (706 and 772 wires) exceed the limit of 481. The routed
-  top uses 38.2 to 61.3% of the usable tracks, with a further 120 to 316
-  segments a cut on M2 (run top_route_8). The track script assigns most
+  top uses 32.3 to 55.3% of the usable tracks, with a further 130 to 366
+  segments a cut on M2 (run top_route_9; 38.2 to 61.3% in run
+  top_route_8). The track script assigns most
   sorter-list wires to its "other" class.
 - The top's mutant bar: 25 of 30 against 26, and 18 of 20 in control
   logic (`signoff/pending`). The equivalence proof leaves all five
@@ -269,15 +272,16 @@ figure:
   plan's track count and the rest) ran against run top_route_5's final
   database and all failed as they should (`signoff run --only faults`).
   On runs top_route_6's and top_route_7's, 9 of 10 did, and the
-  track-count fault errored as above. On run top_route_8's, the scan
+  track-count fault errored, since the track check failed without it. On run top_route_8's, the scan
   fault that ends chain 6 on a synchronizer stage was not the fault
   meant: the port's old net kept the port's name, so the written
   netlist still drove `scan_out[6]` from the chain's last buffer beside
   the new assign, and the scan check saw chain 6 whole and failed its
   simulation instead. The fault script now renames that net, and
   `signoff run --only faults` on the same database then had 9 of 10
-  faults fail as they should, with the track-count fault erroring as
-  above.
+  faults fail as they should, with the track-count fault erroring. In
+  run top_route_9's whole sign-off run, where the track check passes,
+  all 10 failed as they should.
 - Weaknesses seen: the top's stitch script repeats the partition's
   chain-building loop; the scan swap finds synchronizers by instance name;
   a scan that starts up to three cycles early is not caught by the bench;
