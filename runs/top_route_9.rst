@@ -96,9 +96,11 @@ read -26.2 ps against -131.5 ps in run top_route_8. The routed ECO then
 lost 108 ps. Its worst paths after it run from result station 3 into
 sorter 3's working and list registers (worst ``u_result_station[3]``
 ``res_data_out[46]`` to ``u_sorter[3]`` ``working[116]``), through the
-area where its incremental route detoured the changed nets; the ECO
-routes every signal net again in detail, and repairs setup by sizing and
-pin swaps only, so it could not win the loss back.
+area where its incremental route detoured the changed nets, and through
+hold buffers of the earlier stages. The ECO routes every signal net
+again in detail and repairs setup by sizing and pin swaps only, before
+that route; which of the new routes took the 108 ps was not traced path
+by path.
 
 Detailed route: where the violations are
 ========================================

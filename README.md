@@ -37,7 +37,7 @@ measured it; `runs/runs.rst` lists the runs and their records.
 | Partition sign-off at its own level | SIGNOFF PASS | SIGNOFF PASS, 28 checks | part_route_2 |
 | Trigger clock, partition (slow / fast corner, 5% OCV, 30 ps) | 1.0 GHz, slack >= 0 | setup +136.8 ps, hold +1.9 ps, both modes, three corners | part_route_2 |
 | Trigger clock, top | 1.0 GHz, slack >= 0 | setup -134.2 ps (SS only; TNS -1.36 ns, 58 endpoints, all from result station 3 into sorter 3), hold met at SS, TT and FF, sign-off, both modes: open (run top_route_8: -157.5 ps and -1.9 ps; run top_route_5: -52.1 ps and -0.9 ps) | top_route_9 |
-| Top routed, GDS, sign-off run | SIGNOFF PASS | GDS with 169 router violations; whole sign-off run: 22 checks pass; slack, routing, lvs, electrical and mutants open; clocks (slew at two pins) and drc (at one router violation) failed; faults failed only on its pending row, since every fault now fails as it should (row removed): open | top_route_9 |
+| Top routed, GDS, sign-off run | SIGNOFF PASS | GDS with 169 router violations; whole sign-off run: 22 checks pass; slack, routing, lvs, electrical and mutants open; clocks (slew at two pins) and drc (at the router's violations beside result station 5) failed; faults failed only on its pending row, since every fault now fails as it should (row removed): open | top_route_9 |
 | Flat timing, both levels | slack >= 0 | setup -135.5 ps (slow, result station 3 to sorter 3), hold -7.8 ps (slow) and -11.9 ps (fast) at the tower bus's input stage; the stream ports pass; inside partitions 2 and 5 -1.1 ps (fast): open (run top_route_8: -157.5 ps, hold -16.9 ps at the stream ports) | top_route_9 |
 | Static IR drop, top | 2% (sign-off) | 1.56% (VDD), 1.57% (VSS) | top_route_9 |
 | Spine tracks, bus plan | <= 60% of usable | 32.3 to 55.3% of 803, every cut within (61.3% at column 0's west edge in run top_route_8) | top_route_9 |
@@ -156,7 +156,8 @@ figure:
   the routed ECO read -26.2 ps: the ECO routes every signal net again in
   detail, its incremental global route detoured 44 of the nets that it
   changed, most of them in sorter 3, and it repairs setup by sizing and
-  pin swaps only, so it lost 108 ps there. The reset trigger's paths,
+  pin swaps only; it lost 108 ps there (the detours and the new detailed
+  routes are the likely cause; not traced path by path). The reset trigger's paths,
   every miss of run top_route_8 (-157.5 ps), no longer miss: the reset
   control sits in a region in the middle of the spine's north half since
   commit cb3c694 (trigger synchronizer at (273.6, 120.4) um, against
@@ -189,9 +190,10 @@ figure:
   traced, and not taken into the flow (run top_route_7's record), so
   those registers stay with the merger.
 - The router left 169 violations (65 in run top_route_8), which the
-  sign-off command counts as they are (`routing`); 14 of them are
-  shorts (`lvs`), and the sampled DRC deck finds 27 markers at one of
-  them (`drc`, x 466 um beside result station 5). 157 of the 169 lie
+  sign-off command counts as they are (`routing`); its connectivity
+  trace finds 14 shorts among them (`lvs`), and the sampled DRC deck
+  finds 27 markers in its one window on the cluster beside result
+  station 5 (`drc`, x 466 um). 157 of the 169 lie
   inside the footprints of the M7 strap pairs: 116 beside result station
   5 (x 466.1 to 467.7 um), 31 at the east edge of partition 4's record
   region (x 325.7 to 327.3 um), 7 at the spine's west end. The rails'
