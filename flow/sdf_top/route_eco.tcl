@@ -88,34 +88,65 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -max_passes 250 -verbo
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -sequence "sizeup,swap" -verbose
 unset_dont_touch $carry_nets
 
-# The clock network's cells stay where they are in legalization: the
-# buffers, gates and feeds that drive a clock net, unless resized. In run
-# top_route_7's copy, legalization moved 1,319 of the cells that were
-# there before the repair, 30 clock buffers among them, so their nets
-# changed and were routed again. With every unchanged cell locked,
-# two hold buffers beside the west tower station's registers found no
-# site (DPL-0033), so the others may move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
-    set clock 0
+# Legalization moves only the repair's new and resized cells where it
+# can. In run top_route_9 the clock network's cells alone were locked;
+# every net of a moved cell was then routed again, and the worst path of
+# its sign-off (result station 3 into sorter 3, -134.2 ps against -26.2 ps
+# before the ECO) ran through five nets between cells that were there
+# before the ECO whose extracted load grew from about 3 fF to 8 to 10 fF
+# (SPEF before and after the ECO). So every unchanged cell is
+# locked first. Where that leaves a new cell without a legal site, the
+# legalization runs again with only the clock network's cells locked, from
+# the places that the first one gave. On the copy of run top_route_8's
+# filled database, the first left two new hold buffers on registers of
+# the west tower station (DPL-0033); the second moved cells by 154.7 um
+# in all, at most 13.9 um, and 483 nets changed, of which the incremental
+# route rerouted 375 (18 detoured). With the clock network's cells alone
+# locked, as before, the same copy's legalization moved cells by
+# 1,871.1 um and the incremental route rerouted 1,536 nets.
+proc eco_clock_cell {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            set clock 1
+            return 1
         }
     }
-    if {!$clock} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    return 0
 }
-utl::info FLW 9157 "route_eco: [llength $locked] clock cells locked for legalization"
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+
+proc eco_legalize {block masters} {
+    set unchanged {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            lappend unchanged $inst
+        }
+    }
+    foreach scope {all clock} {
+        set locked {}
+        foreach inst $unchanged {
+            if {$scope eq "clock" && ![eco_clock_cell $inst]} continue
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        utl::info FLW 9157 "route_eco: legalization with [llength $locked] of [llength $unchanged] unchanged cells locked ($scope)"
+        set failed [catch {
+            detailed_placement
+            check_placement -verbose
+        } message]
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        if {!$failed} {
+            return
+        }
+        if {$scope eq "clock"} {
+            utl::error FLW 9165 "route_eco: legalization failed: $message"
+        }
+        utl::warn FLW 9166 "route_eco: legalization with every unchanged cell locked failed ($message), again with the clock network's cells locked"
+    }
 }
-check_placement -verbose
+eco_legalize $block $masters
 
 # The changed nets get global routes of their own; every other net keeps
 # its guide. The incremental route may leave overflow (-allow_congestion)
