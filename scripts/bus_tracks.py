@@ -185,6 +185,34 @@ def read_vias(text, dbu):
     return vias
 
 
+def read_tech_vias(path):
+    """Rectangles of every fixed via of the technology LEF, relative to its
+    origin, in um. The power grid's single-cut stacks name these (VIA45 and
+    the like) rather than a via of the DEF's VIAS section."""
+    vias = {}
+    for match in re.finditer(r"^VIA\s+(\S+)[^\n]*$(.*?)^END\s+\1\s*$", read_text(path), re.M | re.S):
+        name, body = match.groups()
+        if re.search(r"^\s*VIARULE\b", body, re.M):
+            continue
+        rectangles = []
+        layer = None
+        for line in body.splitlines():
+            found = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+            if found:
+                layer = found.group(1)
+                continue
+            found = re.match(r"\s*RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;", line)
+            if found:
+                if layer is None:
+                    fail(f"via {name} of {path} has a RECT before any LAYER")
+                rectangles.append((layer, *(float(value) for value in found.groups())))
+            elif line.strip().startswith("RECT"):
+                fail(f"cannot read a RECT of the via {name} in {path}: {line.strip()}")
+        if rectangles:
+            vias[name] = rectangles
+    return vias
+
+
 def via_metals(tech_lef, def_vias, order):
     """The two routing layers of every via that a net's path may name, from
     the technology LEF's VIA definitions and the DEF's VIAS section."""
@@ -230,7 +258,8 @@ def power_shapes(text, dbu, vias):
                 shapes.append((layer, min(xa, xb) - half, min(ya, yb) - half, max(xa, xb) + half, max(ya, yb) + half))
             if via is not None:
                 if via not in vias:
-                    fail(f"special wiring uses the via {via}, which the VIAS section does not define")
+                    fail(f"special wiring uses the via {via}, which neither the VIAS section nor the "
+                         f"technology LEF defines")
                 if re.match(r" (?:N|S|E|W|FN|FS|FE|FW|DO)\b", statement[match.end():]):
                     fail(f"special wiring places the via {via} rotated or in an array, which is not read here")
                 x, y = coordinates[-1]
@@ -422,7 +451,7 @@ def main():
     # the band, because the tower bus and the streams run its full length.
     tracks = read_tracks(def_text, dbu)
     def_vias = read_vias(def_text, dbu)
-    shapes = power_shapes(def_text, dbu, def_vias)
+    shapes = power_shapes(def_text, dbu, {**read_tech_vias(options.tech_lef), **def_vias})
     spine_layers_used = [layer for layer in top_layers
                          if layer not in LOCAL_LAYERS and technology[layer].direction == "HORIZONTAL"]
     north_layers_used = [layer for layer in top_layers
