@@ -180,7 +180,8 @@ joined to M7 by a stack of vias with landing pads on M4 and M6, and the
 rails lie every 0.27 um. A wire along the spine passes about 50 straps, so
 a track that comes within spacing of any pad is not usable. The M6 pads are
 54 nm high, which is above the 33 nm width at which the 72 nm wide-metal
-spacing of M6 applies, so they take most of the M6 tracks. The M4 pads are
+spacing of M6 applies, so they take most of the M6 tracks, and since the
+stacks are one cut wide (commit eabb438) all of them. The M4 pads are
 24 nm high and keep the 24 nm spacing.
 
 The usable tracks are derived in the table below from the track grid and the
@@ -188,19 +189,21 @@ power-grid shapes of the top's DEF, and from the direction, width and
 spacing of each layer in the technology LEF. A track is usable when a
 minimum-width wire on it keeps the layer's spacing from the partition
 outlines and from every power-grid shape in the spine. The power grid and
-the track grid are fixed at the floorplan, and the figures were read from the
-top's database after global routing. ``scripts/bus_tracks.py`` repeats the
-derivation on every DEF that it reads.
+the track grid are fixed at the floorplan. ``scripts/bus_tracks.py``
+repeats the derivation on every DEF that it reads; the figures below are
+from the routed top of run top_route_10 (one-cut stacks), with those of
+the stock arrays (run top_route_9) in brackets.
 
 =====  ==========  ===============  ===============  ======
 Layer  Pitch (nm)  Tracks in spine  Taken by power   Usable
 =====  ==========  ===============  ===============  ======
 M4     48          1,037            350              687
-M6     64          778              662              116
-Total              1,815            1,012            803
+M6     64          778              778 (662)        0 (116)
+Total              1,815            1,128 (1,012)    687 (803)
 =====  ==========  ===============  ===============  ======
 
-A cut may use at most 60% of the 803 usable tracks, 481 tracks. The plan's
+A cut may use at most 60% of the 687 usable tracks, 412 tracks (481 of
+803 with the stock arrays). The plan's
 spine of 30 um was credited with 820 usable tracks before the power grid was
 counted, and a limit of 492, which the sorter lists below overran. Global
 routing of that floorplan overflowed in the spine, and the spine was widened
@@ -225,8 +228,9 @@ Column 2 west edge (383.62)    288     358    66     24     18     18     772   
 Column 2 east edge (561.60)    288     0      66     0      0      0      354    44%
 =============================  ======  =====  =====  =====  =====  =====  =====  =======
 
-The two end cuts stay within the limit of 481 tracks, and the six inner cuts
-exceed it. The track count of the Sundowner-SDF specification, section 7.4,
+The shares are of the 803 usable tracks of the stock arrays. The two end
+cuts stay within the limit (481 tracks then; 412 of 687 now, where they
+need 42% and 52%), and the six inner cuts exceed it. The track count of the Sundowner-SDF specification, section 7.4,
 leaves out the sorter lists, which carry all four 44-bit entries of every
 sorter to the merger, and at 30 um the six inner cuts needed 86% to 94% of
 the usable tracks.
@@ -234,30 +238,38 @@ the usable tracks.
 The measured counts are the signal segments of the routed top on each layer
 whose x-range spans the cut inside the spine, read from the routed DEF by
 ``scripts/bus_tracks.py``. A net is assigned to a bus through its chain of
-buffers and inverters. The share counts M4 and M6 against their 803 usable
-tracks, and M2 is listed beside them. The counts below are those of the
-routed top of run top_route_9.
+buffers and inverters. The share counts M4 and M6 against their usable
+tracks (687 in run top_route_10), and M2 is listed beside them. The counts
+below are those of the routed top of run top_route_10, whose rails' stacks
+to M7 are one cut wide.
 
 =============================  =====  =====  =====  ========  =======
 Cut (x in um)                  M2     M4     M6     M4 + M6   Share
 =============================  =====  =====  =====  ========  =======
-Column 0 west edge (4.32)      259    333    111    444       55.3%
-Column 0 east edge (182.30)    342    303    112    415       51.7%
-Channel 0-1 centre (188.14)    282    252    86     338       42.1%
-Column 1 west edge (193.97)    366    319    107    426       53.1%
-Column 1 east edge (371.95)    304    241    75     316       39.4%
-Channel 1-2 centre (377.78)    251    204    55     259       32.3%
-Column 2 west edge (383.62)    314    233    63     296       36.9%
-Column 2 east edge (561.60)    130    234    95     329       41.0%
+Column 0 west edge (4.32)      257    335    81     416       60.6%
+Column 0 east edge (182.30)    341    295    105    400       58.2%
+Channel 0-1 centre (188.14)    289    246    75     321       46.7%
+Column 1 west edge (193.97)    380    305    93     398       57.9%
+Column 1 east edge (371.95)    322    222    75     297       43.2%
+Channel 1-2 centre (377.78)    269    186    55     241       35.1%
+Column 2 west edge (383.62)    338    209    64     273       39.7%
+Column 2 east edge (561.60)    118    249    89     338       49.2%
 =============================  =====  =====  =====  ========  =======
 
-Every cut stays within the limit: 32.3% to 55.3%, the most at column 0's
-west edge, 4 um inside the west end where the tower bus enters the spine
-(61.3% in run top_route_8; what lowered it was not traced). The router carries 130 to 366 long
-segments a cut on M2 between the rails, which the plan left out. On M6 it
-uses up to 112 tracks of the 116 counted as usable. The script assigns
-most of the sorter-list wires to its class "other", because their chains
-pass the merger's logic.
+One cut is over the limit in run top_route_10: column 0's west edge, 4 um
+inside the west end where the tower bus enters the spine, uses 416 of the
+687 usable tracks, 60.6% against 60%; the others use 35.1% to 58.2%. The
+wires did not grow: that cut carries 416 against 444 in run top_route_9,
+where it used 55.3% of 803. The usable tracks fell. With the rails' stacks
+to M7 one cut wide (commit eabb438), the script finds every one of the
+778 M6 tracks within spacing of a power-grid pad (662 with the stock
+arrays), so M6 counts no usable track and the spine 687 (M4 alone, as
+before). Both grids have 54 nm high M6 pads on the V5 vias, which keep the
+72 nm wide-metal spacing; which shapes left the 116 tracks free before
+was not traced. The router still carries 55 to 105 segments a cut on M6
+and 118 to 380 on M2 between the rails, which the plan left out. The
+script assigns most of the sorter-list wires to its class "other",
+because their chains pass the merger's logic.
 
 4.2 Over the north row
 ----------------------
@@ -291,7 +303,7 @@ The same 100 wires cross the spine and the south row of their column on
 M7. Over the south row, the AHB-Lite, clock, reset and scan pins of the
 south edge add at most 108 wires, which lie under the two channels of the
 south row and can reach the spine without crossing a partition. In the
-routed top of run top_route_9 the script finds 0, 2 and 1 M7 wires across
+routed top of run top_route_10 the script finds 0, 2 and 1 M7 wires across
 the north row's cut over columns 0, 1 and 2.
 
 5. Segment timing
@@ -304,32 +316,34 @@ together with the top's functional constraints, at the slow and the fast
 corner (``scripts/flat_timing.tcl``). The segment names are the keys of that
 script's summary. The slacks below are the worst of both corners and, for a
 segment of each stream or partition, of all six, from the routed top of run
-top_route_9. Hold is at the fast corner unless marked.
+top_route_10. Hold is at the fast corner unless marked.
 
 ================================================  ==============================================  ====================  ========================
 Segment                                           From, to                                        Setup slack           Hold slack
 ================================================  ==============================================  ====================  ========================
-``streamK.port_in`` (K = 0 to 5)                  ``csK_*`` pins, port registers                  +306.7 ps (K = 0)     +4.6 ps (K = 2)
-``streamK.port_to_station``                       port registers, stations                        +310.9 ps (K = 5)     +18.9 ps (K = 0)
-``streamK.station_to_partition``                  stations, partition input register              +499.2 ps (K = 4)     +22.4 ps (K = 0)
-``recordsK.partition_to_station``                 partition ``res_*``, ``sts_*``, result station  +653.7 ps (K = 4)     +4.1 ps (K = 4)
-``recordsK.station_to_sorter``                    result station, sorter                          -135.5 ps (K = 3)     +3.0 ps (K = 4)
-``records.stations_to_order_queue``               result stations, order queue                    +517.2 ps             +66.7 ps
-``config.sender_to_receiver``                     ``hclk`` sender, ``clk`` receiver               +485.7 ps             none, crossing
-``config.receiver_to_partitionK``                 receiver, partition ``cfg_*``                   +327.1 ps (K = 5)     +60.6 ps (K = 4)
-``reset.partitionK``                              reset control, partition ``rst_n``              +447.5 ps (K = 3)     +71.9 ps (K = 4)
-``tower.port_in``                                 ``tower_in``, west stage                        +224.0 ps             -11.9 ps
-``tower.west_to_east``                            west stage, east stage                          +195.2 ps             +193.6 ps
-``tower.port_out``                                east stage, ``tower_out``                       +197.0 ps             +62.7 ps
-``candidates.sorters_to_merger``                  sorters and order queue, merger                 +1.7 ps               +11.7 ps
-``candidates.port_out``                           merger, ``cand_*``                              +163.1 ps             +65.1 ps
+``streamK.port_in`` (K = 0 to 5)                  ``csK_*`` pins, port registers                  +308.7 ps (K = 0)     +5.1 ps (K = 1)
+``streamK.port_to_station``                       port registers, stations                        +309.9 ps (K = 5)     +18.7 ps (K = 1)
+``streamK.station_to_partition``                  stations, partition input register              +504.1 ps (K = 4)     +23.8 ps (K = 1)
+``recordsK.partition_to_station``                 partition ``res_*``, ``sts_*``, result station  +645.3 ps (K = 1)     +0.1 ps (K = 3)
+``recordsK.station_to_sorter``                    result station, sorter                          +11.6 ps (K = 3)      -0.8 ps (K = 1)
+``records.stations_to_order_queue``               result stations, order queue                    +582.8 ps             +38.2 ps
+``config.sender_to_receiver``                     ``hclk`` sender, ``clk`` receiver               +512.0 ps             none, crossing
+``config.receiver_to_partitionK``                 receiver, partition ``cfg_*``                   +358.8 ps (K = 2)     +55.1 ps (K = 4)
+``reset.partitionK``                              reset control, partition ``rst_n``              +497.2 ps (K = 3)     +58.0 ps (K = 1)
+``tower.port_in``                                 ``tower_in``, west stage                        +215.9 ps             -2.0 ps
+``tower.west_to_east``                            west stage, east stage                          +211.6 ps             +168.1 ps
+``tower.port_out``                                east stage, ``tower_out``                       +184.5 ps             +60.3 ps
+``candidates.sorters_to_merger``                  sorters and order queue, merger                 +20.0 ps              +5.6 ps
+``candidates.port_out``                           merger, ``cand_*``                              +135.0 ps             +55.2 ps
 ================================================  ==============================================  ====================  ========================
 
 The configuration handshake into the ``clk`` domain is bounded by a maximum
 delay of one ``clk`` period and has no hold check, as set in the top's
 constraints. Every other segment must show positive setup and hold slack at
-both corners. In run top_route_9 two segments miss: result station 3 to
-sorter 3 in setup (-135.5 ps at the slow corner, 58 endpoints, the
-sign-off command's worst path too) and the tower bus's input stage in hold
-(-11.9 ps fast, -7.8 ps slow). The stream ports, which missed hold in run
-top_route_8 (-16.9 ps), pass.
+both corners. In run top_route_10 every segment meets setup at both
+corners, the least being result station 3 to sorter 3 (+11.6 ps, slow),
+and two miss hold at the fast corner: the tower bus's input stage
+(-2.0 ps; -11.9 ps in run top_route_9) and result station 1 to sorter 1
+(-0.8 ps). Flat timing's worst hold, -2.3 ps (fast, 15 endpoints in all),
+lies inside the top, from the event counters' clear register to sorter
+4's list; inside partitions 2 and 5 hold reads -0.5 and -1.2 ps (fast).

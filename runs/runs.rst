@@ -49,6 +49,9 @@ top_route_8     sdf_top   GDS, sign-off     -157.5      -15.94     -1.9        2
 top_route_9     sdf_top   GDS, sign-off     -134.2      -1.36      +2.2        0         169    reset control in the spine;
                                             [16]_                              [17]_            port buffers before the
                                                                                                 routed ECO's slew repair
+top_route_10    sdf_top   GDS, sign-off     +12.8       0          -3.2        0         19     one-cut rail stacks; routed
+                                            [18]_                              [19]_            ECO with unchanged cells
+                                                                                                locked in legalization
 ==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
 
 .. [1] At the macro write-address pins, which need 50 ps of hold; left for
@@ -108,3 +111,11 @@ top_route_9     sdf_top   GDS, sign-off     -134.2      -1.36      +2.2        0
 
 .. [17] The routed ECO's incremental global route had no overflow; 44 of
    its 1,553 changed nets detoured.
+
+.. [18] Sign-off command on the final database; setup is met at every
+   corner, and hold misses at FF at 4 endpoints. The extracted routes
+   before the routed ECO read +5.0 ps setup. The record is
+   ``top_route_10.rst``.
+
+.. [19] The routed ECO's incremental global route had no overflow; 1 of
+   its 216 changed nets detoured.

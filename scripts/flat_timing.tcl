@@ -232,7 +232,7 @@ if {[llength $problems] || !$complete} {
     foreach problem $problems {
         puts "flat_timing: $problem"
     }
-    puts "flat_timing: FAIL at $corners, see $out/summary.txt and the reports beside it"
+    puts "flat_timing: FAIL (timed at $corners), see $out/summary.txt and the reports beside it"
     exit 1
 }
 puts "flat_timing: PASS at $corners, no negative setup or hold slack"

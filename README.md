@@ -13,16 +13,18 @@ east through exactly two flop stages.
 
 ![Routed top: six partitions in two rows, the spine between them](runs/top_final.png)
 
-The picture is the routed top of run top_route_9: the six partitions, the
+The picture is the routed top of run top_route_10: the six partitions, the
 spine between the two rows with the record, sorter, host and reset
 regions, the stream stations in the strips and the tower stages at both
 ends of the spine. The routed partition is in `runs/part_final.png` (run
 part_route_2). The top's figures in this README come from run
-top_route_9, the first with the reset control in a region of the spine
-and the routed ECO's port buffers before its slew repair: every stage
-from its floorplan to the GDS ran in one make with the files of commit
-9bebb0d, and the sign-off run on it was made with `--record`. The partition's come from commit 152fa23 with the flow
-changes listed in its
+top_route_10, the first with the rails' stacks to M7 one cut wide and
+with the routed ECO's legalization holding every unchanged cell in place:
+its stages up to the global-route ECO ran with the files of commit
+eabb438, and the detailed route, the routed ECO and the final stage with
+those of commit add23b2, whose only change is the routed ECO (its record
+says how). The sign-off run on it was made with `--record`. The
+partition's come from commit 152fa23 with the flow changes listed in its
 run record, and a rebuild from an empty build folder (run part_route_3)
 passed the sign-off again with the same figures. Each record in `runs/`
 describes its run.
@@ -36,11 +38,11 @@ measured it; `runs/runs.rst` lists the runs and their records.
 |---|---|---|---|
 | Partition sign-off at its own level | SIGNOFF PASS | SIGNOFF PASS, 28 checks | part_route_2 |
 | Trigger clock, partition (slow / fast corner, 5% OCV, 30 ps) | 1.0 GHz, slack >= 0 | setup +136.8 ps, hold +1.9 ps, both modes, three corners | part_route_2 |
-| Trigger clock, top | 1.0 GHz, slack >= 0 | setup -134.2 ps (SS only; TNS -1.36 ns, 58 endpoints, all from result station 3 into sorter 3), hold met at SS, TT and FF, sign-off, both modes: open (run top_route_8: -157.5 ps and -1.9 ps; run top_route_5: -52.1 ps and -0.9 ps) | top_route_9 |
-| Top routed, GDS, sign-off run | SIGNOFF PASS | GDS with 169 router violations; whole sign-off run: 22 checks pass; slack, routing, lvs, electrical and mutants open; clocks (slew at two pins) and drc (at the router's violations beside result station 5) failed; faults failed only on its pending row, since every fault now fails as it should (row removed): open | top_route_9 |
-| Flat timing, both levels | slack >= 0 | setup -135.5 ps (slow, result station 3 to sorter 3), hold -7.8 ps (slow) and -11.9 ps (fast) at the tower bus's input stage; the stream ports pass; inside partitions 2 and 5 -1.1 ps (fast): open (run top_route_8: -157.5 ps, hold -16.9 ps at the stream ports) | top_route_9 |
-| Static IR drop, top | 2% (sign-off) | 1.56% (VDD), 1.57% (VSS) | top_route_9 |
-| Spine tracks, bus plan | <= 60% of usable | 32.3 to 55.3% of 803, every cut within (61.3% at column 0's west edge in run top_route_8) | top_route_9 |
+| Trigger clock, top | 1.0 GHz, slack >= 0 | setup +12.8 ps (SS), met at SS, TT and FF; hold -3.2 ps at FF (4 of 10,475 endpoints in sorters 0, 1 and 4, three of them scan inputs; -9.3 ps in all), +7.3 ps SS, +5.9 ps TT; sign-off, both modes: open (run top_route_9: setup -134.2 ps) | top_route_10 |
+| Top routed, GDS, sign-off run | SIGNOFF PASS | GDS with 19 router violations, all at one VSS strap beside result station 5; whole sign-off run: 22 checks pass; slack (hold at FF), routing, lvs, drc, clocks, electrical and mutants open; faults errored on the track-count fault, since the track count fails without it (row added after the run): open | top_route_10 |
+| Flat timing, both levels | slack >= 0 | setup +11.6 ps (slow), hold +7.1 ps (slow) and -2.3 ps (fast, 15 endpoints: event counters' clear into sorter 4 -2.3 ps, tower bus input stage -2.0 ps, result station 1 to sorter 1 -0.8 ps, inside partitions 2 and 5 -0.5 and -1.2 ps): open (run top_route_9: setup -135.5 ps, hold -11.9 ps) | top_route_10 |
+| Static IR drop, top | 2% (sign-off) | 1.56% (VDD), 1.57% (VSS) | top_route_10 |
+| Spine tracks, bus plan | <= 60% of usable | 35.1 to 60.6% of 687: column 0's west edge over by 0.6 points (416 tracks, 444 in run top_route_9), since the one-cut stacks leave no M6 track usable in the bus plan's count (803 before): open | top_route_10 |
 | Event interval, sustained workload | <= 25 cycles | 25.00 | bench `workload` |
 | End cycle to last candidate word | <= 200 cycles | 176; 196 for six windows starting in one cycle | bench, all runs |
 | Last cell to last candidate word | <= 200 (requirements) | 311: not met, by design (see specification section 5.2) | bench `workload` |
@@ -48,14 +50,14 @@ measured it; `runs/runs.rst` lists the runs and their records.
 | Stream port to partition first register | <= 5, equal for all six | 3 for all 600 bits | stream-latency trace, top_place_1 |
 | Partition starting utilization | 53% | 53.1% (55.5% final) | part_route_2 |
 | Static IR drop, partition | 1% | 0.93% | part_route_2 |
-| SLVT share | <= 32% of cells, clock cells LVT | partition 15.0%, top 0.0%, all flops and clock cells LVT | part_route_2, top_route_9 |
+| SLVT share | <= 32% of cells, clock cells LVT | partition 15.0%, top 0.0%, all flops and clock cells LVT | part_route_2, top_route_10 |
 | Partition cells (plan) | 26,000 (limit 52,000) | 44,018 at synthesis, 47,855 final | part_route_2 |
 | Top's own cells (plan) | 14,000 (limit 28,000) | 22,251 at synthesis | top_place_2 |
 | Coverage | 90% lines and branches | top 99.7% / 97.9%; partition 100% / 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | partition 27 of 30, 16 of 20; top 25 of 30 (open), 18 of 20 | sign-off mutants |
-| Scan chains | 4 per partition, 8 at the top | partition 1,680 / 1,680 / 1,680 / 1,679; top 6 x 6,719, 4,631 and 207; all shifted in simulation | part_route_2, top_route_9 |
+| Scan chains | 4 per partition, 8 at the top | partition 1,680 / 1,680 / 1,680 / 1,679; top 6 x 6,719, 4,631 and 207; all shifted in simulation | part_route_2, top_route_10 |
 | Clock tree, partition (slow) | (no bar) | insertion 238 ps mean, skew 41.6 ps, slew 51 ps | part_route_2 |
-| Clock tree, top (slow) | port registers within 50 ps of the mean | insertion 574.8 ps mean, skew 96.7 ps; port registers within 35.0 ps of the mean, none over; clock slew at TT 68.5 ps at two pins against 60 ps (sign-off `clocks`) | top_route_9 |
+| Clock tree, top (slow) | port registers within 50 ps of the mean | insertion 577.7 ps mean, skew 96.2 ps; port registers within the limit (sign-off `clocks`); clock slew at TT 72.0 ps at one pin (sorter 2's `list_valid`) against 60 ps | top_route_10 |
 
 ## RTL freeze
 
@@ -134,39 +136,35 @@ scan chains are traced and shifted in simulation, its clock tree and VT mix
 are reported, and every register file has a leaf clock buffer of its own.
 The four-state reset simulation passes on the RTL and on the synthesized
 and final netlists of both levels. The RTL is frozen. The top is routed to
-GDS on the widened spine and has had six whole sign-off runs (runs
-top_route_4 to top_route_9). In run top_route_9 lock, size, placement,
+GDS on the widened spine and has had seven whole sign-off runs (runs
+top_route_4 to top_route_10). In run top_route_10 lock, size, placement,
 structure, design, crossings, grid, equiv, macros, parasitics, corners,
 coverage, gatesim, bench, power, ir (1.56% and 1.57%), rtl, exceptions,
-constrained, sdc, levels and goals pass; hold is met at every corner in
-both modes, the port registers are within 35.0 ps of their mean, the
-spine's cuts are within the track limit, and every fault of the top
-fails its check as it should (`faults` failed only on the pending row
-that listed the track fault as open; the row is removed). Its scan
-chains shift in simulation through the partitions, and flat timing of
-both levels has run at both corners.
+constrained, sdc, levels and goals pass; setup is met at every corner in
+both modes (+12.8 ps at SS), and hold everywhere but at 4 endpoints at
+FF. Nine of the ten faults of the top fail their checks as they should;
+the tenth, the track-count fault, cannot while the track count fails
+without it (below). Its scan chains shift in simulation through the
+partitions, and flat timing of both levels meets setup at both corners.
 
 Open, each listed in `signoff/pending`, a run record or below with its
 figure:
 
-- The top misses setup at the slow corner: -134.2 ps (TNS -1.36 ns, 58
-  endpoints) at the sign-off command (run top_route_9); hold is met at
-  all three corners in both modes. Every miss runs from result station 3
-  into sorter 3's working and list registers. The extracted routes before
-  the routed ECO read -26.2 ps: the ECO routes every signal net again in
-  detail, its incremental global route detoured 44 of the nets that it
-  changed, most of them in sorter 3, and it repairs setup by sizing and
-  pin swaps only; it lost 108 ps there (the detours and the new detailed
-  routes are the likely cause; not traced path by path). The reset trigger's paths,
-  every miss of run top_route_8 (-157.5 ps), no longer miss: the reset
-  control sits in a region in the middle of the spine's north half since
-  commit cb3c694 (trigger synchronizer at (273.6, 120.4) um, against
-  (238.9, 1.6) um). The global-route ECO ended at -38.5 ps, on paths from
-  the order queue into the merger, whose capture clock arrives 75 ps
-  before the launch's.
-- The clock tree's slew at TT exceeds 60 ps at two register clock pins
-  (68.5 ps at sorter 5's `list_valid`, `clocks`); port registers and the
-  other 4,860 sinks are within their limits.
+- The top misses hold at FF by 3.2 ps at 4 of 10,475 endpoints in
+  sorters 0, 1 and 4, three of them scan inputs (-9.3 ps in all; `slack`,
+  both modes); SS (+7.3 ps) and TT (+5.9 ps) meet it, and setup is met
+  at every corner (+12.8 ps at SS, on the reset trigger's tree into
+  stream station 0). The routed ECO repairs hold with a 5 ps margin
+  before its new routes; the extracted routes after them read -3.2 ps
+  at FF.
+  In run top_route_9 the top missed setup by 134.2 ps, which the routed
+  ECO had lost in sorter 3; since commit add23b2 its legalization holds
+  every unchanged cell in place, it changed 216 nets instead of 1,553, and
+  it gained 7.8 ps of setup instead of losing 108 ps.
+- The clock tree's slew at TT exceeds 60 ps at one register clock pin
+  (72.0 ps at sorter 2's `list_valid`, `clocks`; run top_route_9: two
+  pins, 68.5 ps); port registers and the other sinks are within their
+  limits.
 - The routed ECO of run top_route_7 ended at -1,750.2 ps because its
   incremental global route counts the other nets' routes against each
   gcell's capacity (its M2 resource of 752,322 against 1,045,489 in the
@@ -177,7 +175,9 @@ figure:
   place in legalization; in run top_route_8 it routed 682 nets with an
   overflow of 21, and 68 changed nets still detour (listed in its log;
   most beside result station 4 and sorter 3); in run top_route_9 it had
-  no overflow and 44 of 1,553 changed nets detoured, most in sorter 3.
+  no overflow and 44 of 1,553 changed nets detoured, most in sorter 3;
+  in run top_route_10, with every unchanged cell held in legalization, 1
+  of 216.
 - The global route of run top_route_8 sends 248 nets round through the
   die's edge strips, each between the spine and a strip, none between
   two spine pins (run top_route_7: 327, 45 of them within the spine,
@@ -189,48 +189,52 @@ figure:
   after an incremental route that rerouted 4 of 5,152 changed nets; not
   traced, and not taken into the flow (run top_route_7's record), so
   those registers stay with the merger.
-- The router left 169 violations (65 in run top_route_8), which the
-  sign-off command counts as they are (`routing`); its connectivity
-  trace finds 14 shorts among them (`lvs`), and the sampled DRC deck
-  finds 27 markers in its one window on the cluster beside result
-  station 5 (`drc`, x 466 um). 157 of the 169 lie
-  inside the footprints of the M7 strap pairs: 116 beside result station
-  5 (x 466.1 to 467.7 um), 31 at the east edge of partition 4's record
-  region (x 325.7 to 327.3 um), 7 at the spine's west end. The rails'
-  stacks to M7 used the stock via arrays, seven cuts across the strap,
-  which put a pad 0.51 um wide on M3 and M4 at every rail of the strap's
-  net, so no M3 wire can cross a footprint and the pins under it have no
-  vertical tracks. Since commit eabb438 the stacks are one cut wide;
-  the grid regenerated so on run top_route_8's signed-off database read
-  the same drop (1.56% and 1.57%). No run has routed with it.
-- 100 pins exceed the slew limit at the slow corner (`electrical`; 65 at
-  TT, 44 at FF; none the capacitance limit): 65 of them the data inputs
-  of stream stations 3, 4 and 5, worst 0.499 ns, and 35 other cells. The
-  scan-out port buffers, 0.36 to 0.71 ns in run top_route_8, are within
-  the limit now that the routed ECO inserts them before its slew repair.
-- Flat timing misses hold at the tower bus's input stage (-11.9 ps at
-  the fast corner, -7.8 ps at the slow), which the sign-off command,
-  reading the partitions' views, does not show; the stream ports, which
-  missed by up to 16.9 ps in run top_route_8, pass. Inside partitions 2
-  and 5 hold reads -1.1 ps at the fast corner, where the partition alone
-  has +1.9 ps. The top's registers take the clock at 574.8 ps on average
-  (slow) and the partitions' registers at 458.6 to 554.1 ps, so the port
-  budgets, which count from the flat design's mean, find the top's input
-  registers late (read from the clock report; a change of the strip
-  clock feeds' target has not been tried).
+- The router left 19 violations after the routed ECO (169 in run
+  top_route_9), which the sign-off command counts as they are
+  (`routing`: 17 spacing and 2 shorts on M4 and M6); all lie at x 466.4
+  um, y 95.8 to 99.6 um, on the VSS strap's rail stacks beside result
+  station 5, where the sorter lists run east. Its connectivity trace finds
+  the 2 shorts (`lvs`; 14 in run top_route_9), and the sampled DRC deck
+  finds 20 markers of four rules (M4 and M6 spacing and bends) in its
+  window there (`drc`). Since commit eabb438 the rails' stacks to M7 are
+  one cut wide: the stock arrays, seven cuts across the strap, put a pad
+  0.51 um wide on M3 and M4 at every rail, where run top_route_9's
+  detailed route left 161 of its 165 violations; run top_route_10's
+  detailed route left 13, and the drop is the same (1.56% and 1.57%).
+- 95 pins exceed the slew limit at the slow corner (`electrical`; 57 at
+  TT, 41 at FF; none the capacitance limit), 60 of them data and valid
+  inputs of stream stations 3, 4 and 5, worst 0.536 ns against 0.32 ns (run
+  top_route_9: 100 pins, 0.499 ns). In run top_route_9, read on one of
+  them, a placement buffer in the spine drove a station register in the
+  south strip over about 115 um (62.9 fF) without a repeater. These
+  pins stay over the limit after the routed ECO's slew repair (146
+  violations found and buffered in this run); why it left them was not
+  traced.
+- Flat timing meets setup (+11.6 ps slow) and misses hold at the fast
+  corner by up to 2.3 ps at 15 endpoints: the event counters' clear
+  register into sorter 4 (-2.3 ps), the tower bus's input stage (-2.0
+  ps; -11.9 ps in run top_route_9), result station 1 into sorter 1 (-0.8
+  ps) and inside partitions 2 and 5 (-0.5 and -1.2 ps, where the
+  partition alone has +1.9 ps). The sign-off command, reading the
+  partitions' views, does not show the tower and partition ones. The
+  top's registers take the clock at 577.7 ps on average (slow) and the
+  partitions' registers at 466.2 to 559.9 ps (clock report).
 - In run top_route_6 the global-route ECO did not set the flow's
   don't-use list, and 259 `HB4xp67` delay cells remained. Both ECOs set
-  it now, and the final netlists of runs top_route_7 to top_route_9 have none. The partition
+  it now, and the final netlists of runs top_route_7 to top_route_10 have none. The partition
   holds 112 `HAxp5` half
   adders from the platform's adder mapping in synthesis, which the
   don't-use list does not reach.
-- The power grid's via stacks from the rails to every M7 strap take 662
-  of the spine's 778 M6 tracks (stock arrays; the one-cut stacks of
-  commit eabb438 have not been counted), so the bus plan's planned counts for the
-  six inner cuts (706 and 772 wires) exceed the limit of 481. The routed
-  top uses 32.3 to 55.3% of the usable tracks, with a further 130 to 366
-  segments a cut on M2 (run top_route_9; 38.2 to 61.3% in run
-  top_route_8). The track script assigns most
+- The bus plan's track count fails at one cut in run top_route_10:
+  column 0's west edge uses 416 of 687 usable tracks, 60.6% against 60%
+  (the other cuts 35.1 to 58.2%). The cut carries fewer wires than in run
+  top_route_9 (444), but with the one-cut rail stacks the count finds all
+  778 M6 tracks of the spine within spacing of a power-grid pad (662 with
+  the stock arrays), so only M4's 687 count as usable (803 before); what
+  left 116 M6 tracks free before was not traced. The planned counts for
+  the six inner cuts (706 and 772 wires) exceed the limit too. The router
+  carries 55 to 105 segments a cut on M6 and 118 to 380 on M2 between the
+  rails, which the count does not credit. The track script assigns most
   sorter-list wires to its "other" class.
 - The top's mutant bar: 25 of 30 against 26, and 18 of 20 in control
   logic (`signoff/pending`). The equivalence proof leaves all five
@@ -283,7 +287,9 @@ figure:
   `signoff run --only faults` on the same database then had 9 of 10
   faults fail as they should, with the track-count fault erroring. In
   run top_route_9's whole sign-off run, where the track check passes,
-  all 10 failed as they should.
+  all 10 failed as they should. In run top_route_10's, 9 of 10 did, and
+  the track-count fault errored again, since the track check fails
+  without it (one cut at 60.6%); `signoff/pending` lists it.
 - Weaknesses seen: the top's stitch script repeats the partition's
   chain-building loop; the scan swap finds synchronizers by instance name;
   a scan that starts up to three cycles early is not caught by the bench;
