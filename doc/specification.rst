@@ -579,13 +579,13 @@ No repeater or station of a top-level bus is placed inside a partition,
 because anything there exists in all six placements. M2 carries rails, so
 horizontal wiring in the spine uses M4 (48 nm pitch) and M6 (64 nm pitch),
 1,815 tracks across 49.95 um. The power grid's via stacks from the rails to
-the M7 straps take 1,128 of them, all of M6, which leaves 687 usable (bus
-plan, section 4.1; 803 with the stock via arrays). A cut of the spine may
-use at most 60% of them, 412 tracks. At the worst cut the tower bus,
-candidate bus and configuration bus need 288 + 66 + 24 = 378 tracks, the
-status pulses of all six partitions 18 more, and the lists of the sorters
-beyond the merger 358 (179 wires each), so 772 with an allowance for reset,
-scan and clock trunks, 112% of the usable tracks (96% of 803). This exceeds the limit and is open: the grid's via stacks in the
+the M7 straps take 1,012 of them, most of M6, which leaves 803 usable (bus
+plan, section 4.1). A cut of the spine may use at most 60% of them, 481
+tracks. At the worst cut the tower bus, candidate bus and configuration bus
+need 288 + 66 + 24 = 378 tracks, the status pulses of all six partitions 18
+more, and the lists of the sorters beyond the merger 358 (179 wires each), so
+772 with an allowance for reset, scan and clock trunks, 96% of the usable
+tracks. This exceeds the limit and is open: the grid's via stacks in the
 spine must be thinned, or the lists carried differently. The record buses
 run from each partition to its station and sorter beside it and cross no
 distant cut.

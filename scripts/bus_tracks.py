@@ -248,21 +248,39 @@ def power_shapes(text, dbu, vias):
         for match in wiring.finditer(statement):
             layer, width, attributes, points, via = match.groups()
             half = int(width) / dbu / 2
+            # Special wiring ends flush with its points unless a point
+            # gives an extension of its own (DEF: "( x y ext )"). The
+            # grid's M6 patches between the rails' V5 and V6 pads are such
+            # paths: with the one-cut stacks they run 54 nm upright, and
+            # read with half-width extensions they stood 108 nm high and
+            # took every M6 track of the spine.
             coordinates = []
             for point in re.findall(r"\( ([-\d* ]+)\)", points):
                 values = point.split()
+                if len(values) not in (2, 3):
+                    fail(f"cannot read the special wiring point ( {point}) on {layer}")
                 x = coordinates[-1][0] if values[0] == "*" else int(values[0]) / dbu
                 y = coordinates[-1][1] if values[1] == "*" else int(values[1]) / dbu
-                coordinates.append((x, y))
-            for (xa, ya), (xb, yb) in zip(coordinates, coordinates[1:]):
-                shapes.append((layer, min(xa, xb) - half, min(ya, yb) - half, max(xa, xb) + half, max(ya, yb) + half))
+                extension = int(values[2]) / dbu if len(values) == 3 else 0.0
+                coordinates.append((x, y, extension))
+            if len(coordinates) == 1 and via is None:
+                fail(f"special wiring on {layer} has one point and no via")
+            for (xa, ya, ea), (xb, yb, eb) in zip(coordinates, coordinates[1:]):
+                if ya == yb:
+                    low, high = (ea, eb) if xa <= xb else (eb, ea)
+                    shapes.append((layer, min(xa, xb) - low, ya - half, max(xa, xb) + high, ya + half))
+                elif xa == xb:
+                    low, high = (ea, eb) if ya <= yb else (eb, ea)
+                    shapes.append((layer, xa - half, min(ya, yb) - low, xa + half, max(ya, yb) + high))
+                else:
+                    fail(f"special wiring on {layer} runs diagonally from ({xa}, {ya}) to ({xb}, {yb})")
             if via is not None:
                 if via not in vias:
                     fail(f"special wiring uses the via {via}, which neither the VIAS section nor the "
                          f"technology LEF defines")
                 if re.match(r" (?:N|S|E|W|FN|FS|FE|FW|DO)\b", statement[match.end():]):
                     fail(f"special wiring places the via {via} rotated or in an array, which is not read here")
-                x, y = coordinates[-1]
+                x, y, _ = coordinates[-1]
                 for via_layer, vx0, vy0, vx1, vy1 in vias[via]:
                     shapes.append((via_layer, x + vx0, y + vy0, x + vx1, y + vy1))
     if not shapes:
