@@ -180,8 +180,7 @@ joined to M7 by a stack of vias with landing pads on M4 and M6, and the
 rails lie every 0.27 um. A wire along the spine passes about 50 straps, so
 a track that comes within spacing of any pad is not usable. The M6 pads are
 54 nm high, which is above the 33 nm width at which the 72 nm wide-metal
-spacing of M6 applies, so they take most of the M6 tracks, and since the
-stacks are one cut wide (commit eabb438) all of them. The M4 pads are
+spacing of M6 applies, so they take most of the M6 tracks. The M4 pads are
 24 nm high and keep the 24 nm spacing.
 
 The usable tracks are derived in the table below from the track grid and the
@@ -191,19 +190,18 @@ minimum-width wire on it keeps the layer's spacing from the partition
 outlines and from every power-grid shape in the spine. The power grid and
 the track grid are fixed at the floorplan. ``scripts/bus_tracks.py``
 repeats the derivation on every DEF that it reads; the figures below are
-from the routed top of run top_route_10 (one-cut stacks), with those of
-the stock arrays (run top_route_9) in brackets.
+the same with the stock via arrays (run top_route_9) and with the one-cut
+stacks of commit eabb438 (run top_route_10).
 
 =====  ==========  ===============  ===============  ======
 Layer  Pitch (nm)  Tracks in spine  Taken by power   Usable
 =====  ==========  ===============  ===============  ======
 M4     48          1,037            350              687
-M6     64          778              778 (662)        0 (116)
-Total              1,815            1,128 (1,012)    687 (803)
+M6     64          778              662              116
+Total              1,815            1,012            803
 =====  ==========  ===============  ===============  ======
 
-A cut may use at most 60% of the 687 usable tracks, 412 tracks (481 of
-803 with the stock arrays). The plan's
+A cut may use at most 60% of the 803 usable tracks, 481 tracks. The plan's
 spine of 30 um was credited with 820 usable tracks before the power grid was
 counted, and a limit of 492, which the sorter lists below overran. Global
 routing of that floorplan overflowed in the spine, and the spine was widened
@@ -228,9 +226,8 @@ Column 2 west edge (383.62)    288     358    66     24     18     18     772   
 Column 2 east edge (561.60)    288     0      66     0      0      0      354    44%
 =============================  ======  =====  =====  =====  =====  =====  =====  =======
 
-The shares are of the 803 usable tracks of the stock arrays. The two end
-cuts stay within the limit (481 tracks then; 412 of 687 now, where they
-need 42% and 52%), and the six inner cuts exceed it. The track count of the Sundowner-SDF specification, section 7.4,
+The two end cuts stay within the limit of 481 tracks, and the six inner cuts
+exceed it. The track count of the Sundowner-SDF specification, section 7.4,
 leaves out the sorter lists, which carry all four 44-bit entries of every
 sorter to the merger, and at 30 um the six inner cuts needed 86% to 94% of
 the usable tracks.
@@ -238,38 +235,39 @@ the usable tracks.
 The measured counts are the signal segments of the routed top on each layer
 whose x-range spans the cut inside the spine, read from the routed DEF by
 ``scripts/bus_tracks.py``. A net is assigned to a bus through its chain of
-buffers and inverters. The share counts M4 and M6 against their usable
-tracks (687 in run top_route_10), and M2 is listed beside them. The counts
-below are those of the routed top of run top_route_10, whose rails' stacks
-to M7 are one cut wide.
+buffers and inverters. The share counts M4 and M6 against their 803 usable
+tracks, and M2 is listed beside them. The counts below are those of the
+routed top of run top_route_10.
 
 =============================  =====  =====  =====  ========  =======
 Cut (x in um)                  M2     M4     M6     M4 + M6   Share
 =============================  =====  =====  =====  ========  =======
-Column 0 west edge (4.32)      257    335    81     416       60.6%
-Column 0 east edge (182.30)    341    295    105    400       58.2%
-Channel 0-1 centre (188.14)    289    246    75     321       46.7%
-Column 1 west edge (193.97)    380    305    93     398       57.9%
-Column 1 east edge (371.95)    322    222    75     297       43.2%
-Channel 1-2 centre (377.78)    269    186    55     241       35.1%
-Column 2 west edge (383.62)    338    209    64     273       39.7%
-Column 2 east edge (561.60)    118    249    89     338       49.2%
+Column 0 west edge (4.32)      257    335    81     416       51.8%
+Column 0 east edge (182.30)    341    295    105    400       49.8%
+Channel 0-1 centre (188.14)    289    246    75     321       40.0%
+Column 1 west edge (193.97)    380    305    93     398       49.6%
+Column 1 east edge (371.95)    322    222    75     297       37.0%
+Channel 1-2 centre (377.78)    269    186    55     241       30.0%
+Column 2 west edge (383.62)    338    209    64     273       34.0%
+Column 2 east edge (561.60)    118    249    89     338       42.1%
 =============================  =====  =====  =====  ========  =======
 
-One cut is over the limit in run top_route_10: column 0's west edge, 4 um
-inside the west end where the tower bus enters the spine, uses 416 of the
-687 usable tracks, 60.6% against 60%; the others use 35.1% to 58.2%. The
-wires did not grow: that cut carries 416 against 444 in run top_route_9,
-where it used 55.3% of 803. The usable tracks fell. With the rails' stacks
-to M7 one cut wide (commit eabb438), the script finds every one of the
-778 M6 tracks within spacing of a power-grid pad (662 with the stock
-arrays), so M6 counts no usable track and the spine 687 (M4 alone, as
-before). Both grids have 54 nm high M6 pads on the V5 vias, which keep the
-72 nm wide-metal spacing; which shapes left the 116 tracks free before
-was not traced. The router still carries 55 to 105 segments a cut on M6
-and 118 to 380 on M2 between the rails, which the plan left out. The
-script assigns most of the sorter-list wires to its class "other",
-because their chains pass the merger's logic.
+Every cut stays within the limit: 30.0% to 51.8%, the most at column 0's
+west edge, 4 um inside the west end where the tower bus enters the spine
+(55.3% in run top_route_9). The router carries 118 to 380 long segments a
+cut on M2 between the rails, which the plan left out. On M6 it uses up to
+105 tracks of the 116 counted as usable. The script assigns most of the
+sorter-list wires to its class "other", because their chains pass the
+merger's logic.
+
+The script first stopped on run top_route_10's DEF, since the one-cut
+stacks name the technology LEF's fixed vias (VIA45 and the like), and
+then read all 778 M6 tracks as taken: it extended each special wire by
+half its width at both ends, and the grid's M6 patches between the
+rails' V5 and V6 pads, which run 54 nm upright with the one-cut stacks
+(0.53 um across with the stock arrays), stood 108 nm high. Special wiring
+ends flush with its points in DEF; read so, the count is 662 again, and
+the same on run top_route_8's DEF with and without the change.
 
 4.2 Over the north row
 ----------------------

@@ -152,9 +152,9 @@ mutants                                25 of 30 (18 of 20 in control),
 faults                                 9 of 10 faults fail their
                                        checks as they should; the
                                        track-count fault errored,
-                                       since the track count fails on
-                                       the clean design (pending row
-                                       added after the run)
+                                       since the track count failed
+                                       on the clean design (a fault of
+                                       the count script, below)
 =====================================  ==============================
 
 ``ir`` read 1.56% (VDD) and 1.57% (VSS), as in run top_route_9 and in
@@ -169,11 +169,18 @@ result station 1 into sorter 1 (-0.8 ps) and inside partitions 2 and 5
 (-0.5 and -1.2 ps). The bus-track script (``make bus-tracks``) failed
 first on this run's DEF, since the one-cut stacks name the technology
 LEF's fixed vias (VIA45 and the like), which it read only from the DEF's
-own VIAS section; commit 42ca107 reads them. It then finds one cut over
-the limit: column 0's west edge uses 416 of the 687 usable tracks, 60.6%
-against 60% (444 of 803, 55.3%, in run top_route_9). All 778 M6 tracks
-of the spine now lie within spacing of a power-grid pad in its count
-(662 with the stock arrays); what left 116 free before was not traced.
+own VIAS section; commit 42ca107 reads them. It then found every one of
+the spine's 778 M6 tracks taken by the power grid and column 0's west
+edge at 60.6% of the 687 tracks left, over the limit. The cause was the
+script: it extended special wiring by half its width at both ends, which
+DEF does not, and the grid's M6 patches between the rails' V5 and V6
+pads, 0.53 um across with the stock arrays, now run 54 nm upright and
+so stood 108 nm high. With the wiring read flush (commit 7ddfe0e),
+the count is 662 taken and 803 usable as before, the same on run
+top_route_8's DEF, and every cut is within the limit: 30.0 to 51.8%, the
+most at column 0's west edge (55.3% in run top_route_9).
+``signoff run --only faults`` on this run's database after the fix had
+all 10 faults fail their checks as they should.
 The scan shift simulation passes on all eight chains (6 x 6,719, 4,631
 and 207). The clock report gives the ``clk`` registers 538.7 / 577.7 /
 634.9 ps (min / mean / max, slow), skew 96.2 ps; the partitions'
@@ -187,12 +194,12 @@ After the run
 - Open from this run: hold at FF at 4 endpoints (the routed ECO's hold
   repair ran before its new routes, with a 5 ps margin); the router's
   19 violations at one VSS strap beside result station 5; the slew at
-  the stream stations' inputs; the clock slew at one pin; the bus plan's
-  track count at column 0's west edge; flat timing's hold at the fast
-  corner.
+  the stream stations' inputs; the clock slew at one pin; flat timing's
+  hold at the fast corner.
 - A hold repair on the routed final database with only the changed nets
   routed again was tried outside the flow on a copy of this run's final
-  database; ``repair_timing -hold`` stopped at once with EST-0104
+  database; the first repair command (``repair_timing -hold``, and
+  ``repair_design`` when put before it) stopped at once with EST-0104
   (inconsistent parasitics state) after the extracted parasitics were
   read. Not taken further.
 - Comments in the power grid's script (``pdn.tcl``) still say that the

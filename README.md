@@ -39,10 +39,10 @@ measured it; `runs/runs.rst` lists the runs and their records.
 | Partition sign-off at its own level | SIGNOFF PASS | SIGNOFF PASS, 28 checks | part_route_2 |
 | Trigger clock, partition (slow / fast corner, 5% OCV, 30 ps) | 1.0 GHz, slack >= 0 | setup +136.8 ps, hold +1.9 ps, both modes, three corners | part_route_2 |
 | Trigger clock, top | 1.0 GHz, slack >= 0 | setup +12.8 ps (SS), met at SS, TT and FF; hold -3.2 ps at FF (4 of 10,475 endpoints in sorters 0, 1 and 4, three of them scan inputs; -9.3 ps in all), +7.3 ps SS, +5.9 ps TT; sign-off, both modes: open (run top_route_9: setup -134.2 ps) | top_route_10 |
-| Top routed, GDS, sign-off run | SIGNOFF PASS | GDS with 19 router violations, all at one VSS strap beside result station 5; whole sign-off run: 22 checks pass; slack (hold at FF), routing, lvs, drc, clocks, electrical and mutants open; faults errored on the track-count fault, since the track count fails without it (row added after the run): open | top_route_10 |
+| Top routed, GDS, sign-off run | SIGNOFF PASS | GDS with 19 router violations, all at one VSS strap beside result station 5; whole sign-off run: 22 checks pass; slack (hold at FF), routing, lvs, drc, clocks, electrical and mutants open; faults errored on the track-count fault, since the track count then failed without it (a fault of the count script, fixed after the run; a run of the faults alone then had all 10 fail as they should): open | top_route_10 |
 | Flat timing, both levels | slack >= 0 | setup +11.6 ps (slow), hold +7.1 ps (slow) and -2.3 ps (fast, 15 endpoints: event counters' clear into sorter 4 -2.3 ps, tower bus input stage -2.0 ps, result station 1 to sorter 1 -0.8 ps, inside partitions 2 and 5 -0.5 and -1.2 ps): open (run top_route_9: setup -135.5 ps, hold -11.9 ps) | top_route_10 |
 | Static IR drop, top | 2% (sign-off) | 1.56% (VDD), 1.57% (VSS) | top_route_10 |
-| Spine tracks, bus plan | <= 60% of usable | 35.1 to 60.6% of 687: column 0's west edge over by 0.6 points (416 tracks, 444 in run top_route_9), since the one-cut stacks leave no M6 track usable in the bus plan's count (803 before): open | top_route_10 |
+| Spine tracks, bus plan | <= 60% of usable | 30.0 to 51.8% of 803, every cut within (55.3% at column 0's west edge in run top_route_9) | top_route_10 |
 | Event interval, sustained workload | <= 25 cycles | 25.00 | bench `workload` |
 | End cycle to last candidate word | <= 200 cycles | 176; 196 for six windows starting in one cycle | bench, all runs |
 | Last cell to last candidate word | <= 200 (requirements) | 311: not met, by design (see specification section 5.2) | bench `workload` |
@@ -142,9 +142,8 @@ structure, design, crossings, grid, equiv, macros, parasitics, corners,
 coverage, gatesim, bench, power, ir (1.56% and 1.57%), rtl, exceptions,
 constrained, sdc, levels and goals pass; setup is met at every corner in
 both modes (+12.8 ps at SS), and hold everywhere but at 4 endpoints at
-FF. Nine of the ten faults of the top fail their checks as they should;
-the tenth, the track-count fault, cannot while the track count fails
-without it (below). Its scan chains shift in simulation through the
+FF. Every fault of the top fails its check as it should (a run of the
+faults alone after the track script's fix). Its scan chains shift in simulation through the
 partitions, and flat timing of both levels meets setup at both corners.
 
 Open, each listed in `signoff/pending`, a run record or below with its
@@ -225,17 +224,14 @@ figure:
   holds 112 `HAxp5` half
   adders from the platform's adder mapping in synthesis, which the
   don't-use list does not reach.
-- The bus plan's track count fails at one cut in run top_route_10:
-  column 0's west edge uses 416 of 687 usable tracks, 60.6% against 60%
-  (the other cuts 35.1 to 58.2%). The cut carries fewer wires than in run
-  top_route_9 (444), but with the one-cut rail stacks the count finds all
-  778 M6 tracks of the spine within spacing of a power-grid pad (662 with
-  the stock arrays), so only M4's 687 count as usable (803 before); what
-  left 116 M6 tracks free before was not traced. The planned counts for
-  the six inner cuts (706 and 772 wires) exceed the limit too. The router
-  carries 55 to 105 segments a cut on M6 and 118 to 380 on M2 between the
-  rails, which the count does not credit. The track script assigns most
-  sorter-list wires to its "other" class.
+- The power grid's via stacks from the rails to every M7 strap take 662
+  of the spine's 778 M6 tracks, with the stock arrays and with the
+  one-cut stacks alike, so the bus plan's planned counts for the six
+  inner cuts (706 and 772 wires) exceed the limit of 481. The routed top
+  uses 30.0 to 51.8% of the usable tracks, with a further 118 to 380
+  segments a cut on M2 (run top_route_10; 32.3 to 55.3% in run
+  top_route_9). The track script assigns most sorter-list wires to its
+  "other" class.
 - The top's mutant bar: 25 of 30 against 26, and 18 of 20 in control
   logic (`signoff/pending`). The equivalence proof leaves all five
   survivors undecided within its limit. None of them can change a port
@@ -288,8 +284,12 @@ figure:
   faults fail as they should, with the track-count fault erroring. In
   run top_route_9's whole sign-off run, where the track check passes,
   all 10 failed as they should. In run top_route_10's, 9 of 10 did, and
-  the track-count fault errored again, since the track check fails
-  without it (one cut at 60.6%); `signoff/pending` lists it.
+  the track-count fault errored, since the track script then failed
+  without it: it read the grid's upright M6 patches of the one-cut
+  stacks 108 nm high instead of 54 (it extended special wiring by half
+  its width at the ends, which DEF does not), found no usable M6 track
+  and one cut at 60.6%. With that fixed (commit 7ddfe0e), `signoff run
+  --only faults` on the same database had all 10 fail as they should.
 - Weaknesses seen: the top's stitch script repeats the partition's
   chain-building loop; the scan swap finds synchronizers by instance name;
   a scan that starts up to three cycles early is not caught by the bench;
