@@ -213,16 +213,11 @@ def read_tech_vias(path):
     return vias
 
 
-def via_metals(tech_lef, def_vias, order):
+def via_metals(vias, order):
     """The two routing layers of every via that a net's path may name, from
-    the technology LEF's VIA definitions and the DEF's VIAS section."""
+    the technology LEF's fixed vias and the DEF's VIAS section."""
     metals = {}
-    for match in re.finditer(r"^VIA\s+(\S+)[^\n]*$(.*?)^END\s+\1\s*$", read_text(tech_lef), re.M | re.S):
-        name, body = match.groups()
-        layers = [layer for layer in re.findall(r"^\s*LAYER\s+(\S+)\s*;", body, re.M) if layer in order]
-        if len(set(layers)) == 2:
-            metals[name] = tuple(sorted(set(layers), key=order.index))
-    for name, rectangles in def_vias.items():
+    for name, rectangles in vias.items():
         layers = {layer for layer, *_ in rectangles if layer in order}
         if len(layers) == 2:
             metals[name] = tuple(sorted(layers, key=order.index))
@@ -468,8 +463,8 @@ def main():
     # within spacing of a power-grid shape on the same layer anywhere in
     # the band, because the tower bus and the streams run its full length.
     tracks = read_tracks(def_text, dbu)
-    def_vias = read_vias(def_text, dbu)
-    shapes = power_shapes(def_text, dbu, {**read_tech_vias(options.tech_lef), **def_vias})
+    vias = {**read_tech_vias(options.tech_lef), **read_vias(def_text, dbu)}
+    shapes = power_shapes(def_text, dbu, vias)
     spine_layers_used = [layer for layer in top_layers
                          if layer not in LOCAL_LAYERS and technology[layer].direction == "HORIZONTAL"]
     north_layers_used = [layer for layer in top_layers
@@ -533,7 +528,7 @@ def main():
     spine_layers = defaultdict(int)
     over_north = defaultdict(int)
     routed_nets = 0
-    nets = list(parse_nets(body, dbu, via_metals(options.tech_lef, def_vias, order)))
+    nets = list(parse_nets(body, dbu, via_metals(vias, order)))
     buses = chains(nets, masters)
     for name, connections, segments in nets:
         if not segments:
