@@ -39,3 +39,10 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeregfile_128x64 = 2.0                      # per macro, an estimate from integration
 
+# ----------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------
+[[goal]]
+figure          = "die_area_um2"              # 177.984 x 91.26 um, 53% at the first floorplan
+min             = 16200
+max             = 16250

@@ -99,3 +99,10 @@ min             = 2
 figure          = "bench_max_tower_latency"
 max             = 2
 
+# ----------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------
+[[goal]]
+figure          = "die_area_um2"              # 565.92 x 241.11 um
+min             = 136000
+max             = 136500
