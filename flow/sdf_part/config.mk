@@ -85,7 +85,10 @@ export POST_DETAIL_PLACE_TCL  = $(PART_SCRIPTS)/post_detail_place.tcl
 # ----------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired to 16 ps. Run part_route_2 repaired to 10 ps and ended
+# at +1.9 ps at its own FF sign-off, and flat timing read its copies up to
+# 3.1 ps worse again (up to 6 ps is usual at this size).
+export HOLD_SLACK_MARGIN      = 16
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER      = BUFx12_ASAP7_75t_L
