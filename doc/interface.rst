@@ -228,7 +228,9 @@ fields.
 A partition sends one record per seed slot for every accepted window, 16
 records in slot order 0 to 15. They leave in four groups of four consecutive
 cycles, one group for each scan round (slots 0 to 3, 4 to 7, 8 to 11 and 12 to
-15), at fixed offsets from the window's end. The record is packed as below.
+15), at fixed offsets from the window's end. The record carries no slot
+number, since the record in cycle i of group r belongs to slot 4r + i. The
+record is packed as below.
 
 .. list-table::
    :header-rows: 1
@@ -237,37 +239,29 @@ cycles, one group for each scan round (slots 0 to 3, 4 to 7, 8 to 11 and 12 to
    * - Bits
      - Field
      - Meaning
-   * - [47:44]
-     - ``slot``
-     - seed slot, 0 to 15
-   * - [43]
-     - ``seeded``
-     - a seed was loaded into this slot in this window
-   * - [42]
-     - ``found``
-     - a start layer was found (section 5.3)
-   * - [41]
-     - ``qualifying``
-     - ``found`` and cluster energy at least the event's ``T_CAND``
+   * - [47:41]
+     - ``hits``
+     - cells in the time window, saturated at 127 (section 5.3); 0 when not
+       found
    * - [40]
      - ``truncated``
      - an update of this window was dropped by a full queue (same in all 16
        records of the window)
    * - [39:31]
      - ``depth``
-     - start depth in layers, unsigned 5.4 fixed point; 0 when not ``found``
+     - start depth in layers, unsigned 5.4 fixed point; 0 when not found
    * - [30:19]
      - ``time``
-     - energy-weighted time, unsigned 8.4 fixed point; 0 when not ``found``
+     - energy-weighted time, unsigned 8.4 fixed point; 0 when not found
    * - [18]
-     - reserved
-     - zero
+     - ``qualifying``
+     - found and cluster energy at least the event's ``T_CAND``
    * - [17:0]
      - ``energy``
      - cluster energy over all 32 layers, saturated at 262,143
 
-A slot without a seed has ``seeded``, ``found`` and ``qualifying`` low and
-zero in ``depth``, ``time`` and ``energy``.
+A slot without a seed has ``qualifying`` low and zero in ``hits``,
+``depth``, ``time`` and ``energy``.
 
 4.4 Candidate word
 ------------------
@@ -309,9 +303,12 @@ fourth. The word is packed as below.
    * - [25:8]
      - ``energy``
      - as in the record
-   * - [7:0]
+   * - [7]
      - reserved
      - zero
+   * - [6:0]
+     - ``hits``
+     - as in the record
 
 Where fewer than four clusters qualify, the remaining words have ``valid`` low
 and carry only ``stream`` and ``tag``. All other fields are zero.
@@ -419,9 +416,12 @@ each later update that finds it full is dropped as above.
 
 After the window's end the profile of each seed slot k is read from layer 0 to
 31. With ``E(L)`` the energy sum of layer ``L`` and ``C(L)`` the cumulative
-energy of layers 0 to ``L`` (``C(-1) = 0``), the record fields are computed
-as below, with ``T_START`` and ``T_CAND`` taken from the configuration that
-the window sampled at its start.
+energy of layers 0 to ``L`` (``C(-1) = 0``), the cluster is found when some
+layer has ``C(L) > T_START``, and its start layer ``L*`` is the first such
+layer. The time window is layers ``L*`` to ``min(L* + 3, 31)``, fewer than
+four layers when ``L*`` is above 28. The record fields are computed as below,
+with ``T_START`` and ``T_CAND`` taken from the configuration that the window
+sampled at its start.
 
 .. list-table::
    :header-rows: 1
@@ -429,23 +429,26 @@ the window sampled at its start.
 
    * - Field
      - Definition
-   * - ``found``
-     - Some layer has ``C(L) > T_START``. ``L*`` is the first such layer.
    * - ``depth``
      - ``L* + F / 16``, with ``F = floor(16 * (T_START - C(L*-1)) / E(L*))``,
        0 to 15.
    * - ``time``
      - ``min(floor(512 * ET4 / E4), 4095) / 16``, where ``E4`` and ``ET4``
-       are the sums of ``esum`` and ``et`` over layers ``L*`` to
-       ``min(L* + 3, 31)``. The quotient saturates at 255.9375 so that the
-       latest showers are never reported as early ones.
+       are the sums of ``esum`` and ``et`` over the time window. The
+       quotient saturates at 255.9375 so that the latest showers are never
+       reported as early ones.
+   * - ``hits``
+     - ``min(H4, 127)``, where ``H4`` is the sum of ``count`` over the time
+       window. Two cells merged into one update count as two (section 5.2).
+       Cells of zero energy are counted too, although they add nothing to
+       ``time``.
    * - ``energy``
      - ``min(C(31), 262143)``.
    * - ``qualifying``
-     - ``found`` and ``C(31) >= T_CAND``.
+     - Found and ``C(31) >= T_CAND``.
 
-Both divisors are nonzero whenever ``found`` is high. A slot without a seed
-and a seeded slot that no cell joined give a record with zero fields.
+Both divisors are nonzero whenever the cluster is found. A slot without a
+seed and a seeded slot that no cell joined give a record with zero fields.
 
 5.4 Latency and throughput
 --------------------------

@@ -147,7 +147,8 @@ Bank slices (x4)         Two macros, one per buffer, at address
                          and clear port.
 Profile scanners (x4)    Scanner s reads clusters s, s+4, s+8 and s+12, one
                          layer per cycle, and finds the start layer, the
-                         fraction numerator and the four-layer sums.
+                         fraction numerator and the four-layer sums of
+                         energy, energy-time and hit count.
 Divider                  One pipelined divider for the four scanners, one
                          quotient per cycle, fed by a queue that carries
                          each cluster's latched fields.
@@ -237,9 +238,14 @@ With ``C(L)`` the cumulative energy, the start layer ``L*`` is the first with
 its sum ``E4`` contains ``E(L*)``. The formulas are in the interface
 specification, section 5.3.
 
+The hit count is summed over the same layers as ``E4`` and ``ET4``. Like the
+profile word's count it needs 9 bits, because a window holds at most 300
+cells, and it is saturated to the record's 7 bits when the cluster's scan
+ends.
+
 Each found cluster needs two divisions, the start fraction and the time. At
-the end of each cluster's scan the scanner latches its found and qualifying
-flags, the fraction numerator, the four-layer sums, the energy and the
+the end of each cluster's scan the scanner latches its qualifying flag, start
+layer, fraction numerator, four-layer sums, hit count, energy and the
 window's truncation flag, and these travel with the divisions through the
 divider queue to the emitter. The reason is that an event's configuration
 copy belongs to its buffer and is replaced when the event two later on the
@@ -248,7 +254,10 @@ divisions complete at end + 168 (both counted at the partition, section
 5.3).
 
 The emitter sends the 16 records in four groups of four consecutive cycles,
-one group per round, at fixed offsets from the end cycle.
+one group per round, at fixed offsets from the end cycle. No found flag
+travels with the divisions. A found cluster has a nonzero ``E(L*)``, so at
+least one cell lies in its time window, and the emitter takes a nonzero hit
+count as found when it zeroes the depth and time of the other records.
 
 4. Top
 ======
@@ -290,6 +299,12 @@ partition drops is not waited for. An entry lives from the acceptance pulse
 start + 330). Windows on one stream start at least 150 cycles apart, so at
 most three events of one stream are in flight, and the queue needs 18
 entries. At full rate 14 are used.
+
+Records carry no slot number. Each sorter counts the records it receives
+since reset, modulo 16, and uses the count as the slot, because every
+accepted window gives exactly 16 records in slot order. The count is reset
+with the merger, which leaves reset after the partitions, so a record group
+cut short by a trigger reset does not shift it.
 
 A sorter holds one event at a time. The first record group of an event
 leaves at least 57 cycles after its end (3 + 20 + 32 + 2), and the next event
@@ -583,8 +598,9 @@ the M7 straps take 1,012 of them, most of M6, which leaves 803 usable (bus
 plan, section 4.1). A cut of the spine may use at most 60% of them, 481
 tracks. At the worst cut the tower bus, candidate bus and configuration bus
 need 288 + 66 + 24 = 378 tracks, the status pulses of all six partitions 18
-more, and the lists of the sorters beyond the merger 358 (179 wires each), so
-772 with an allowance for reset, scan and clock trunks, 96% of the usable
+more, and the lists of the sorters beyond the merger 414 (207 wires each,
+four 51-bit entries with the valid, truncation and ``consume`` wires), so 828
+with an allowance for reset, scan and clock trunks, 103% of the usable
 tracks. This exceeds the limit and is open: the grid's via stacks in the
 spine must be thinned, or the lists carried differently. The record buses
 run from each partition to its station and sorter beside it and cross no

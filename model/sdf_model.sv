@@ -27,6 +27,7 @@ package sdf_model_pkg;
 
   localparam int ENERGY_MAX   = 262143;
   localparam int TIME_Q_MAX   = 4095;
+  localparam int HITS_MAX     = 127;
   localparam int LAST_OFFSET  = WINDOW_CYCLES - 1;
 
   function automatic sdf_config_t sdf_reset_config();
@@ -200,6 +201,7 @@ package sdf_model_pkg;
     longint e4;
     longint et4;
     longint quotient;
+    int     h4;
     int     start_layer;
     int     fraction;
     int     depth;
@@ -224,6 +226,7 @@ package sdf_model_pkg;
 
     depth  = 0;
     time_q = 0;
+    h4     = 0;
     if (found) begin
       fraction = int'((16 * (longint'(cfg.t_start) - below)) / profile.esum[slot][start_layer]);
       depth    = start_layer * 16 + fraction;
@@ -232,6 +235,7 @@ package sdf_model_pkg;
       for (int l = start_layer; l <= start_layer + 3 && l < LAYERS; l++) begin
         e4  += profile.esum[slot][l];
         et4 += profile.et[slot][l];
+        h4  += profile.count[slot][l];
       end
       quotient = (512 * et4) / e4;
       time_q   = (quotient > TIME_Q_MAX) ? TIME_Q_MAX : int'(quotient);
@@ -240,14 +244,17 @@ package sdf_model_pkg;
     energy     = (cumulative > ENERGY_MAX) ? ENERGY_MAX : cumulative;
     qualifying = found && (cumulative >= longint'(cfg.t_cand));
 
+    if (!seeded)
+      h4 = 0;
+    else if (h4 > HITS_MAX)
+      h4 = HITS_MAX;
+
     record          = '0;
-    record[47:44]   = slot[3:0];
-    record[43]      = seeded;
-    record[42]      = found;
-    record[41]      = qualifying;
+    record[47:41]   = h4[6:0];
     record[40]      = truncated;
     record[39:31]   = depth[8:0];
     record[30:19]   = time_q[11:0];
+    record[18]      = qualifying;
     record[17:0]    = energy[17:0];
     return record;
   endfunction
@@ -255,19 +262,21 @@ package sdf_model_pkg;
   // ----------------------------------------------------------------------
   // Candidate ranking and packing
   // ----------------------------------------------------------------------
-  function automatic logic [CAND_BITS-1:0] sdf_cand_word(logic [RECORD_BITS-1:0] record, int stream,
-                                                         int tag);
+  // Records carry no slot, so the caller gives it
+  function automatic logic [CAND_BITS-1:0] sdf_cand_word(logic [RECORD_BITS-1:0] record, int slot,
+                                                         int stream, int tag);
     logic [CAND_BITS-1:0] word;
     word         = '0;
     word[62:60]  = stream[2:0];
     word[59:52]  = tag[7:0];
-    if (record[41]) begin
+    if (record[18]) begin
       word[63]    = 1'b1;
-      word[51:48] = record[47:44];
+      word[51:48] = slot[3:0];
       word[47]    = record[40];
       word[46:38] = record[39:31];
       word[37:26] = record[30:19];
       word[25:8]  = record[17:0];
+      word[6:0]   = record[47:41];
     end
     return word;
   endfunction
@@ -282,7 +291,7 @@ package sdf_model_pkg;
 
     count = 0;
     for (int k = 0; k < CLUSTERS; k++) begin
-      if (record[k][41]) begin
+      if (record[k][18]) begin
         moving = k;
         j      = count;
         while (j > 0 && record[order[j-1]][39:31] < record[moving][39:31]) begin
@@ -296,9 +305,9 @@ package sdf_model_pkg;
 
     for (int w = 0; w < 4; w++) begin
       if (w < count)
-        cand[w] = sdf_cand_word(record[order[w]], stream, 0);
+        cand[w] = sdf_cand_word(record[order[w]], order[w], stream, 0);
       else
-        cand[w] = sdf_cand_word('0, stream, 0);
+        cand[w] = sdf_cand_word('0, 0, stream, 0);
     end
   endfunction
 

@@ -78,7 +78,7 @@ module sdf_cand_merger
   logic                 truncated;
   logic [CAND_BITS-1:0] word;
 
-  localparam int LIST_ENTRY_BITS = 1 + 4 + DEPTH_BITS + TIME_Q_BITS + CAND_ENERGY_BITS;
+  localparam int LIST_ENTRY_BITS = 1 + 4 + DEPTH_BITS + TIME_Q_BITS + CAND_ENERGY_BITS + HITS_BITS;
 
   logic [STREAMS*CAND_KEEP*LIST_ENTRY_BITS-1:0] list_flat;
   logic [4:0]                              entry_index;
@@ -89,7 +89,7 @@ module sdf_cand_merger
 
   assign truncated = entry.valid && list_truncated[select_partition];
   assign word      = {entry.valid, select_partition, tag, entry.slot, truncated,
-                      entry.depth, entry.time_q, entry.energy, 8'd0};
+                      entry.depth, entry.time_q, entry.energy, 1'b0, entry.hits};
 
   // ----------------------------------------------------------------------
   // Word register and output register

@@ -36,8 +36,7 @@ module sdf_emitter
   // Record fields
   // ----------------------------------------------------------------------
   logic                        is_record;
-  logic [3:0]                  slot;
-  logic                        seeded;
+  logic [HITS_BITS-1:0]        hits;
   logic                        found;
   logic                        qualifying;
   logic                        truncated;
@@ -46,8 +45,12 @@ module sdf_emitter
   logic [DEPTH_BITS-1:0]       depth;
   logic [TIME_Q_BITS-1:0]      shower_time;
 
-  assign {is_record, slot, seeded, found, qualifying, truncated, start_layer, energy} = tag;
+  assign {is_record, hits, qualifying, truncated, start_layer, energy} = tag;
 
+  // No found flag is carried. A found cluster has a cell in its start
+  // layer, so its hit count is nonzero, and the scanner sends zero hits
+  // for every other slot.
+  assign found       = hits != '0;
   assign depth       = found ? {start_layer, fraction_delay[3]} : '0;
   assign shower_time = found ? quotient : '0;
 
@@ -60,7 +63,7 @@ module sdf_emitter
       res_data  <= '0;
     end else if (quotient_valid & is_record) begin
       res_valid <= 1'b1;
-      res_data  <= {slot, seeded, found, qualifying, truncated, depth, shower_time, 1'b0, energy};
+      res_data  <= {hits, truncated, depth, shower_time, qualifying, energy};
     end else begin
       res_valid <= 1'b0;
       res_data  <= '0;

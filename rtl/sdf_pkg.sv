@@ -69,14 +69,15 @@ package sdf_pkg;
   localparam int DEPTH_BITS     = 9;
   localparam int TIME_Q_BITS    = 12;
   localparam int CAND_ENERGY_BITS = 18;
+  localparam int HITS_BITS      = 7;
   localparam int CAND_BITS      = 64;
 
   // ----------------------------------------------------------------------
   // Profile scan
   // ----------------------------------------------------------------------
-  // Record fields that travel with a time division: slot, seeded, found,
-  // qualifying, truncated, start layer and energy
-  localparam int CARRY_BITS        = 31;
+  // Record fields that travel with a time division: hits, qualifying,
+  // truncated, start layer and energy
+  localparam int CARRY_BITS        = 32;
   // Records of scan round r leave on four consecutive cycles from
   // RECORD_DELAY + r * SCAN_ROUND_CYCLES cycles after the hand-off pulse
   localparam int RECORD_DELAY      = 66;
@@ -85,15 +86,13 @@ package sdf_pkg;
   // ----------------------------------------------------------------------
   // Record and candidate list entry
   // ----------------------------------------------------------------------
+  // Result record, 16 per window in slot order
   typedef struct packed {
-    logic [3:0]                  slot;
-    logic                        seeded;
-    logic                        found;
-    logic                        qualifying;
+    logic [HITS_BITS-1:0]        hits;
     logic                        truncated;
     logic [DEPTH_BITS-1:0]       depth;
     logic [TIME_Q_BITS-1:0]      time_q;
-    logic                        reserved;
+    logic                        qualifying;
     logic [CAND_ENERGY_BITS-1:0] energy;
   } result_record_t;
 
@@ -103,6 +102,7 @@ package sdf_pkg;
     logic [DEPTH_BITS-1:0]       depth;
     logic [TIME_Q_BITS-1:0]      time_q;
     logic [CAND_ENERGY_BITS-1:0] energy;
+    logic [HITS_BITS-1:0]        hits;
   } cand_entry_t;
 
   localparam int CAND_KEEP         = 4;

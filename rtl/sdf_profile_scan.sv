@@ -221,6 +221,7 @@ module sdf_profile_scan
       .in_valid           (data_valid),
       .in_layer           (data_index[4:0]),
       .in_round           (data_index[6:5]),
+      .in_count           (word[COUNT_BITS-1:0]),
       .in_esum            (word[COUNT_BITS +: ESUM_BITS]),
       .in_et              (word[COUNT_BITS+ESUM_BITS +: ET_BITS]),
       .t_start            (active_t_start),

@@ -15,6 +15,7 @@ module sdf_scanner
   input  logic                      in_valid,
   input  logic [4:0]                in_layer,
   input  logic [1:0]                in_round,
+  input  logic [COUNT_BITS-1:0]     in_count,
   input  logic [ESUM_BITS-1:0]      in_esum,
   input  logic [ET_BITS-1:0]        in_et,
 
@@ -38,13 +39,14 @@ module sdf_scanner
   // ----------------------------------------------------------------------
   // Capture
   // ----------------------------------------------------------------------
-  logic                 take_valid;
-  logic                 take_first;
-  logic                 take_last;
-  logic [4:0]           take_layer;
-  logic [1:0]           take_round;
-  logic [ESUM_BITS-1:0] take_esum;
-  logic [ET_BITS-1:0]   take_et;
+  logic                  take_valid;
+  logic                  take_first;
+  logic                  take_last;
+  logic [4:0]            take_layer;
+  logic [1:0]            take_round;
+  logic [COUNT_BITS-1:0] take_count;
+  logic [ESUM_BITS-1:0]  take_esum;
+  logic [ET_BITS-1:0]    take_et;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -53,6 +55,7 @@ module sdf_scanner
       take_last  <= 1'b0;
       take_layer <= '0;
       take_round <= '0;
+      take_count <= '0;
       take_esum  <= '0;
       take_et    <= '0;
     end else begin
@@ -61,6 +64,7 @@ module sdf_scanner
       take_last  <= in_layer == LAST_LAYER;
       take_layer <= in_layer;
       take_round <= in_round;
+      take_count <= in_count;
       take_esum  <= in_esum;
       take_et    <= in_et;
     end
@@ -75,11 +79,12 @@ module sdf_scanner
   // is reloaded with T_START after layer 31 and while idle, so that no
   // select sits in front of the subtract.
   // A window holds at most 300 cells of 14-bit energy, so C(L) and the
-  // window sums below stay within the profile word's 23 and 26 bits.
+  // window sums below stay within the profile word's 9, 23 and 26 bits.
   logic                      sum_valid;
   logic                      sum_first;
   logic [4:0]                sum_layer;
   logic [1:0]                sum_round;
+  logic [COUNT_BITS-1:0]     sum_count;
   logic [ESUM_BITS-1:0]      sum_esum;
   logic [ET_BITS-1:0]        sum_et;
   logic [THRESHOLD_BITS-1:0] sum_margin;
@@ -98,6 +103,7 @@ module sdf_scanner
       sum_first  <= 1'b0;
       sum_layer  <= '0;
       sum_round  <= '0;
+      sum_count  <= '0;
       sum_esum   <= '0;
       sum_et     <= '0;
       sum_margin <= '0;
@@ -109,6 +115,7 @@ module sdf_scanner
       sum_first <= take_first;
       sum_layer <= take_layer;
       sum_round <= take_round;
+      sum_count <= take_count;
       sum_esum  <= take_esum;
       sum_et    <= take_et;
       if (take_valid) begin
@@ -131,6 +138,7 @@ module sdf_scanner
   logic [4:0]                start_layer;
   logic [THRESHOLD_BITS-1:0] start_margin;
   logic [ESUM_BITS-1:0]      start_esum;
+  logic [COUNT_BITS-1:0]     window_count;
   logic [ESUM_BITS-1:0]      window_esum;
   logic [ET_BITS-1:0]        window_et;
   logic [1:0]                window_left;
@@ -150,6 +158,7 @@ module sdf_scanner
       start_layer  <= '0;
       start_margin <= '0;
       start_esum   <= '0;
+      window_count <= '0;
       window_esum  <= '0;
       window_et    <= '0;
       window_left  <= '0;
@@ -159,10 +168,12 @@ module sdf_scanner
         start_layer  <= sum_layer;
         start_margin <= sum_margin;
         start_esum   <= sum_esum;
+        window_count <= sum_count;
         window_esum  <= sum_esum;
         window_et    <= sum_et;
         window_left  <= 2'd3;
       end else if (left_before != 2'd0) begin
+        window_count <= window_count + sum_count;
         window_esum  <= window_esum + sum_esum;
         window_et    <= window_et + sum_et;
         window_left  <= left_before - 2'd1;
@@ -171,6 +182,7 @@ module sdf_scanner
         start_layer  <= '0;
         start_margin <= '0;
         start_esum   <= '0;
+        window_count <= '0;
         window_esum  <= '0;
         window_et    <= '0;
         window_left  <= '0;
@@ -203,6 +215,7 @@ module sdf_scanner
   logic                        keep;
   logic                        qualifying;
   logic [CAND_ENERGY_BITS-1:0] energy;
+  logic [HITS_BITS-1:0]        hits;
 
   assign slot        = {end_round, 2'(SCANNER)};
   assign slot_seeded = seeded[slot];
@@ -216,6 +229,16 @@ module sdf_scanner
       energy = '1;
     end else begin
       energy = end_total[CAND_ENERGY_BITS-1:0];
+    end
+  end
+
+  always_comb begin
+    if (!keep) begin
+      hits = '0;
+    end else if (window_count[COUNT_BITS-1:HITS_BITS] != '0) begin
+      hits = '1;
+    end else begin
+      hits = window_count[HITS_BITS-1:0];
     end
   end
 
@@ -250,7 +273,7 @@ module sdf_scanner
       fraction_divisor   <= start_esum;
       time_numerator     <= window_et;
       time_divisor       <= window_esum;
-      carry              <= {slot, slot_seeded, keep, qualifying, truncated, keep ? start_layer : 5'd0, energy};
+      carry              <= {hits, qualifying, truncated, keep ? start_layer : 5'd0, energy};
     end
   end
 

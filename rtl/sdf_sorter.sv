@@ -21,19 +21,23 @@ module sdf_sorter
   // ----------------------------------------------------------------------
   // Record fields
   // ----------------------------------------------------------------------
+  // Records carry no slot. Every accepted window gives 16 records in slot
+  // order, so the count of records since reset, modulo 16, is the slot.
   result_record_t record;
   cand_entry_t    incoming;
+  logic [3:0]     record_slot;
   logic           first_slot;
   logic           last_slot;
 
   assign record            = rec_data;
   assign incoming.valid    = 1'b1;
-  assign incoming.slot     = record.slot;
+  assign incoming.slot     = record_slot;
   assign incoming.depth    = record.depth;
   assign incoming.time_q   = record.time_q;
   assign incoming.energy   = record.energy;
-  assign first_slot        = record.slot == 4'd0;
-  assign last_slot         = record.slot == 4'd15;
+  assign incoming.hits     = record.hits;
+  assign first_slot        = record_slot == 4'd0;
+  assign last_slot         = record_slot == 4'd15;
 
   // ----------------------------------------------------------------------
   // Insertion
@@ -72,8 +76,9 @@ module sdf_sorter
   // ----------------------------------------------------------------------
   // Working list and holding register
   // ----------------------------------------------------------------------
-  // Both lists are loaded only on records, so their clocks are gated. The
-  // gates open during reset so that the synchronous reset takes effect.
+  // Both lists and the slot count change only on records, so their clocks
+  // are gated. The gates open during reset so that the synchronous reset
+  // takes effect.
   logic working_clk;
   logic holding_clk;
   logic hand_off;
@@ -96,9 +101,11 @@ module sdf_sorter
 
   always_ff @(posedge working_clk) begin
     if (!rst_n) begin
-      working <= '0;
+      working     <= '0;
+      record_slot <= '0;
     end else begin
-      working <= inserted;
+      working     <= inserted;
+      record_slot <= record_slot + 4'd1;
     end
   end
 
