@@ -475,6 +475,7 @@ def main():
 
     capacity = []
     spine_usable = 0
+    layer_usable = {}
     def layer_tracks(layer, axis, low, high, margin, band_low, band_high):
         """Tracks of a layer between low and high, and those that the power
         shapes inside the band from band_low to band_high take."""
@@ -496,6 +497,7 @@ def main():
         margin = rules.width / 2 + rules.spacing(float("inf"))
         inside, taken = layer_tracks(layer, "Y", spine_bottom, spine_top, margin, spine_bottom, spine_top)
         spine_usable += inside - taken
+        layer_usable[layer] = inside - taken
         capacity.append(f"spine.{layer}.tracks {inside}")
         capacity.append(f"spine.{layer}.power_grid {taken}")
         capacity.append(f"spine.{layer}.usable {inside - taken}")
@@ -526,6 +528,7 @@ def main():
 
     spine = defaultdict(int)
     spine_layers = defaultdict(int)
+    spine_local_bus = defaultdict(int)
     over_north = defaultdict(int)
     routed_nets = 0
     nets = list(parse_nets(body, dbu, via_metals(vias, order)))
@@ -541,6 +544,8 @@ def main():
                     if min(x0, x1) < x < max(x0, x1):
                         spine[(label, bus)] += 1
                         spine_layers[(label, layer)] += 1
+                        if layer in LOCAL_LAYERS and bus != "other":
+                            spine_local_bus[label] += 1
             if x0 == x1 and min(y0, y1) < (spine_top + north_top) / 2 < max(y0, y1):
                 for column, (left, right) in enumerate(columns):
                     if left <= x0 <= right:
@@ -555,15 +560,20 @@ def main():
     over_limit = 0
     for label, x in cuts:
         key = label.replace(" ", "_").replace("-", "_")
-        # Only the layers whose tracks are counted as usable count against
-        # them. Segments on M2 and M3 are listed by layer but not shared.
+        # A bus wire that crosses on M2 or M3 still needs a long-wire
+        # track, so it counts against the usable tracks too. Local nets of
+        # the spine's own cells on those layers do not.
         total = sum(spine[(label, bus)] for bus in BUSES)
-        counted = sum(spine_layers[(label, layer)] for layer in spine_layers_used)
+        counted = sum(spine_layers[(label, layer)] for layer in spine_layers_used) + spine_local_bus[label]
         share = counted / spine_usable
         for bus in BUSES:
             lines.append(f"spine.{key}.{bus} {spine[(label, bus)]}")
         for layer in sorted({layer for (cut, layer) in spine_layers if cut == label}):
             lines.append(f"spine.{key}.{layer} {spine_layers[(label, layer)]}")
+        for layer in spine_layers_used:
+            lines.append(f"spine.{key}.{layer}.share_pct "
+                         f"{100 * spine_layers[(label, layer)] / layer_usable[layer]:.1f}")
+        lines.append(f"spine.{key}.local_layer_bus {spine_local_bus[label]}")
         lines.append(f"spine.{key}.x_um {x:.3f}")
         lines.append(f"spine.{key}.total {total}")
         lines.append(f"spine.{key}.counted {counted}")
