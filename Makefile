@@ -27,7 +27,7 @@ export FLOW_HOME
 
 all: part-place part-check
 
-.PHONY: signoff part-signoff top-signoff
+.PHONY: signoff part-signoff top-signoff handoff
 
 # ----------------------------------------------------------------------
 # Run-time views
@@ -105,10 +105,14 @@ part-eco-run:
 	$(PART_ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_DB=$(PART_RESULTS)/5_route.odb run
 
+# The commit of the checkout is kept beside the final database for the
+# hand-off manifest.
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/5_route.odb
+	rm -f $(PART_RESULTS)/6_final.commit
 	$(PART_ORFS) clean_finish
 	$(PART_ORFS) do-finish
 	$(PART_ORFS) do-gds
+	(git -C $(PROJECT_ROOT) describe --always --dirty --abbrev=12 2>/dev/null || echo unknown) > $(PART_RESULTS)/6_final.commit
 
 # The -run targets redo one step on what is already built, without
 # looking at dependencies.
@@ -285,21 +289,109 @@ FORCE:
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
-# Both levels from a clean checkout to GDS, the sign-off command on each,
-# and the project's own checks. Each step runs even when one before it
-# failed, unless it needs that one's result, and the target fails if any
-# step failed.
-SIGNOFF_STEPS := part-signoff part-final-checks top-signoff top-final-checks \
-                 flat-timing bus-tracks reset-x
+# Both levels from a clean checkout to GDS, ECOs included, the sign-off
+# command on each and the project's own checks. The partition's flow runs
+# alone on both thread shares. Its sign-off and checks then run on
+# PART_CORES beside the top's flow on TOP_CORES, and the top's sign-off on
+# TOP_CORES beside the checks of both levels' final layouts on PART_CORES.
+# Each step records PASS or FAIL with its log under build/signoff_steps. A
+# step runs even when one before it failed, unless it needs that one's
+# result, and the target fails if any step failed.
+PART_CORES    ?= 3
+TOP_CORES     ?= 11
+FLOW_CORES     = $(shell expr $(PART_CORES) + $(TOP_CORES))
+SIGNOFF_LOG   := $(BUILD)/signoff_steps
+SIGNOFF_STEPS := part-flow part-signoff part-final-checks top-flow bus-tracks top-signoff \
+                 flat-timing top-final-checks top-stream-latency reset-x
+
+# A sign-off step passes on SIGNOFF PASS alone, since OPEN exits with 0 too.
+signoff_verdict = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+    $(BUILD)/signoff/$(1)/report.json
+
+# One line, so that make -n runs the sub-make and shows its plan in the
+# step's log.
+define signoff_step
+	@mkdir -p $(SIGNOFF_LOG); echo "signoff: $(1) started $$(date '+%F %T')"; \
+	if ( $(2) ) > $(SIGNOFF_LOG)/$(1).log 2>&1; then echo PASS > $(SIGNOFF_LOG)/$(1).result; \
+	else echo FAIL > $(SIGNOFF_LOG)/$(1).result; fi; \
+	echo "signoff: $(1) $$(cat $(SIGNOFF_LOG)/$(1).result) $$(date '+%F %T')"
+endef
+
+# Steps whose databases later steps read stop them when they fail.
+define signoff_needed
+	@test "$$(cat $(SIGNOFF_LOG)/$(1).result 2>/dev/null)" = PASS
+endef
 
 signoff:
-	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
+	rm -rf $(SIGNOFF_LOG)
+	-$(MAKE) --no-print-directory -k -j2 $(addprefix signoff-,$(SIGNOFF_STEPS))
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    result=$$(cat $(SIGNOFF_LOG)/$$step.result 2>/dev/null || echo "NOT RUN"); \
+	    echo "signoff: $$result $$step"; \
+	    if [ "$$result" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed or not run"; \
+	test $$failed -eq 0
 
+.PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
+
+# Partition
+signoff-part-flow:
+	$(call signoff_step,part-flow,$(MAKE) --no-print-directory -j1 part-final NUM_CORES=$(FLOW_CORES))
+	$(call signoff_needed,part-flow)
+
+signoff-part-signoff: signoff-part-flow
+	$(call signoff_step,part-signoff,signoff run signoff/sdf_part.toml -j $(PART_CORES) --record \
+	    --out $(BUILD)/signoff/sdf_part && $(call signoff_verdict,sdf_part))
+
+signoff-part-final-checks: signoff-part-signoff
+	$(call signoff_step,part-final-checks,$(MAKE) --no-print-directory -j1 part-final-checks NUM_CORES=$(PART_CORES))
+
+# Top, from views of the partition's final database. The top's sign-off
+# follows the partition's, which its levels check reads, and both record
+# into the same runs/signoff.csv. The bus-track count runs first, so that
+# a failing count, which also makes the track fault of the top's sign-off
+# error, shows before that run.
+signoff-top-flow: signoff-part-flow
+	$(call signoff_step,top-flow,$(MAKE) --no-print-directory -j1 top-final TOP_CORES=$(TOP_CORES))
+	$(call signoff_needed,top-flow)
+
+signoff-bus-tracks: signoff-top-flow
+	$(call signoff_step,bus-tracks,$(MAKE) --no-print-directory -j1 bus-tracks)
+
+signoff-top-signoff: signoff-bus-tracks signoff-part-signoff signoff-part-final-checks
+	$(call signoff_step,top-signoff,signoff run signoff/sdf_top.toml -j $(TOP_CORES) --record \
+	    --out $(BUILD)/signoff/sdf_top && $(call signoff_verdict,sdf_top))
+
+# Checks of both final layouts, one after another beside the top's
+# sign-off
+signoff-flat-timing: signoff-top-flow signoff-part-final-checks
+	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory -j1 flat-timing)
+
+signoff-top-final-checks: signoff-flat-timing
+	$(call signoff_step,top-final-checks,$(MAKE) --no-print-directory -j1 top-final-checks TOP_CORES=$(PART_CORES))
+
+signoff-top-stream-latency: signoff-top-final-checks
+	$(call signoff_step,top-stream-latency,$(MAKE) --no-print-directory -j1 top-stream-latency-run)
+
+signoff-reset-x: signoff-top-stream-latency
+	$(call signoff_step,reset-x,$(MAKE) --no-print-directory -j1 reset-x)
+
+# Each level alone, on what is built
 part-signoff: part-final
-	signoff run signoff/sdf_part.toml
+	signoff run signoff/sdf_part.toml -j $(PART_CORES) --record --out $(BUILD)/signoff/sdf_part
 
 top-signoff: part-final top-final
-	signoff run signoff/sdf_top.toml
+	signoff run signoff/sdf_top.toml -j $(TOP_CORES) --record --out $(BUILD)/signoff/sdf_top
+
+# ----------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------
+# Views of both levels from the signed-off databases into build/handoff,
+# with a manifest. No flow stage runs, and a missing input stops it.
+handoff:
+	tclsh scripts/handoff.tcl $(BUILD)/handoff --cores $(NUM_CORES)
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -362,7 +454,7 @@ ci-part-early: ci-part-flow
 CI_TOP_WORK := $(CI_OUT)/sdf_top
 ci-top-early:
 	$(call ci_step,top-early,test -f signoff/sdf_top.toml && \
-	    $(MAKE) --no-print-directory top-synth TOP_WORK=$(CI_TOP_WORK) TOP_PART_VIEWS=$(CI_TOP_WORK)/estimate && \
+	    $(MAKE) --no-print-directory top-synth TOP_WORK=$(CI_TOP_WORK) TOP_PART_VIEWS=$(CI_TOP_WORK)/estimate TOP_CORES=3 && \
 	    signoff run signoff/sdf_top.toml --early $(CI_TOP_WORK)/results/asap7/sdf_top/base/1_2_yosys.v \
 	    --out $(CI_OUT)/signoff-top-early)
 

@@ -8,18 +8,20 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/sdf_top/base
 TOP_STAMPS  := $(TOP_WORK)/stamps
 TOP_CORES   ?= 3
 
-# Partition views come from the partition's routed database once it
-# exists, so that they carry its clock insertion delay, and from its
-# placed database before that. The estimate stands in only while neither
-# exists.
+# The partition's views are written from its final database, so that they
+# carry its clock insertion delay. The name is fixed rather than found when
+# make reads this file, because in a clean build the database appears only
+# once the partition's flow has run. An early top can be started from the
+# placed partition (TOP_PART_DB=.../3_place.odb), and CI's top reads the
+# estimate through TOP_PART_VIEWS.
 TOP_PART_RESULTS := $(CURDIR)/build/sdf_part/results/asap7/sdf_part/base
-TOP_PART_DB      ?= $(firstword $(wildcard $(TOP_PART_RESULTS)/6_final.odb) $(TOP_PART_RESULTS)/3_place.odb)
+TOP_PART_DB      ?= $(TOP_PART_RESULTS)/6_final.odb
 TOP_PART_SPEF    ?= $(if $(filter 6_final.odb,$(notdir $(TOP_PART_DB))),$(TOP_PART_RESULTS)/6_final.spef)
 TOP_PART_TREE    ?= $(if $(filter 2_% 3_%,$(notdir $(TOP_PART_DB))),0,1)
 TOP_PART_GDS     ?= $(TOP_PART_RESULTS)/6_final.gds
 TOP_VIEWS        := $(TOP_WORK)/part_views
 TOP_ESTIMATE     := $(TOP_WORK)/estimate
-TOP_PART_VIEWS   ?= $(if $(wildcard $(TOP_PART_DB)),$(TOP_VIEWS),$(TOP_ESTIMATE))
+TOP_PART_VIEWS   ?= $(TOP_VIEWS)
 
 # The platform overwrites DONT_USE_CELLS, so the list is given here.
 # DFFHQx4 has no scan twin, and the scan swap needs every flop to have one.
@@ -35,14 +37,15 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
     DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-views top-estimate top-synth top-floorplan top-place top-cts top-grt top-route top-final \
-        top-eco-run top-final-checks top-scan-run top-clock-report-run top-utilization-run top-vt-share-run \
-        top-stream-latency top-early top-clean
+        top-eco-run top-hold-eco-run top-final-checks top-scan-run top-clock-report-run top-utilization-run top-vt-share-run \
+        top-stream-latency top-stream-latency-run top-early top-clean
 
 # ----------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------
 # One openroad session for each corner, so that each timing model sees
-# the delays of its own corner only.
+# the delays of its own corner only. Views of a partition with its tree
+# must then carry its insertion delay (view_check.tcl).
 TOP_VIEW_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/sdf_part/config.mk \
     WORK_HOME=$(TOP_VIEWS)/work \
@@ -51,6 +54,7 @@ TOP_VIEW_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     VIEWS_DB=$(TOP_PART_DB) \
     VIEWS_SPEF="$(TOP_PART_SPEF)" \
     VIEWS_TREE=$(TOP_PART_TREE) \
+    VIEWS_SDC=$(CURDIR)/constraints/sdf_part.sdc \
     VIEWS_DIR=$(TOP_VIEWS) \
     RUN_SCRIPT=$(CURDIR)/flow/sdf_top/partition_views.tcl
 
@@ -58,11 +62,13 @@ TOP_VIEW_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # because the root Makefile has rules for it: the views must never start a
 # partition run, only follow one that has finished.
 $(TOP_VIEWS)/sdf_part.lef: $(TOP_STAMPS)/top-views.hash
+	@test -f $(TOP_PART_DB) || { echo "top-views: no partition database $(TOP_PART_DB)"; exit 1; }
 	rm -f $(TOP_VIEWS)/sdf_part*.lib $(TOP_VIEWS)/sdf_part.lef
 	$(TOP_VIEW_FLOW) CORNERS=slow RUN_LOG_NAME_STEM=views_slow run
 	$(TOP_VIEW_FLOW) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' RUN_LOG_NAME_STEM=views_typ run
 	$(TOP_VIEW_FLOW) CORNERS=fast RUN_LOG_NAME_STEM=views_fast run
 	test -f $(TOP_VIEWS)/sdf_part_slow.lib -a -f $(TOP_VIEWS)/sdf_part_typ.lib -a -f $(TOP_VIEWS)/sdf_part_fast.lib
+	$(if $(filter 1,$(TOP_PART_TREE)),tclsh flow/sdf_top/view_check.tcl $(addprefix $(TOP_VIEWS)/sdf_part_,slow.lib typ.lib fast.lib))
 
 top-views: $(TOP_VIEWS)/sdf_part.lef
 
@@ -142,19 +148,47 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/top-grt-eco.hash $(TOP_RESULTS)/5_1_0_
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/top-droute.hash $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
+# The hold ECO on the routed database, once flow/sdf_top/hold_eco.tcl
+# exists. TOP_HOLD_ECO is empty until then, and the routed ECO writes the
+# 5_route.odb that the final stage reads. With the script in place, the
+# routed ECO's database is kept as 5_4_eco.odb (with its .sdc), and the
+# hold ECO reads it as ECO_IN and writes 5_route.odb and 5_route.sdc, as
+# route_eco.tcl does. It reruns when its script, the shared ECO procedures,
+# the constraints or the detailed-routing settings change.
+TOP_HOLD_ECO     := $(wildcard $(CURDIR)/flow/sdf_top/hold_eco.tcl)
+TOP_ROUTE_ECO_DB := $(if $(TOP_HOLD_ECO),$(TOP_RESULTS)/5_4_eco.odb,$(TOP_RESULTS)/5_route.odb)
+TOP_LAST_ECO     := $(if $(TOP_HOLD_ECO),top-hold-eco,top-eco)
+
 # The timing ECO reads the filled database and alone writes 5_route.odb,
 # so that a failed ECO leaves no routed database that looks finished.
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/top-eco.hash $(TOP_RESULTS)/5_3_fillcell.odb
+$(TOP_ROUTE_ECO_DB): $(TOP_STAMPS)/top-eco.hash $(TOP_RESULTS)/5_3_fillcell.odb
+	rm -f $(TOP_RESULTS)/5_route.odb
 	$(MAKE) --no-print-directory top-eco-run
+	$(if $(TOP_HOLD_ECO),mv $(TOP_RESULTS)/5_route.odb $@)
+	$(if $(TOP_HOLD_ECO),mv $(TOP_RESULTS)/5_route.sdc $(@:.odb=.sdc))
 
 top-eco-run:
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/sdf_top/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_IN=5_3_fillcell.odb ECO_REPORT=$(TOP_WORK)/reports/asap7/sdf_top/base/5_4_eco.rpt run
 
+ifneq ($(TOP_HOLD_ECO),)
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/top-hold-eco.hash $(TOP_RESULTS)/5_4_eco.odb
+	rm -f $@
+	$(MAKE) --no-print-directory top-hold-eco-run
+endif
+
+top-hold-eco-run:
+	$(TOP_ORFS) RUN_SCRIPT=$(TOP_HOLD_ECO) RUN_LOG_NAME_STEM=5_5_hold_eco \
+	    ECO_IN=5_4_eco.odb ECO_REPORT=$(TOP_WORK)/reports/asap7/sdf_top/base/5_5_hold_eco.rpt run
+
+# The commit of the checkout is kept beside the final database for the
+# hand-off manifest.
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/top-final.hash $(TOP_RESULTS)/5_route.odb
+	rm -f $(TOP_RESULTS)/6_final.commit
 	$(TOP_ORFS) clean_finish
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
+	(git -C $(CURDIR) describe --always --dirty --abbrev=12 2>/dev/null || echo unknown) > $(TOP_RESULTS)/6_final.commit
 
 # ----------------------------------------------------------------------
 # Checks
@@ -164,9 +198,14 @@ TOP_PART_NETLIST ?= $(CURDIR)/build/sdf_part/results/asap7/sdf_part/base/1_2_yos
 TOP_LIBERTY      := $(FLOW_HOME)/platforms/asap7/lib/NLDM/*LVT_SS_nldm*
 TOP_MACRO_LIB    := $(CURDIR)/build/views/fakeregfile_128x64.lib
 
+TOP_STREAM_LATENCY = python3 scripts/stream_latency.py --liberty "$(TOP_LIBERTY)" --liberty $(TOP_MACRO_LIB) \
+    $(TOP_RESULTS)/1_2_yosys.v $(TOP_PART_NETLIST)
+
 top-stream-latency: top-synth
-	python3 scripts/stream_latency.py --liberty "$(TOP_LIBERTY)" --liberty $(TOP_MACRO_LIB) \
-	    $(TOP_RESULTS)/1_2_yosys.v $(TOP_PART_NETLIST)
+	$(TOP_STREAM_LATENCY)
+
+top-stream-latency-run:
+	$(TOP_STREAM_LATENCY)
 
 # Checks on the final layout that the sign-off command does not make:
 # the scan chains shifted through the partitions, the clock tree at both
@@ -230,7 +269,8 @@ HASH_top-grt-eco = $(TOP_STAMPS)/top-route.hash $(TOP_HOOKS_DIR)/grt_eco.tcl $(T
 HASH_top-droute = $(TOP_STAMPS)/top-grt-eco.hash
 HASH_top-eco   = $(TOP_STAMPS)/top-droute.hash $(TOP_HOOKS_DIR)/route_eco.tcl $(TOP_HOOKS_DIR)/eco_common.tcl \
                  constraints/sdf_top.sdc
-HASH_top-final = $(TOP_STAMPS)/top-eco.hash $(TOP_HOOKS_DIR)/pre_final_report.tcl $(TOP_PART_GDS)
+HASH_top-hold-eco = $(TOP_STAMPS)/top-eco.hash $(TOP_HOLD_ECO) $(TOP_HOOKS_DIR)/eco_common.tcl constraints/sdf_top.sdc
+HASH_top-final = $(TOP_STAMPS)/$(TOP_LAST_ECO).hash $(TOP_HOOKS_DIR)/pre_final_report.tcl $(TOP_PART_GDS)
 
 SETTINGS_top-views = echo '$(TOP_PART_DB) $(TOP_PART_TREE)'
 SETTINGS_top-synth = true
@@ -240,13 +280,15 @@ SETTINGS_top-route = $(call top_config_section,Routing)
 SETTINGS_top-grt-eco = $(call top_config_section,Routing)
 SETTINGS_top-droute = $(call top_config_section,Detailed routing)
 SETTINGS_top-eco   = $(call top_config_section,Detailed routing)
+SETTINGS_top-hold-eco = $(call top_config_section,Detailed routing)
 SETTINGS_top-final = $(call top_config_section,Final report and GDS)
 
 $(TOP_STAMPS)/top-route.hash: $(TOP_STAMPS)/top-cts.hash
 $(TOP_STAMPS)/top-grt-eco.hash: $(TOP_STAMPS)/top-route.hash
 $(TOP_STAMPS)/top-droute.hash: $(TOP_STAMPS)/top-grt-eco.hash
 $(TOP_STAMPS)/top-eco.hash: $(TOP_STAMPS)/top-droute.hash
-$(TOP_STAMPS)/top-final.hash: $(TOP_STAMPS)/top-eco.hash
+$(TOP_STAMPS)/top-hold-eco.hash: $(TOP_STAMPS)/top-eco.hash
+$(TOP_STAMPS)/top-final.hash: $(TOP_STAMPS)/$(TOP_LAST_ECO).hash
 
 $(TOP_STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
