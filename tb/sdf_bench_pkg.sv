@@ -325,6 +325,28 @@ package sdf_bench_pkg;
   endclass
 
   // ----------------------------------------------------------------------
+  // Hit counts worked out by hand for one window
+  // ----------------------------------------------------------------------
+  class sdf_hits_case;
+    string   name;
+    int      stream;
+    longint  start_cycle;
+    int      slot [$];
+    int      hits [$];
+
+    function new(string case_name, int stream_number, longint cycle);
+      name        = case_name;
+      stream      = stream_number;
+      start_cycle = cycle;
+    endfunction
+
+    function void add(int cluster_slot, int cluster_hits);
+      slot.push_back(cluster_slot);
+      hits.push_back(cluster_hits);
+    endfunction
+  endclass
+
+  // ----------------------------------------------------------------------
   // AHB-Lite transfers
   // ----------------------------------------------------------------------
   typedef struct packed {

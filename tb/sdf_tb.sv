@@ -237,6 +237,7 @@ module sdf_tb;
   longint              start_history [$];
   int                  crowded_events = 0;
   int                  valid_words = 0;
+  sdf_hits_case        hits_cases [$];
 
   // Tower bus
   logic [TOWER_BITS-1:0] tower_history [8];
@@ -409,7 +410,7 @@ module sdf_tb;
           return 1'b0;
         continue;
       end
-      if (invalid_seen || !word[47] || word[7:0] != '0)
+      if (invalid_seen || !word[47] || word[7] != 1'b0)
         return 1'b0;
       slot = int'(word[51:48]);
       if (!result.seeded[slot])
@@ -448,6 +449,36 @@ module sdf_tb;
                  sdf_with_tag(entry.result[0].cand[w], tag_count));
   endfunction
 
+  // The definition's hit count of each listed slot, against the model's
+  // record and the candidate word of that slot
+  function automatic void check_hits(sdf_expect entry);
+    sdf_hits_case hand;
+    int           model_hits;
+    int           seen;
+    for (int i = 0; i < hits_cases.size(); i++) begin
+      hand = hits_cases[i];
+      if (hand.stream != entry.window.stream || hand.start_cycle != entry.window.start_cycle)
+        continue;
+      foreach (hand.slot[j]) begin
+        model_hits = int'(entry.result[0].record[hand.slot[j]][47:41]);
+        if (model_hits != hand.hits[j])
+          fail($sformatf("%s stream %0d slot %0d: model gives %0d hits, the definition %0d",
+                         hand.name, hand.stream, hand.slot[j], model_hits, hand.hits[j]));
+        seen = -1;
+        for (int w = 0; w < 4; w++)
+          if (group[w][63] && int'(group[w][51:48]) == hand.slot[j])
+            seen = int'(group[w][6:0]);
+        if (seen < 0)
+          fail($sformatf("%s stream %0d slot %0d: no candidate word", hand.name, hand.stream, hand.slot[j]));
+        else if (seen != hand.hits[j])
+          fail($sformatf("%s stream %0d slot %0d: candidate word has %0d hits, expected %0d",
+                         hand.name, hand.stream, hand.slot[j], seen, hand.hits[j]));
+      end
+      hits_cases.delete(i);
+      return;
+    end
+  endfunction
+
   function automatic bit crowded(longint start_cycle);
     int near;
     near = 0;
@@ -476,6 +507,7 @@ module sdf_tb;
       entry = expected.pop_front();
       if (!matched)
         report_mismatch(entry);
+      check_hits(entry);
       latency = int'(cycle - entry.window.end_cycle);
       if (crowded(entry.window.start_cycle)) begin
         crowded_events++;
@@ -2074,6 +2106,151 @@ module sdf_tb;
     return plan;
   endfunction
 
+  // ----------------------------------------------------------------------
+  // Hit counts
+  // ----------------------------------------------------------------------
+  // Written for T_START 1000 and T_CAND 3000. One cluster with 40 cells in
+  // each of layers 5 to 7 and the rest in layer 8, its time window, and
+  // cells before and after it. Both 128 and 150 must saturate at 127: 128
+  // catches a limit one too high and 150 a count that wraps. The cells are
+  // placed two per cycle, so most updates are merged pairs.
+  function automatic sdf_plan hits_overflow_plan(int window_cells);
+    sdf_plan  plan;
+    sdf_cells cells;
+    plan  = new();
+    cells = new();
+    put_seeds(plan, 1);
+    for (int l = 0; l < 5; l++)
+      cells.add(l, seed_u(0), seed_v(0), 50, 60 + l);
+    for (int l = 5; l < 9; l++)
+      for (int i = 0; i < ((l == 8) ? window_cells - 120 : 40); i++)
+        cells.add(l, seed_u(0), seed_v(0), 30, 80 + i);
+    for (int l = 9; l < 13; l++)
+      cells.add(l, seed_u(0), seed_v(0), 20, 150);
+    cells.place(plan, 1, 0);
+    return plan;
+  endfunction
+
+  // Slot 0 starts in layer 4 with 30, 32, 32 and 33 cells in layers 4 to
+  // 7 (127 hits). Slot 1 starts in layer 6 with 31, 32, 32 and 31 cells in
+  // layers 6 to 9 (126 hits). Both have cells before and after the window.
+  function automatic sdf_plan hits_edge_plan();
+    sdf_plan  plan;
+    sdf_cells cells;
+    int       first_count [4];
+    int       second_count [4];
+    plan  = new();
+    cells = new();
+    put_seeds(plan, 2);
+    first_count  = '{30, 32, 32, 33};
+    second_count = '{31, 32, 32, 31};
+    for (int l = 0; l < 4; l++)
+      cells.add(l, seed_u(0), seed_v(0), 50, 70);
+    for (int l = 0; l < 4; l++)
+      for (int i = 0; i < first_count[l]; i++)
+        cells.add(4 + l, seed_u(0), seed_v(0), 40, 60 + 2 * i);
+    for (int i = 0; i < 2; i++)
+      cells.add(8, seed_u(0), seed_v(0), 40, 120);
+    for (int l = 0; l < 6; l++)
+      cells.add(l, seed_u(1), seed_v(1), 20, 90);
+    for (int l = 0; l < 4; l++)
+      for (int i = 0; i < second_count[l]; i++)
+        cells.add(6 + l, seed_u(1), seed_v(1), 40, 100 + i);
+    for (int l = 10; l < 12; l++)
+      cells.add(l, seed_u(1), seed_v(1), 40, 130);
+    cells.place(plan, 1, 0);
+    return plan;
+  endfunction
+
+  // Merged pairs among single cells on either lane. Slot 0 starts in
+  // layer 2, and layers 2 to 5 take 4 pairs, 3 lane-0 and 3 lane-1 single
+  // cells, one of them of zero energy: 14 hits. Slot 1 starts in layer 3 with a lone lane-0 cell beside
+  // a slot-0 cell on lane 1 of the same layer: 1 hit. Slot 2 starts in
+  // layer 30, so its window is layers 30 and 31 with a pair, a lane-0 and
+  // a lane-1 cell: 4 hits. Pairs before and after each window do not count.
+  function automatic sdf_plan merged_pair_plan();
+    sdf_plan plan;
+    plan = new();
+    put_seeds(plan, 3);
+
+    // Slot 0 below its start layer
+    plan.add_cell(2, 0, 0, seed_u(0), seed_v(0), 100, 40);
+    plan.add_cell(2, 1, 0, seed_u(0), seed_v(0), 100, 44);
+    plan.add_cell(3, 0, 1, seed_u(0), seed_v(0), 200, 50);
+
+    // Slot 0 window, and slot 1 in layer 3
+    plan.add_cell(4, 0, 2, seed_u(0), seed_v(0), 700, 60);
+    plan.add_cell(4, 1, 2, seed_u(0), seed_v(0), 50, 62);
+    plan.add_cell(5, 0, 2, seed_u(0), seed_v(0), 300, 64);
+    plan.add_cell(6, 0, 3, seed_u(1), seed_v(1), 1200, 100);
+    plan.add_cell(6, 1, 3, seed_u(0), seed_v(0), 300, 66);
+    plan.add_cell(7, 0, 3, seed_u(0), seed_v(0), 300, 68);
+    plan.add_cell(7, 1, 3, seed_u(0), seed_v(0), 300, 70);
+    plan.add_cell(8, 0, 3, seed_u(0), seed_v(0), 300, 72);
+    plan.add_cell(8, 1, 4, seed_u(0), seed_v(0), 300, 74);
+    plan.add_cell(9, 0, 4, seed_u(0), seed_v(0), 300, 76);
+    plan.add_cell(9, 1, 4, seed_u(0), seed_v(0), 300, 78);
+    plan.add_cell(10, 0, 4, seed_u(0), seed_v(0), 300, 80);
+    plan.add_cell(11, 1, 5, seed_u(0), seed_v(0), 0, 82);
+    plan.add_cell(12, 0, 5, seed_u(0), seed_v(0), 300, 84);
+    plan.add_cell(12, 1, 5, seed_u(0), seed_v(0), 300, 86);
+
+    // Pairs after the windows of slots 0 and 1
+    plan.add_cell(13, 0, 6, seed_u(0), seed_v(0), 300, 88);
+    plan.add_cell(13, 1, 6, seed_u(0), seed_v(0), 300, 90);
+    plan.add_cell(14, 0, 7, seed_u(0), seed_v(0), 300, 92);
+    plan.add_cell(15, 0, 7, seed_u(1), seed_v(1), 1000, 120);
+    plan.add_cell(15, 1, 7, seed_u(1), seed_v(1), 1000, 122);
+
+    // Slot 2 from layer 29
+    plan.add_cell(20, 0, 29, seed_u(2), seed_v(2), 500, 200);
+    plan.add_cell(20, 1, 29, seed_u(2), seed_v(2), 400, 202);
+    plan.add_cell(21, 0, 30, seed_u(2), seed_v(2), 800, 204);
+    plan.add_cell(22, 0, 31, seed_u(2), seed_v(2), 900, 206);
+    plan.add_cell(22, 1, 31, seed_u(2), seed_v(2), 900, 208);
+    plan.add_cell(23, 1, 31, seed_u(2), seed_v(2), 100, 210);
+    return plan;
+  endfunction
+
+  function automatic void expect_hits(string name, int stream, longint start_cycle, int slot, int hits);
+    sdf_hits_case hand;
+    foreach (hits_cases[i])
+      if (hits_cases[i].stream == stream && hits_cases[i].start_cycle == start_cycle) begin
+        hits_cases[i].add(slot, hits);
+        return;
+      end
+    hand = new(name, stream, start_cycle);
+    hand.add(slot, hits);
+    hits_cases.push_back(hand);
+  endfunction
+
+  // Each case on every stream, so that every partition is checked
+  task automatic review_hits(longint start);
+    longint first;
+    for (int s = 0; s < STREAMS; s++) begin
+      first = start + ROTATION * s;
+      schedule[s].window(first, hits_overflow_plan(150));
+      expect_hits("r13_hits_saturation", s, first, 0, 127);
+      first += WINDOW_CYCLES;
+      schedule[s].window(first, hits_overflow_plan(128));
+      expect_hits("r13_hits_saturation", s, first, 0, 127);
+      first += WINDOW_CYCLES;
+      schedule[s].window(first, hits_edge_plan());
+      expect_hits("r13_hits_saturation", s, first, 0, 127);
+      expect_hits("r13_hits_saturation", s, first, 1, 126);
+      first += WINDOW_CYCLES;
+      schedule[s].window(first, merged_pair_plan());
+      expect_hits("r13_hits_merged_pair", s, first, 0, 14);
+      expect_hits("r13_hits_merged_pair", s, first, 1, 1);
+      expect_hits("r13_hits_merged_pair", s, first, 2, 4);
+    end
+    wait_drain();
+    foreach (hits_cases[i])
+      fail($sformatf("%s stream %0d window at cycle %0d never checked", hits_cases[i].name,
+                     hits_cases[i].stream, hits_cases[i].start_cycle));
+    hits_cases.delete();
+  endtask
+
   task automatic test_review();
     sdf_config_t cfg;
     sdf_config_t cfg_raised;
@@ -2083,6 +2260,13 @@ module sdf_tb;
     cfg        = make_config(1000, 3000, 8);
     cfg_raised = make_config(1400, 12000, 8);
     start_up(cfg, 30.0);
+
+    // R13: cluster hit counts at saturation and on merged lane pairs. They
+    // run first, so that a fault in the count shows in these checks before
+    // the error limit ends the run.
+    errors_before = errors;
+    review_hits(cycle + 10);
+    review_result("r13_hit_count", errors_before);
 
     // R5: T_START and T_CAND raised while windows run back to back
     errors_before = errors;
