@@ -13,8 +13,9 @@ The top of Sundowner-SDF carries six cell streams, six record buses, one
 configuration bus, the candidate bus and the tower bus between its pins and
 the six partitions. Every bus is registered at each end of a segment, and no
 repeater or station of a top-level bus is placed inside a partition, since
-anything there exists in all six placements. The buses are listed below with
-their stations.
+anything there exists in all six placements. The only planned repeaters are
+those of streams 3 to 5 in the spine, which are buffers inside a segment
+and add no cycle. The buses are listed below with their stations.
 
 ==============  =======  ==================================  ===============================
 Bus             Bits     Stations                            Route
@@ -22,7 +23,8 @@ Bus             Bits     Stations                            Route
 Streams 0 to 2  3 x 100  port register and station, both in  into the north row's stream
                          the north strip                     pins
 Streams 3 to 5  3 x 100  port register in the north strip,   M7 over the north row, the
-                         station in the south strip          spine and the south row
+                         repeater in the spine, station in   spine and the south row
+                         the south strip
 Records         6 x 49   result station and sorter, in the   partition spine edge to its
                          spine beside the record pins        own spine region
 Status          6 x 9    result station                      to the counters and the order
@@ -119,8 +121,72 @@ strip, above their partner in the north row. From there each bit runs
 straight down on M7 over partition k, the spine and partition k+3 to its
 station in rows 0 and 1 of the south strip, where the south row's stream
 pins face the die's south edge after the MX mirror. This is the longest
-segment of the design, about 214 um, and it has one full cycle. No
-feedthrough is used.
+segment of the design, about 235 um from register to register, and it
+has one full cycle. No feedthrough is used.
+
+Each of these 300 runs has a repeater where it crosses the spine's centre
+line, so that the segment is two runs of about 118 um. The repeaters are
+placed and fixed with the stations, at the x of their bit, in the two
+spine rows that meet the centre line (y 119.88 and 120.15 um), alternating
+between them in order of x. The station's input gate (the NOR2 of its
+synchronous reset) is fixed in row 2 or 3 of the south strip beside its
+station, so that it is the only load of the south run. The repeater is
+combinational, so the latency from the port to the partition's first
+register stays 3 cycles. The repeaters are listed below.
+
+=======  ==========  =====  ==================  ===========================
+Stream   Partitions  Count  x of centres (um)   Instances
+=======  ==========  =====  ==================  ===========================
+3        0, 3        100    6.7 to 179.4        ``cs3_*_repeater``
+4        1, 4        100    196.9 to 369.1      ``cs4_*_repeater``
+5        2, 5        100    386.5 to 559.1      ``cs5_*_repeater``
+=======  ==========  =====  ==================  ===========================
+
+An instance is named after the port bit that it carries (``cs4_word1_15_repeater``
+for ``cs4_word1[15]``), and its output net ends in ``_spine``. The
+repeaters are BUFx4 cells, fixed, and their output nets are dont_touch, so
+that repair neither removes them nor buffers the south run again.
+
+The cells are sized from the wire at the slow corner. A run of 118 um of
+M7 has 1.48 kohm and 17.4 fF with the kit's wire model for M7 (12.5 ohm
+and 0.147 fF per um), and a stack of vias to M1 at each end (83 ohm). The
+north run ends at the repeater's input (0.53 fF) and carries a scan input
+(0.56 fF), and the south run ends at the input of the station's NOR2x1
+gate (0.96 fF). The table below gives the slew at the far end of each run
+at SS, timed by OpenSTA on an RC ladder of that wire. Besides the wire
+model for M7 it uses the kit's average signal wire (32.3 ohm and 0.173 fF
+per um), which placement and its repair use, and 0.25 fF per um, the
+highest of the seven stream nets on M6 and M7 read from the extraction of
+run top_route_10.
+
+=====  ===============  ===========  ================  ===========
+Run    Driver           M7 model     Average wire      0.25 fF/um
+=====  ===============  ===========  ================  ===========
+North  SDFHx1 (QN)      252 ps       317 ps            404 ps
+North  SDFHx2 (QN)      146 ps       201 ps            224 ps
+South  BUFx2            134 ps       193 ps            216 ps
+South  BUFx4            86 ps        145 ps            133 ps
+=====  ===============  ===========  ================  ===========
+
+The limit is 0.32 ns. The port registers of streams 3 to 5 therefore use
+the x2 scan flop, and the repeater is a BUFx4, which leaves at least 30%
+of the limit in every column of the table. Timing-driven placement still
+puts a BUFx3 beside each of these port registers, which then drives the
+north run, but the plan does not rely on it.
+
+The runs are straight only if the global router takes M7 over the
+partitions, and the flow's global router does not. In run top_route_10
+nearly all halves of these runs went sideways through the spine or a strip to
+the nearest channel or die edge and along it on M2 to M5, up to 294 um
+for a half. Those detours gave 94 of the 95 pins over the slew limit at
+SS in that run's sign-off (worst 0.536 ns): 59 station inputs and 35
+inputs of the cells that placement put in the spine on the same runs. The
+95th is a net of the reset tree, which made the same detour. Routed alone
+on that run's placement, a few of these nets crossed a partition on M7
+only when the abstract left M6 free or M8 was opened to signals, so the
+router takes no vertical track over a partition whose abstract blocks
+every horizontal layer. The repeaters bring the slew within the limit
+only once these runs are routed straight.
 
 3.2 Records and status
 ----------------------
@@ -289,16 +355,18 @@ Column  Tracks          Taken by power   Usable  Limit (60%)
 
 The planned use of a horizontal cut through the north row is listed below.
 
-=========  =====================  =======  =====
-Column     Wires                  Planned  Share
-=========  =====================  =======  =====
-0          stream 3               100      4.1%
-1          stream 4               100      4.2%
-2          stream 5               100      4.1%
-=========  =====================  =======  =====
+=========  =====================  =======  =====  ================
+Column     Wires                  Planned  Share  Spine repeaters
+=========  =====================  =======  =====  ================
+0          stream 3               100      4.1%   100 (``cs3_*``)
+1          stream 4               100      4.2%   100 (``cs4_*``)
+2          stream 5               100      4.1%   100 (``cs5_*``)
+=========  =====================  =======  =====  ================
 
 The same 100 wires cross the spine and the south row of their column on
-M7. Over the south row, the AHB-Lite, clock, reset and scan pins of the
+M7. Each wire steps down to its repeater on the spine's centre line and
+up again at the same x, so it keeps its M7 track over both rows. Over the
+south row, the AHB-Lite, clock, reset and scan pins of the
 south edge add at most 108 wires, which lie under the two channels of the
 south row and can reach the spine without crossing a partition. In the
 routed top of run top_route_10 the script finds 0, 2 and 1 M7 wires across

@@ -5,8 +5,9 @@
 # The port registers, stream stations and tower stages are placed here,
 # after the tap cells, and fixed before global placement. Each stream flop
 # sits in the strip beside its partition, at the x of the partition pin
-# that its bit feeds. Their reset gates and buffers stay free and follow
-# them.
+# that its bit feeds. The runs of streams 3 to 5 get a repeater in the
+# spine, and their stations' input gates are fixed beside the stations.
+# Every other reset gate and buffer stays free and follows them.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -109,7 +110,7 @@ foreach inst [$block getInsts] {
     dict lappend ::sdf_occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
-proc place_flop {inst row target_x} {
+proc place_cell {inst row target_x {sites 30}} {
     upvar #0 sdf_occupied occupied
     set site   [[$row getSite] getWidth]
     set origin [[$row getBBox] xMin]
@@ -118,7 +119,7 @@ proc place_flop {inst row target_x} {
     set width  [[$inst getMaster] getWidth]
     set taken  [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
 
-    set reserve [expr {max($width, 30 * $site)}]
+    set reserve [expr {max($width, $sites * $site)}]
     set base [expr {$origin + round(double($target_x - $reserve / 2 - $origin) / $site) * $site}]
     for {set step 0} {$step < 4000} {incr step} {
         set x [expr {$base + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site}]
@@ -148,7 +149,9 @@ proc place_flop {inst row target_x} {
 # ----------------------------------------------------------------------
 # Rows counted from the partition edge: the station nearest the
 # partition pins, then the port registers, two rows for each group with
-# a free row between groups for gates and buffers.
+# a free row between groups for gates and buffers. The port registers of
+# streams 3 to 5 drive about 118 um of M7 to their spine repeaters and
+# take the x2 scan flop for it.
 set stream_flops [dict create]
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
@@ -161,7 +164,7 @@ foreach inst [$block getInsts] {
         utl::error FLW 9112 "[$inst getName] has no partition pin $pin"
     }
     set box [$iterm getBBox]
-    dict lappend stream_flops "$stage $stream" [list [expr {([$box xMin] + [$box xMax]) / 2}] $inst]
+    dict lappend stream_flops "$stage $stream" [list [expr {([$box xMin] + [$box xMax]) / 2}] $inst $field $bit]
 }
 
 set placed 0
@@ -181,7 +184,17 @@ for {set stream 0} {$stream < 6} {incr stream} {
         set index 0
         foreach entry [lsort -integer -index 0 [dict get $stream_flops "$stage $stream"]] {
             lassign $entry x inst
-            place_flop $inst [lindex $rows [expr {$first + $index % 2}]] $x
+            if {$stage eq "port" && $stream >= 3} {
+                set drive NULL
+                if {[regexp {^SDFHx\d+_(.*)$} [[$inst getMaster] getName] -> suffix]} {
+                    set drive [[ord::get_db] findMaster SDFHx2_$suffix]
+                }
+                if {$drive eq "NULL"} {
+                    utl::error FLW 9172 "no x2 scan flop for [$inst getName] ([[$inst getMaster] getName])"
+                }
+                $inst swapMaster $drive
+            }
+            place_cell $inst [lindex $rows [expr {$first + $index % 2}]] $x
             incr index
             incr placed
         }
@@ -218,8 +231,106 @@ foreach {stage edge} {u_tower_west west u_tower_east east} {
         } else {
             set x [expr {[$die xMax] - $offset}]
         }
-        place_flop $inst $row $x
+        place_cell $inst $row $x
         incr index
     }
     utl::info FLW 9116 "placed [llength $flops] flops of $stage at the $edge edge"
 }
+
+# ----------------------------------------------------------------------
+# Spine repeaters
+# ----------------------------------------------------------------------
+# Each bit of streams 3 to 5 runs about 235 um of M7 from its port
+# register in the north strip to its station in the south strip. A BUFx4
+# at the bit's x on the spine's centre line halves that run. Its load, the
+# station's input gate, is fixed beside the station, so that placement
+# cannot pull the gate into the spine to drive the south half.
+#
+# The repeaters are fixed, which the placer's buffer removal respects,
+# and their output nets are dont_touch against repair. A dont_touch
+# repeater stops placement repair with RSZ-3006 once the scan stitch
+# hangs a far scan input on its port register's net.
+set spine_middle [expr {($south_top + $north_bottom) / 2}]
+set middle_index -1
+for {set index 0} {$index < [llength $spine_rows]} {incr index} {
+    set box [[lindex $spine_rows $index] getBBox]
+    if {[$box yMin] <= $spine_middle && $spine_middle < [$box yMax]} {
+        set middle_index $index
+    }
+}
+if {$middle_index < 1} {
+    utl::error FLW 9173 "no spine row on the centre line at y [expr {$spine_middle / double($dbu)}] um"
+}
+set repeater_rows [lrange $spine_rows [expr {$middle_index - 1}] $middle_index]
+set gate_rows     [lrange $south_rows 2 3]
+
+# Each repeater and gate keeps room for a larger drive (BUFx12, NOR2x2).
+set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set repeater_sites  16
+set gate_sites      12
+
+set repeaters 0
+set gates 0
+for {set stream 3} {$stream < 6} {incr stream} {
+    set stations [dict create]
+    foreach entry [dict get $stream_flops "station $stream"] {
+        lassign $entry x inst field bit
+        dict set stations "$field $bit" [list $x $inst]
+    }
+
+    set index 0
+    foreach entry [lsort -integer -index 0 [dict get $stream_flops "port $stream"]] {
+        lassign $entry x port field bit
+        lassign [dict get $stations "$field $bit"] station_x station
+        set label [string trimright "cs${stream}_${field}_$bit" _]
+
+        # Station input gate
+        set gate_net NULL
+        foreach iterm [$station getITerms] {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                set gate_net [$iterm getNet]
+            }
+        }
+        set gate ""
+        if {$gate_net ne "NULL"} {
+            foreach iterm [$gate_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set gate [$iterm getInst]
+                }
+            }
+        }
+        if {$gate eq "" || [[$gate getMaster] isSequential]} {
+            utl::error FLW 9174 "station [$station getName] has no input gate"
+        }
+        place_cell $gate [lindex $gate_rows [expr {$index % 2}]] $station_x $gate_sites
+        incr gates
+
+        # Repeater on the port register's run
+        set run NULL
+        foreach iterm [$port getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set run [$iterm getNet]
+            }
+        }
+        if {$run eq "NULL"} {
+            utl::error FLW 9175 "port register [$port getName] drives no net"
+        }
+        set repeater [odb::dbInst_create $block $repeater_master "${label}_repeater"]
+        set spine_net [odb::dbNet_create $block "${label}_spine"]
+        foreach iterm [$run getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $spine_net
+            }
+        }
+        [$repeater findITerm A] connect $run
+        [$repeater findITerm Y] connect $spine_net
+        place_cell $repeater [lindex $repeater_rows [expr {$index % 2}]] $x $repeater_sites
+        $spine_net setDoNotTouch 1
+        incr repeaters
+        incr index
+    }
+}
+utl::info FLW 9170 [format "placed %d spine repeaters on rows at y %.3f and %.3f um and fixed %d station input gates" \
+    $repeaters [expr {[[[lindex $repeater_rows 0] getBBox] yMin] / double($dbu)}] \
+    [expr {[[[lindex $repeater_rows 1] getBBox] yMin] / double($dbu)}] $gates]
