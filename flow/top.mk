@@ -263,11 +263,14 @@ HASH_top-cts   = $(TOP_RESULTS)/3_place.odb $(TOP_PART_VIEWS)/sdf_part_slow.lib 
                  $(TOP_HOOKS_DIR)/pre_cts.tcl $(TOP_HOOKS_DIR)/post_cts.tcl $(TOP_HOOKS_DIR)/clock_report.tcl \
                  $(TOP_HOOKS_DIR)/clock_feed.tcl \
                  $(TOP_HOOKS_DIR)/view_check.tcl
-HASH_top-route = $(TOP_STAMPS)/top-cts.hash $(TOP_HOOKS_DIR)/global_route.tcl $(TOP_HOOKS_DIR)/post_global_route.tcl
+HASH_top-route = $(TOP_STAMPS)/top-cts.hash $(TOP_HOOKS_DIR)/global_route.tcl $(TOP_HOOKS_DIR)/post_global_route.tcl \
+                 $(TOP_HOOKS_DIR)/route_layers.tcl
 HASH_top-grt-eco = $(TOP_STAMPS)/top-route.hash $(TOP_HOOKS_DIR)/grt_eco.tcl $(TOP_HOOKS_DIR)/eco_common.tcl \
+                   $(TOP_HOOKS_DIR)/route_layers.tcl \
                    $(TOP_HOOKS_DIR)/clock_report.tcl constraints/sdf_top.sdc
 HASH_top-droute = $(TOP_STAMPS)/top-grt-eco.hash
 HASH_top-eco   = $(TOP_STAMPS)/top-droute.hash $(TOP_HOOKS_DIR)/route_eco.tcl $(TOP_HOOKS_DIR)/eco_common.tcl \
+                 $(TOP_HOOKS_DIR)/route_layers.tcl \
                  constraints/sdf_top.sdc
 HASH_top-hold-eco = $(TOP_STAMPS)/top-eco.hash $(TOP_HOLD_ECO) $(TOP_HOOKS_DIR)/eco_common.tcl constraints/sdf_top.sdc
 HASH_top-final = $(TOP_STAMPS)/$(TOP_LAST_ECO).hash $(TOP_HOOKS_DIR)/pre_final_report.tcl $(TOP_PART_GDS)

@@ -3,11 +3,13 @@
 # ======================================================================
 # The flow's global-route stage in the order of the flow's own script:
 # pin access, the route with GLOBAL_ROUTE_ARGS and layers by resistance,
-# antenna repair, the guides, the stage hook and 5_1_grt.odb. The flow's
-# script ends every stage with an incremental route for power recovery
-# (RECOVER_POWER is 0 here, so it changes nothing), and that call takes
-# no -allow_congestion: in run top_route_7's first attempt it stopped the
-# stage with GRT-0116 on an overflow that the first route had allowed.
+# antenna repair, the guides, the stage hook and 5_1_grt.odb. The route
+# itself runs on a wider layer range than the database keeps (below).
+# The flow's script ends every stage with an incremental route for power
+# recovery (RECOVER_POWER is 0 here, so it changes nothing), and that
+# call takes no -allow_congestion: in run top_route_7's first attempt it
+# stopped the stage with GRT-0116 on an overflow that the first route had
+# allowed.
 # The repair between them is off at the top (SKIP_INCREMENTAL_REPAIR)
 # and is done by grt_eco.tcl, so this script leaves out both.
 
@@ -25,6 +27,10 @@ append_env_var additional_args dbProcessNode -db_process_node 1
 append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 log_cmd pin_access {*}$additional_args
+
+# Layer range of the route
+source $::env(TOP_HOOKS)/route_layers.tcl
+route_layers_open
 
 set res_aware ""
 append_env_var res_aware ENABLE_RESISTANCE_AWARE -resistance_aware 0
@@ -51,7 +57,9 @@ log_cmd estimate_parasitics -global_routing
 report_metrics 5 "global route"
 source [file join $::env(SCRIPTS_DIR) "write_ref_sdc.tcl"]
 
+route_layers_drop_guides [ord::get_db_block] global_route.tcl
 write_guides $::env(RESULTS_DIR)/route.guide
 source_step_tcl POST GLOBAL_ROUTE
+route_layers_close
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -34,6 +34,8 @@ set before [eco_net_signatures $block]
 # routes in run top_route_4.
 set carry_nets [eco_carry_nets]
 set_dont_touch $carry_nets
+source $::env(TOP_HOOKS)/route_layers.tcl
+route_layers_open
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
@@ -55,6 +57,7 @@ utl::info FLW 9152 "grt_eco: [llength $changed] nets to route again"
 # (GRT-0116). The detailed router clears what overflow is left.
 global_route -end_incremental -congestion_iterations 30 -verbose -resistance_aware -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/5_1_1_grt_eco_congestion.rpt
+route_layers_drop_guides $block grt_eco
 
 # ----------------------------------------------------------------------
 # After
@@ -65,5 +68,6 @@ close $report
 
 source $::env(TOP_HOOKS)/clock_report.tcl
 clock_report 5_1_grt_eco
+route_layers_close
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc

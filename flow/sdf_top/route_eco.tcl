@@ -50,6 +50,8 @@ remove_fillers
 # on): on the copy of that run, 75,234 um and an overflow of 230; in run
 # top_route_8, 682 nets, 24,779 um and an overflow of 21.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
+source $::env(TOP_HOOKS)/route_layers.tcl
+route_layers_open
 global_route -start_incremental
 # Every output port that switches gets a buffer of its own: the scan
 # outputs of the partitions' chains and of the top's last chain reach
@@ -161,6 +163,8 @@ eco_legalize $block $masters
 set changed [eco_unroute_changed $block $before]
 global_route -end_incremental -congestion_iterations 30 -verbose -resistance_aware -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+route_layers_drop_guides $block route_eco
+route_layers_close
 
 # Detours of the changed nets, for the log: a net whose guides run more
 # than three times its pins' half perimeter plus 40 um. On the copy of run
