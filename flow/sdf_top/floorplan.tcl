@@ -76,7 +76,8 @@ utl::info FLW 9104 [format "spine %.3f to %.3f um, channels %.3f um" \
 # ----------------------------------------------------------------------
 # Each partition's result station and sorter sit in the half of the spine
 # on its own side, beside its record pins: a north region is centred on
-# them and a south region lies half its width further west. Placement
+# them and a south region lies half its width further west, each moved to
+# the nearest gap between M7 strap pairs (below). Placement
 # piles each sorter against its region's west edge, nearest the merger.
 # With both halves' regions centred, the north and south piles shared a
 # column (x 490 um beside partitions 2 and 5), whose horizontal overflow
@@ -125,9 +126,29 @@ set halo         $::env(MACRO_ROWS_HALO_Y)
 set spine_bottom [expr {$south_y + $height + $halo}]
 set spine_top    [expr {$north_y - $halo}]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2.0}]
-set records_width 48.0
-set records_offset [expr {$records_width / 2}]
 set host_width    70.0
+
+# Record regions and the M7 straps
+# Buffers on a record region's nets are kept out of the region and pile
+# against its edge, facing the station and sorter cells piled inside, so
+# a strap pair between the two piles is crossed by every such path. In run
+# top_route_10 region 5's west edge lay 0.35 um from the pair at x 466.1
+# to 467.7 um, where the tower bus already fills most of M4 and M6, and
+# the detailed route's violations sat on that pair's rail stacks. Each
+# region is four strap pitches wide, with both edges midway between two
+# pairs, at the gap nearest its place centred on the pins. The pattern
+# repeats pdn.tcl's, which stops the floorplan (FLW-9192) if an edge
+# comes within 4 um of a pair.
+set strap_pitch   10.8
+set strap_offset  2.0
+set strap_width   0.544
+set strap_spacing 0.48
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set strap_gap [expr {$core_x0 + $strap_offset - $strap_width / 2 \
+                     + ($strap_pitch + 2 * $strap_width + $strap_spacing) / 2}]
+
+set records_width  [expr {4 * $strap_pitch}]
+set records_offset [expr {2 * $strap_pitch}]
 
 dict for {index inst} $partitions {
     set pins {}
@@ -140,8 +161,15 @@ dict for {index inst} $partitions {
     set centre [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
     set box [$inst getBBox]
     set offset [expr {$index < 3 ? 0.0 : $records_offset}]
-    set x0 [expr {max([$box xMin] / double($dbu), $centre - $records_width / 2 - $offset)}]
-    set x1 [expr {min([$box xMax] / double($dbu), $x0 + $records_width)}]
+    set x0 [expr {$centre - $records_width / 2 - $offset}]
+    set x0 [expr {$strap_gap + round(($x0 - $strap_gap) / $strap_pitch) * $strap_pitch}]
+    while {$x0 < [$box xMin] / double($dbu)} {
+        set x0 [expr {$x0 + $strap_pitch}]
+    }
+    while {$x0 + $records_width > [$box xMax] / double($dbu)} {
+        set x0 [expr {$x0 - $strap_pitch}]
+    }
+    set x1 [expr {$x0 + $records_width}]
     if {$index < 3} {
         spine_region "records_$index" $x0 $spine_middle $x1 $spine_top \
             [list "u_sorter\[$index\]" "u_result_station\[$index\]"]

@@ -52,6 +52,7 @@ set pdn_columns [lsort -unique -real -index 0 $pdn_columns]
 if {[llength $pdn_columns] != 3} {
     utl::error FLW 9190 "pdn.tcl: [llength $pdn_columns] partition columns, 3 expected"
 }
+set pdn_channel_pairs {}
 for {set column 0} {$column < 2} {incr column} {
     set edge0 [lindex $pdn_columns $column 1]
     set edge1 [lindex $pdn_columns [expr {$column + 1}] 0]
@@ -76,6 +77,7 @@ for {set column 0} {$column < 2} {incr column} {
             }
         }
         if {$needed} {
+            lappend pdn_channel_pairs [list $lo $hi]
             add_pdn_stripe -grid top -layer M7 -width $pdn_w -spacing $pdn_s -pitch $pdn_pitch \
                 -number_of_straps 1 -offset [format %.3f [expr {$centre - $pdn_core_x0}]]
             utl::info FLW 9191 [format "pdn.tcl: channel straps %.3f to %.3f um" $lo $hi]
@@ -83,23 +85,57 @@ for {set column 0} {$column < 2} {incr column} {
     }
 }
 
-# Cut pitches keep the via arrays inside the deck's spacing rules. In
-# the rails' stacks to M7 the stock V6 arrays stand 66 nm apart, against
-# the deck's 45 nm spacing between cuts.
-#
-# The rails' stacks to M7 are one cut wide. With the stock arrays (seven
-# cuts across the strap on V2, V3, V4 and V6) each stack put a pad
-# 0.51 um wide on M3 and M4 at every rail of its net, so that no M3 wire
-# could cross a strap's footprint: in run top_route_9, 161 of the
-# detailed route's 165 violations lay inside the strap pairs'
-# footprints, 108 of them on M3, where logic is dense (result stations
-# 4 and 5, the spine's west end). With one cut the stack takes the kit's
-# single-cut vias, pads 28 to 46 nm wide. The grid regenerated so on run
+# Record region edges
+# floorplan.tcl puts both edges of every record region midway between two
+# strap pairs, because the buffers piled outside a region and the cells
+# piled inside it cross whatever rail stacks lie between them (run
+# top_route_10, x 466.4 um). A change of the strap pattern that brings a
+# pair within 4 um of such an edge stops the floorplan here.
+set pdn_pairs {}
+for {set k 0} {$pdn_core_x0 + $pdn_offset + $k * $pdn_pitch < [[$pdn_block getDieArea] xMax] / $pdn_dbu} {incr k} {
+    set first [expr {$pdn_core_x0 + $pdn_offset + $k * $pdn_pitch}]
+    lappend pdn_pairs [list [expr {$first - $pdn_w / 2.0}] [expr {$first - $pdn_w / 2.0 + $pdn_w * 2 + $pdn_s}]]
+}
+foreach region [$pdn_block getRegions] {
+    if {![string match records_* [$region getName]]} continue
+    foreach box [$region getBoundaries] {
+        set edges [list [expr {[$box xMin] / $pdn_dbu}] [expr {[$box xMax] / $pdn_dbu}]]
+        set clearances {}
+        foreach edge $edges {
+            set clear 1.0e9
+            foreach span [concat $pdn_pairs $pdn_channel_pairs] {
+                lassign $span lo hi
+                set clear [expr {min($clear, max($lo - $edge, $edge - $hi))}]
+            }
+            if {$clear < 4.0} {
+                utl::error FLW 9192 [format "pdn.tcl: %s edge at %.3f um lies %.3f um from a strap pair" \
+                    [$region getName] $edge $clear]
+            }
+            lappend clearances $clear
+        }
+        utl::info FLW 9193 [format "pdn.tcl: %-10s edges %.3f and %.3f um, %.3f and %.3f um from the nearest strap pairs" \
+            [$region getName] {*}$edges {*}$clearances]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------
+# The rails' stacks to M7 are one cut wide and take the kit's single-cut
+# vias, pads 28 to 46 nm wide. The stock arrays, seven cuts across the
+# strap on V2, V3, V4 and V6, put a pad 0.51 um wide on M3 and M4 at
+# every rail of the strap's net: in run top_route_9, 161 of the detailed
+# route's 165 violations lay inside the strap pairs' footprints, 108 of
+# them on M3, beside result station 5 and at the east edge of partition
+# 4's record region. The grid regenerated with one cut on run
 # top_route_8's final database read the same drop in the sign-off
 # command's own scripts as the stock arrays (1.56% VDD, 1.57% VSS, worst
 # inside partition 2).
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08} -max_columns 1
+add_pdn_connect -grid top -layers {M2 M7} -max_columns 1
+
+# The stock V7 arrays (78 nm pitch, 46 nm between cuts) already keep the
+# deck's 45 nm, and the 80 nm pitch adds a margin.
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -107,6 +143,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Partitions
 # ----------------------------------------------------------------------
 # Each copy's M6 straps are joined from the top's M7 straps above them.
+# The stock V6 arrays stand 66 nm apart, 34 nm between cuts against the
+# deck's 45 nm, so the connect takes a cut pitch of 80 nm.
 # The halo is zero in y: with one row of halo, the rails of the rows next
 # to each partition got no stack to M7 and drew their current along
 # 90 um of M1 and M2 from the channels (11% drop in an estimate on the
