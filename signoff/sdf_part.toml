@@ -57,11 +57,6 @@ reason          = "flops become scan flops after the floorplan and are stitched 
 # ----------------------------------------------------------------------
 [[allow]]
 what            = "constant_output"
-names           = ["res_data[18]"]
-reason          = "reserved record bit, zero by the interface specification, section 4.3"
-
-[[allow]]
-what            = "constant_output"
 names           = ["sts_queue_drop[1]"]
 reason          = "only lane 1 can find its bank queue full, so at most one update is dropped per cycle; the port keeps the two-bit width of the other drop counts (interface specification, section 3)"
 

@@ -48,14 +48,16 @@ if {$chains == 0 || [llength $flops] < $chains} {
     error "scan_stitch: $chains scan inputs for [llength $flops] scan flops"
 }
 
-set flops     [lsort -integer -index 0 $flops]
-set per_chain [expr {int(ceil(double([llength $flops]) / $chains))}]
+# Chain lengths differ by one at most, the longer chains first
+set flops [lsort -integer -index 0 $flops]
+set count [llength $flops]
 
 # ----------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set first [expr {$chain * ($count / $chains) + min($chain, $count % $chains)}]
+    set strip [lrange $flops $first [expr {$first + $count / $chains + ($chain < $count % $chains) - 1}]]
 
     # The west half of the strip climbs north band by band and the east
     # half comes back south, so that both ends of the chain lie near the

@@ -90,6 +90,10 @@ export POST_DETAIL_PLACE_TCL  = $(PART_SCRIPTS)/post_detail_place.tcl
 # 3.1 ps worse again (up to 6 ps is usual at this size).
 export HOLD_SLACK_MARGIN      = 16
 export SKIP_CTS_REPAIR_TIMING = 1
+# Timing repair removes no buffers. In run part_route_4 the repair after
+# the global route removed one buffer of the scan_en tree, after the slew
+# repair, and left 96 scan enables on one BUFx10 at 0.45 ns against 0.32.
+export SKIP_BUFFER_REMOVAL    = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER      = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(PART_SCRIPTS)/pre_cts.tcl
