@@ -279,10 +279,12 @@ Result stations          One register stage on each record bus, in the
                          spine.
 Sorters (x6)             A top-4 insertion sorter per partition over the
                          qualifying records, deepest first and ties to the
-                         lower slot, beside that partition's record pins.
-Order queue and output   A queue of partition numbers, pushed by the
-                         acceptance pulses, that sends each event's four
-                         words in start order over one candidate bus.
+                         lower slot, beside that partition's record pins,
+                         with a send register onto the shared list bus.
+Order queue and merger   A queue of partition numbers, pushed by the
+                         acceptance pulses, and the merger, which takes each
+                         event's four entries from its sorter in start order
+                         and registers the candidate words at the east edge.
 AHB-Lite port            Registers, counters and the configuration transfer
                          in the ``hclk`` domain.
 Reset and test control   Reset synchronizers for both clocks, reset
@@ -311,6 +313,35 @@ leaves at least 57 cycles after its end (3 + 20 + 32 + 2), and the next event
 of the same partition ends at least 150 cycles later, so its first record
 reaches the sorter after end + 207, well after the earlier event's last word
 at end + 181.
+
+4.3 List bus
+------------
+
+The sorters reach the merger over one list bus of 52 wires, a list entry
+and its truncation bit. When the merger starts an event in cycle T, it
+asserts ``consume`` to the event's sorter, which loads its four held entries
+into a send register of its own in order, one per cycle. The merger holds
+each word's valid, last, stream and tag fields in a register of its own in
+the same cycles and joins them to the entry on the bus in its output
+register. The cycles of one event are listed below.
+
+=====  ======================================  =============  ===============
+Cycle  Merger's word register                  Send register  ``cand_*``
+=====  ======================================  =============  ===============
+T      earlier words (start, ``consume``)      zero           earlier words
+T + 1  fields of word 0                        entry 0        earlier words
+T + 2  fields of word 1                        entry 1        word 0
+T + 3  fields of word 2                        entry 2        word 1
+T + 4  fields of word 3, next start allowed    entry 3        word 2
+T + 5  zero, or word 0 of a start in T + 4     zero           word 3, last
+=====  ======================================  =============  ===============
+
+The send register is zero at every other time, and it is cleared by the
+merger's reset, so the six registers are joined by OR. Each sorter contains
+one OR stage, and the stages are chained west to east in the order of the
+sorters' spine regions (3, 0, 4, 1, 5, 2). The path from the westmost send
+register to the output register at the east edge is about 500 um long, has
+one cycle and contains no logic but the OR stages.
 
 5. Latency and throughput
 =========================
@@ -587,7 +618,9 @@ Records           6 x 49    partition spine edge to its result station and
 Configuration     24        one registered bus along the spine to all six
                             partitions
 Tower bus         288       spine on M4 and M6, west and east stages
-Candidates        66        spine to the output register at the east edge
+List bus          52        each sorter's OR stage, west to east, into the
+                            output register at the east edge
+Candidates        66        output register at the east edge to the pins
 ================  ========  ===================================================
 
 No repeater or station of a top-level bus is placed inside a partition,
@@ -596,15 +629,16 @@ horizontal wiring in the spine uses M4 (48 nm pitch) and M6 (64 nm pitch),
 1,815 tracks across 49.95 um. The power grid's via stacks from the rails to
 the M7 straps take 1,012 of them, most of M6, which leaves 803 usable (bus
 plan, section 4.1). A cut of the spine may use at most 60% of them, 481
-tracks. At the worst cut the tower bus, candidate bus and configuration bus
-need 288 + 66 + 24 = 378 tracks, the status pulses of all six partitions 18
-more, and the lists of the sorters beyond the merger 414 (207 wires each,
-four 51-bit entries with the valid, truncation and ``consume`` wires), so 828
-with an allowance for reset, scan and clock trunks, 103% of the usable
-tracks. This exceeds the limit and is open: the grid's via stacks in the
-spine must be thinned, or the lists carried differently. The record buses
-run from each partition to its station and sorter beside it and cross no
-distant cut.
+tracks. The worst cuts lie between column 1 and column 2, with the merger's
+sequencing in the spine of column 1. There the tower bus takes 288 tracks,
+the list bus 52, the valid and ``consume`` wires of the two sorters east of
+the merger 4, the merger's word fields on their way to the output register
+13, the configuration bus 24, the status pulses of all six partitions 18
+and the reset, scan and clock trunks an allowance of 18. The total is 417
+tracks, 52% of the usable tracks, within the limit. The candidate bus
+leaves the output register at the east edge and crosses no inner cut. The
+record buses run from each partition to its station and sorter beside it
+and cross no distant cut.
 
 8. Budgets
 ==========

@@ -13,9 +13,9 @@ module sdf_cand_merger
   output logic                                      queue_pop,
 
   input  logic        [STREAMS-1:0]                 list_valid,
-  input  logic        [STREAMS-1:0]                 list_truncated,
-  input  cand_entry_t [STREAMS-1:0][CAND_KEEP-1:0]  list_entry,
   output logic        [STREAMS-1:0]                 list_consume,
+  input  cand_entry_t                               list_entry,
+  input  logic                                      list_truncated,
 
   output logic                                      cand_valid,
   output logic                                      cand_last,
@@ -33,12 +33,10 @@ module sdf_cand_merger
   logic       load;
   logic       last_word;
   logic [2:0] select_partition;
-  logic [1:0] select_index;
 
   assign start            = !active && !queue_empty && list_valid[queue_head];
   assign load             = start || active;
   assign select_partition = active ? partition : queue_head;
-  assign select_index     = active ? index : 2'd0;
   assign last_word        = active && (index == 2'd3);
 
   always_ff @(posedge clk) begin
@@ -72,45 +70,32 @@ module sdf_cand_merger
   end
 
   // ----------------------------------------------------------------------
-  // Word packing
+  // Word fields and output register
   // ----------------------------------------------------------------------
-  cand_entry_t          entry;
-  logic                 truncated;
-  logic [CAND_BITS-1:0] word;
-
-  localparam int LIST_ENTRY_BITS = 1 + 4 + DEPTH_BITS + TIME_Q_BITS + CAND_ENERGY_BITS + HITS_BITS;
-
-  logic [STREAMS*CAND_KEEP*LIST_ENTRY_BITS-1:0] list_flat;
-  logic [4:0]                              entry_index;
-
-  assign list_flat   = list_entry;
-  assign entry_index = {select_partition, select_index};
-  assign entry       = list_flat[entry_index*LIST_ENTRY_BITS +: LIST_ENTRY_BITS];
-
-  assign truncated = entry.valid && list_truncated[select_partition];
-  assign word      = {entry.valid, select_partition, tag, entry.slot, truncated,
-                      entry.depth, entry.time_q, entry.energy, 1'b0, entry.hits};
-
-  // ----------------------------------------------------------------------
-  // Word register and output register
-  // ----------------------------------------------------------------------
-  logic                 word_valid;
-  logic                 word_last;
-  logic [CAND_BITS-1:0] word_data;
+  // The consumed sorter puts each entry on the list bus one cycle after the
+  // merger's cycle for that word, which is when these fields hold it.
+  logic       word_valid;
+  logic       word_last;
+  logic [2:0] word_stream;
+  logic [7:0] word_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_valid <= 1'b0;
-      word_last  <= 1'b0;
-      word_data  <= '0;
+      word_valid  <= 1'b0;
+      word_last   <= 1'b0;
+      word_stream <= '0;
+      word_tag    <= '0;
     end else begin
-      word_valid <= load;
-      word_last  <= last_word;
-      word_data  <= load ? word : '0;
+      word_valid  <= load;
+      word_last   <= last_word;
+      word_stream <= load ? select_partition : '0;
+      word_tag    <= load ? tag : '0;
     end
   end
 
-  // Placed near the east edge
+  // Placed at the east edge. The list bus arrives from the sorters' send
+  // registers through their OR gates alone, up to about 500 um in one
+  // cycle, so no gate is added to it here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_valid <= 1'b0;
@@ -119,7 +104,8 @@ module sdf_cand_merger
     end else begin
       cand_valid <= word_valid;
       cand_last  <= word_last;
-      cand_data  <= word_data;
+      cand_data  <= {list_entry.valid, word_stream, word_tag, list_entry.slot, list_truncated,
+                     list_entry.depth, list_entry.time_q, list_entry.energy, 1'b0, list_entry.hits};
     end
   end
 

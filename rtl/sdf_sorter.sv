@@ -14,8 +14,11 @@ module sdf_sorter
 
   input  logic                         consume,
   output logic                         list_valid,
-  output logic                         list_truncated,
-  output cand_entry_t [CAND_KEEP-1:0]  list_entry
+
+  input  cand_entry_t                  list_entry_in,
+  input  logic                         list_truncated_in,
+  output cand_entry_t                  list_entry_out,
+  output logic                         list_truncated_out
 );
 
   // ----------------------------------------------------------------------
@@ -77,7 +80,7 @@ module sdf_sorter
   // Working list and holding register
   // ----------------------------------------------------------------------
   // Both lists and the slot count change only on records, so their clocks
-  // are gated. The gates open during reset so that the synchronous reset
+  // are gated, as is the send register below. The gates open during reset so that the synchronous reset
   // takes effect.
   logic working_clk;
   logic holding_clk;
@@ -109,13 +112,16 @@ module sdf_sorter
     end
   end
 
+  cand_entry_t [CAND_KEEP-1:0] held_entry;
+  logic                        held_truncated;
+
   always_ff @(posedge holding_clk) begin
     if (!rst_n) begin
-      list_entry     <= '0;
-      list_truncated <= 1'b0;
+      held_entry     <= '0;
+      held_truncated <= 1'b0;
     end else begin
-      list_entry     <= inserted;
-      list_truncated <= record.truncated;
+      held_entry     <= inserted;
+      held_truncated <= record.truncated;
     end
   end
 
@@ -128,5 +134,43 @@ module sdf_sorter
       list_valid <= 1'b0;
     end
   end
+
+  // ----------------------------------------------------------------------
+  // Send register and list bus
+  // ----------------------------------------------------------------------
+  // The send register holds the four held entries in the four cycles after
+  // consume and is zero at every other time, reset included, so the six
+  // sorters share one bus by OR. The bus runs from the westmost sorter to
+  // the merger's output register at the east edge, about 500 um, in one
+  // cycle, so it may pass nothing but these OR gates.
+  logic        send_clk;
+  logic [2:0]  send_step;
+  cand_entry_t send_next;
+  cand_entry_t send_entry;
+  logic        send_truncated;
+
+  assign send_next = send_step[2] ? '0 : held_entry[send_step[1:0]];
+
+  sdf_clock_gate u_send_gate (
+    .clk       (clk),
+    .enable    (consume || send_step != 3'd0 || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    if (!rst_n) begin
+      send_step      <= '0;
+      send_entry     <= '0;
+      send_truncated <= 1'b0;
+    end else begin
+      send_step      <= send_step[2] ? 3'd0 : send_step + 3'd1;
+      send_entry     <= send_next;
+      send_truncated <= send_next.valid && held_truncated;
+    end
+  end
+
+  assign list_entry_out     = list_entry_in | send_entry;
+  assign list_truncated_out = list_truncated_in | send_truncated;
 
 endmodule

@@ -259,25 +259,45 @@ module sdf_top
   // ----------------------------------------------------------------------
   // Candidate merger
   // ----------------------------------------------------------------------
-  logic        [STREAMS-1:0]                list_valid;
-  logic        [STREAMS-1:0]                list_truncated;
-  cand_entry_t [STREAMS-1:0][CAND_KEEP-1:0] list_entry;
-  logic        [STREAMS-1:0]                list_consume;
-  logic                                     queue_empty;
-  logic        [2:0]                        queue_head;
-  logic                                     queue_pop;
+  logic        [STREAMS-1:0] list_valid;
+  logic        [STREAMS-1:0] list_consume;
+  cand_entry_t [STREAMS-1:0] list_entry_in;
+  cand_entry_t [STREAMS-1:0] list_entry_out;
+  logic        [STREAMS-1:0] list_truncated_in;
+  logic        [STREAMS-1:0] list_truncated_out;
+  logic                      queue_empty;
+  logic        [2:0]         queue_head;
+  logic                      queue_pop;
 
   sdf_sorter u_sorter [STREAMS-1:0] (
-    .clk            (clk),
-    .rst_n          (merger_rst_n),
-    .scan_en        (scan_en),
-    .rec_valid      (rec_valid),
-    .rec_data       (rec_data),
-    .consume        (list_consume),
-    .list_valid     (list_valid),
-    .list_truncated (list_truncated),
-    .list_entry     (list_entry)
+    .clk                (clk),
+    .rst_n              (merger_rst_n),
+    .scan_en            (scan_en),
+    .rec_valid          (rec_valid),
+    .rec_data           (rec_data),
+    .consume            (list_consume),
+    .list_valid         (list_valid),
+    .list_entry_in      (list_entry_in),
+    .list_truncated_in  (list_truncated_in),
+    .list_entry_out     (list_entry_out),
+    .list_truncated_out (list_truncated_out)
   );
+
+  // List bus chain, west to east in the order of the sorters' spine
+  // regions (the south region of a column lies west of the north one)
+  assign list_entry_in[3]     = '0;
+  assign list_entry_in[0]     = list_entry_out[3];
+  assign list_entry_in[4]     = list_entry_out[0];
+  assign list_entry_in[1]     = list_entry_out[4];
+  assign list_entry_in[5]     = list_entry_out[1];
+  assign list_entry_in[2]     = list_entry_out[5];
+
+  assign list_truncated_in[3] = 1'b0;
+  assign list_truncated_in[0] = list_truncated_out[3];
+  assign list_truncated_in[4] = list_truncated_out[0];
+  assign list_truncated_in[1] = list_truncated_out[4];
+  assign list_truncated_in[5] = list_truncated_out[1];
+  assign list_truncated_in[2] = list_truncated_out[5];
 
   sdf_order_queue u_order_queue (
     .clk   (clk),
@@ -295,9 +315,9 @@ module sdf_top
     .queue_head     (queue_head),
     .queue_pop      (queue_pop),
     .list_valid     (list_valid),
-    .list_truncated (list_truncated),
-    .list_entry     (list_entry),
     .list_consume   (list_consume),
+    .list_entry     (list_entry_out[2]),
+    .list_truncated (list_truncated_out[2]),
     .cand_valid     (cand_valid),
     .cand_last      (cand_last),
     .cand_data      (cand_data)
