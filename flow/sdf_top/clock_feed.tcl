@@ -1,37 +1,18 @@
 # ======================================================================
-# clock_feed.tcl  Strip and tower clock feeds
+# clock_feed.tcl  Clock branches, delay line and partition entries
 # ======================================================================
-# Sourced by the tree stage's hooks: pre_cts.tcl calls strip_clock_feed
-# after the clock wire model is set, and post_cts.tcl calls
-# strip_clock_attach (attach "after", the flow's mode) before the
-# constraints are read again. The other mode, attach "tree" with
-# strip_clock_align, was tried outside the flow in run top_route_6 and is
-# kept for comparison; the flow does not call it.
-#
-# The stock tree hangs strip leaves on branch buffers in the spine. No
-# global route enters a partition, so such a branch runs along the spine
-# to the nearest channel, up it and back along the strip (173 um of M6
-# and 95 um of M7 for leaves 15 to 52 um east of their branch buffer),
-# while the tree builder estimates the straight wire. Here every strip
-# register hangs on a segment driver in its own strip, fed by a buffer
-# at the top of a channel, which a buffer at the channel's mouth in the
-# spine feeds. Each tower stage gets a driver of its own.
-#
-# With attach "tree" the feed roots are sinks of the macro tree. The
-# tree builder's estimate of the feeds is about 55 ps too long at the
-# slow corner, so it delays every other branch to match, and
-# strip_clock_align then delays the feeds in turn. With attach "after"
-# the tree builder sees the segment and tower trees only as clocks of
-# their own and balances the main tree as it does without them.
-# strip_clock_attach then joins each feed root to the clock root through
-# a chain of buffers up the channel and along the spine, long enough to
-# bring its registers to the target arrival.
+# pre_cts.tcl splits clk into branches before the tree builder runs, and
+# post_cts.tcl joins them with clock_feed_attach afterwards.
+
+# ----------------------------------------------------------------------
+# Placement helpers
+# ----------------------------------------------------------------------
 
 # Placed buffer on a row, its input on a net (or none); returns its
 # output net
-proc strip_clock_buffer {name x row input_net} {
+proc clock_feed_buffer {name x row input_net} {
     set block  [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::strip_clock_cell]
+    set master [[ord::get_db] findMaster $::clock_feed_cell]
     set site   [[$row getSite] getWidth]
     set origin [[$row getBBox] xMin]
     set x [expr {$origin + round(double($x - [$master getWidth] / 2 - $origin) / $site) * $site}]
@@ -50,7 +31,7 @@ proc strip_clock_buffer {name x row input_net} {
 }
 
 # Full-width rows between two heights, nearest the given height first
-proc strip_clock_rows {y_low y_high near} {
+proc clock_feed_rows {y_low y_high near} {
     set block [ord::get_db_block]
     set die_width [[$block getDieArea] dx]
     set rows {}
@@ -62,13 +43,13 @@ proc strip_clock_rows {y_low y_high near} {
         }
     }
     if {[llength $rows] == 0} {
-        utl::error FLW 9171 "strip_clock_feed: no row between $y_low and $y_high"
+        utl::error FLW 9171 "clock_feed: no row between $y_low and $y_high"
     }
     return [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
 }
 
 # Nearest row to a height, of any width
-proc strip_clock_row_at {y} {
+proc clock_feed_row_at {y} {
     set best ""
     foreach row [[ord::get_db_block] getRows] {
         set distance [expr {abs([[$row getBBox] yMin] - $y)}]
@@ -82,33 +63,22 @@ proc strip_clock_row_at {y} {
 
 # Temporary clock on a driver's output, so that the tree builder builds
 # the tree behind it apart from clk
-proc strip_clock_own {name} {
+proc clock_feed_own {name} {
     set period [get_property [get_clocks clk] period]
     create_clock -name $name -period $period [get_pins $name/Y]
-    lappend ::strip_clock_temporary $name
 }
 
-proc strip_clock_feed {{towers 1} {attach after} {cell BUFx12_ASAP7_75t_L}} {
-    set ::strip_clock_cell $cell
-    set ::strip_clock_temporary {}
+# Partitions as {name xMin xMax yMin yMax} in two rows, west first, and
+# the spine between them
+proc clock_feed_floorplan {} {
     set block [ord::get_db_block]
     set die   [$block getDieArea]
-    set dbu   [expr {double([$block getDbUnitsPerMicron])}]
-    set clock_net [$block findNet clk]
-    if {$clock_net eq "NULL"} {
-        utl::error FLW 9172 "strip_clock_feed: no net clk"
-    }
-    set root_net [expr {$attach eq "tree" ? $clock_net : ""}]
-
-    # ------------------------------------------------------------------
-    # Partitions, strips and channels
-    # ------------------------------------------------------------------
     set north {}
     set south {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "sdf_part"} continue
         set box [$inst getBBox]
-        set entry [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        set entry [list [$inst getName] [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
         if {[$box yMin] > ([$die yMin] + [$die yMax]) / 2} {
             lappend north $entry
         } else {
@@ -116,18 +86,43 @@ proc strip_clock_feed {{towers 1} {attach after} {cell BUFx12_ASAP7_75t_L}} {
         }
     }
     if {[llength $north] != 3 || [llength $south] != 3} {
-        utl::error FLW 9173 "strip_clock_feed: expected two rows of three partitions"
+        utl::error FLW 9173 "clock_feed: expected two rows of three partitions"
     }
-    set north [lsort -integer -index 0 $north]
-    set south [lsort -integer -index 0 $south]
+    set ::clock_feed_north [lsort -integer -index 1 $north]
+    set ::clock_feed_south [lsort -integer -index 1 $south]
+    set ::clock_feed_spine [list [lindex $::clock_feed_south 0 4] [lindex $::clock_feed_north 0 3]]
+}
+
+# ----------------------------------------------------------------------
+# Strip segments and tower stages
+# ----------------------------------------------------------------------
+# The stock tree hung strip leaves on branch buffers in the spine. No
+# global route enters a partition, so such a branch ran along the spine
+# to the nearest channel, up it and back along the strip, while the tree
+# builder estimated the straight wire. Here every strip register hangs
+# on a segment driver in its own strip, fed by a buffer at the top of a
+# channel, which a buffer at the channel's mouth in the spine feeds. Each
+# tower stage gets a driver at the middle of its flops.
+proc clock_feed_strips {{cell BUFx12f_ASAP7_75t_L}} {
+    set ::clock_feed_cell $cell
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+    set clock_net [$block findNet clk]
+    if {$clock_net eq "NULL"} {
+        utl::error FLW 9172 "clock_feed: no net clk"
+    }
+    clock_feed_floorplan
+    set north $::clock_feed_north
+    set south $::clock_feed_south
 
     set channels {}
     set cuts [list [$die xMin]]
     for {set column 0} {$column < 3} {incr column} {
-        lassign [lindex $north $column] x0 x1
+        lassign [lindex $north $column] - x0 x1
         lappend cuts [expr {($x0 + $x1) / 2}]
         if {$column < 2} {
-            set channel [expr {($x1 + [lindex $north [expr {$column + 1}] 0]) / 2}]
+            set channel [expr {($x1 + [lindex $north [expr {$column + 1}] 1]) / 2}]
             lappend channels $channel
             lappend cuts $channel
         }
@@ -135,21 +130,16 @@ proc strip_clock_feed {{towers 1} {attach after} {cell BUFx12_ASAP7_75t_L}} {
     lappend cuts [$die xMax]
     set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 
-    set north_edge [lindex $north 0 3]
-    set north_base [lindex $north 0 2]
-    set south_edge [lindex $south 0 2]
-    set south_base [lindex $south 0 3]
-    set ::strip_clock_spine [list $south_base $north_base]
-    set ::strip_clock_partitions [concat $north $south]
+    lassign $::clock_feed_spine south_base north_base
+    set north_edge [lindex $north 0 4]
+    set south_edge [lindex $south 0 3]
 
     # Strip: register band, row band for the buffers, spine row band
     set strips [dict create \
         north [list $north_edge [$die yMax] $north_edge $south_base $north_base $north_base] \
         south [list [$die yMin] $south_edge $south_edge $south_base $north_base $south_base]]
 
-    # ------------------------------------------------------------------
     # Strip registers by segment
-    # ------------------------------------------------------------------
     set sinks [dict create]
     foreach iterm [$clock_net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -170,23 +160,20 @@ proc strip_clock_feed {{towers 1} {attach after} {cell BUFx12_ASAP7_75t_L}} {
         }
     }
 
-    # ------------------------------------------------------------------
-    # Feeds and segment drivers
-    # ------------------------------------------------------------------
     # Each strip takes one feed a channel, from a buffer at the channel's
     # mouth in the spine. The segment drivers are roots of trees of about
     # 94 um each.
     set moved 0
     dict for {strip bands} $strips {
         lassign $bands y_low y_high strip_near spine_low spine_high spine_near
-        set strip_rows [strip_clock_rows $y_low $y_high $strip_near]
+        set strip_rows [clock_feed_rows $y_low $y_high $strip_near]
         set strip_row  [lindex $strip_rows [expr {[llength $strip_rows] / 2}]]
-        set spine_row  [lindex [strip_clock_rows $spine_low $spine_high $spine_near] 1]
+        set spine_row  [lindex [clock_feed_rows $spine_low $spine_high $spine_near] 1]
 
         set feeds {}
         foreach channel $channels side {west east} {
-            set spine_net [strip_clock_buffer clkfeed_${strip}_${side}_spine $channel $spine_row $root_net]
-            lappend feeds [strip_clock_buffer clkfeed_${strip}_${side}_strip $channel $strip_row $spine_net]
+            set spine_net [clock_feed_buffer clkfeed_${strip}_${side}_spine $channel $spine_row ""]
+            lappend feeds [clock_feed_buffer clkfeed_${strip}_${side}_strip $channel $strip_row $spine_net]
         }
 
         for {set segment 0} {$segment < [llength $cuts] - 1} {incr segment} {
@@ -196,70 +183,159 @@ proc strip_clock_feed {{towers 1} {attach after} {cell BUFx12_ASAP7_75t_L}} {
             set centre [expr {($x0 + $x1) / 2}]
             set feed [lindex $feeds [expr {$centre < $middle ? 0 : 1}]]
             set name clkfeed_${strip}_segment_$segment
-            set net [strip_clock_buffer $name $centre $strip_row $feed]
+            set net [clock_feed_buffer $name $centre $strip_row $feed]
             foreach iterm [dict get $sinks "$strip $segment"] {
                 $iterm disconnect
                 $iterm connect $net
                 incr moved
             }
-            if {$attach ne "tree"} {
-                strip_clock_own $name
-            }
-            utl::info FLW 9174 [format "strip_clock_feed: %s segment %d, x %.1f to %.1f um, %d registers" \
+            clock_feed_own $name
+            utl::info FLW 9174 [format "clock_feed: %s segment %d, x %.1f to %.1f um, %d registers" \
                 $strip $segment [expr {$x0 / $dbu}] [expr {$x1 / $dbu}] [llength [dict get $sinks "$strip $segment"]]]
         }
     }
-    utl::info FLW 9175 "strip_clock_feed: $moved strip registers on [expr {[llength $cuts] - 1}] segments a strip"
+    utl::info FLW 9175 "clock_feed: $moved strip registers on [expr {[llength $cuts] - 1}] segments a strip"
 
-    # ------------------------------------------------------------------
-    # Tower stages
-    # ------------------------------------------------------------------
-    # Each stage gets a driver at the middle of its flops, so that it is
-    # aligned with the strips rather than hung on the ends of the
-    # register tree.
-    if {!$towers} {
-        return $moved
-    }
     foreach stage {u_tower_west u_tower_east} {
-        set pins {}
-        set x_sum 0
-        set y_sum 0
-        foreach iterm [$clock_net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {![string match "$stage.*" [string map {\\ {}} [$inst getName]]]} continue
-            set box [$inst getBBox]
-            incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
-            lappend pins $iterm
-        }
+        set pins [clock_feed_pins_of $clock_net "$stage."]
         if {[llength $pins] == 0} {
-            utl::error FLW 9176 "strip_clock_feed: no clock pin of $stage on clk"
+            utl::error FLW 9176 "clock_feed: no clock pin of $stage on clk"
         }
-        set x [expr {$x_sum / [llength $pins]}]
-        set y [expr {$y_sum / [llength $pins]}]
-        set row [lindex [strip_clock_rows $south_base $north_base $y] 0]
-        set name clkfeed_${stage}
-        set net [strip_clock_buffer $name $x $row $root_net]
-        foreach iterm $pins {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        if {$attach ne "tree"} {
-            strip_clock_own $name
-        }
-        utl::info FLW 9177 "strip_clock_feed: [llength $pins] registers of $stage on their own driver"
+        clock_feed_driver clkfeed_$stage $pins
+        utl::info FLW 9177 "clock_feed: [llength $pins] registers of $stage on their own driver"
         incr moved [llength $pins]
     }
     return $moved
 }
 
+# Sink pins of a net whose instance name starts with a prefix
+proc clock_feed_pins_of {net prefix} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string first $prefix [string map {\\ {}} [[$iterm getInst] getName]]] == 0} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+# Driver at the middle of its pins, under a temporary clock
+proc clock_feed_driver {name pins} {
+    lassign $::clock_feed_spine south_base north_base
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $pins {
+        set box [[$iterm getInst] getBBox]
+        incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x_sum / [llength $pins]}]
+    set y [expr {$y_sum / [llength $pins]}]
+    set row [lindex [clock_feed_rows $south_base $north_base $y] 0]
+    set net [clock_feed_buffer $name $x $row ""]
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    clock_feed_own $name
+    return $net
+}
+
 # ----------------------------------------------------------------------
-# Feed roots and the registers behind them
+# Sorters and partitions
+# ----------------------------------------------------------------------
+# The tree builder treats clock gates like macros. In run top_route_10 the
+# sorters' gates went on the partitions' macro tree, balanced at their
+# clock pins without the gated trees behind them, and each gate hung on a
+# delay chain of its own; the sorters' registers reached 682 ps against
+# the register tree's 651 (slow corner). Each sorter's one ungated
+# register (list_valid) hung on a leaf buffer of the register tree,
+# sorter 2's 126 um away, which gave it a clock slew of 72 ps at
+# sign-off. Here each sorter's two gates and list_valid share a driver
+# of their own.
+proc clock_feed_sorters {} {
+    set clock_net [[ord::get_db_block] findNet clk]
+    set sorters [dict create]
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[regexp {^u_sorter\[(\d+)\]/} [string map {\\ {}} [[$iterm getInst] getName]] -> index]} {
+            dict lappend sorters $index $iterm
+        }
+    }
+    if {[dict size $sorters] != 6} {
+        utl::error FLW 9210 "clock_feed: clock pins of [dict size $sorters] sorters on clk, 6 expected"
+    }
+    dict for {index pins} $sorters {
+        clock_feed_driver clkfeed_u_sorter_$index $pins
+        utl::info FLW 9211 "clock_feed: [llength $pins] clock pins of u_sorter\[$index\] on their own driver"
+    }
+    return [dict size $sorters]
+}
+
+# The partitions' clock pins leave the net for the tree builder. Left on
+# it, they get a macro tree that the register tree is balanced against
+# with a delay chain of its own, which no other branch shares.
+proc clock_feed_detach_partitions {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sdf_part"} continue
+        set pin [$inst findITerm clk]
+        if {[$pin getNet] ne "NULL"} {
+            $pin disconnect
+            incr count
+        }
+    }
+    utl::info FLW 9212 "clock_feed: $count partition clock pins taken off clk for the tree builder"
+    return $count
+}
+
+# The spine's remaining registers get one driver a partition column, so
+# that each tree is compact. The single register tree of run top_route_10
+# spread them from 311 to 367 ps at the fast corner.
+proc clock_feed_spine {} {
+    set block [ord::get_db_block]
+    set clock_net [$block findNet clk]
+    set cuts {}
+    foreach west [lrange $::clock_feed_north 0 1] east [lrange $::clock_feed_north 1 2] {
+        lappend cuts [expr {([lindex $west 2] + [lindex $east 1]) / 2}]
+    }
+    set groups [dict create]
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sdf_part"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set column [expr {$x < [lindex $cuts 0] ? 0 : ($x < [lindex $cuts 1] ? 1 : 2)}]
+        dict lappend groups $column $iterm
+    }
+    foreach column [lsort [dict keys $groups]] {
+        set pins [dict get $groups $column]
+        clock_feed_driver clkfeed_spine_$column $pins
+        utl::info FLW 9217 "clock_feed: [llength $pins] spine registers of column $column on their own driver"
+    }
+    return [dict size $groups]
+}
+
+# ----------------------------------------------------------------------
+# Arrivals
 # ----------------------------------------------------------------------
 
-# Instances clocked behind a driver, through buffers
-proc strip_clock_sinks {inst} {
+# Output of a clock cell, or NULL for a sink
+proc clock_feed_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]} {
+        return [$inst findITerm Y]
+    }
+    if {[string match ICG* $master]} {
+        return [$inst findITerm GCLK]
+    }
+    return NULL
+}
+
+# Instances clocked behind a driver, through buffers and clock gates
+proc clock_feed_sinks {inst} {
     set sinks {}
     set nets [list [[$inst findITerm Y] getNet]]
     while {[llength $nets]} {
@@ -267,8 +343,8 @@ proc strip_clock_sinks {inst} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set sink [$iterm getInst]
-            set output [$sink findITerm Y]
-            if {[string match BUF* [[$sink getMaster] getName]] && $output ne "NULL"} {
+            set output [clock_feed_output $sink]
+            if {$output ne "NULL"} {
                 if {[$output getNet] ne "NULL"} {
                     lappend nets [$output getNet]
                 }
@@ -280,7 +356,9 @@ proc strip_clock_sinks {inst} {
     return $sinks
 }
 
-proc strip_clock_mean {pins side} {
+# Mean arrival of pins, late at the slow corner (max) or early at the
+# fast one (min), plus an offset
+proc clock_feed_mean {pins side {offset 0.0}} {
     set sum 0.0
     set count 0
     foreach pin $pins {
@@ -291,117 +369,62 @@ proc strip_clock_mean {pins side} {
         }
     }
     if {$count == 0} {
-        error "strip_clock: no arrival"
+        error "clock_feed: no arrival"
     }
-    return [expr {$sum / $count}]
+    return [expr {$sum / $count + $offset}]
 }
 
-# Feed roots with their clock pins, and the other clk register pins:
-# {roots others}
-proc strip_clock_groups {} {
-    set block [ord::get_db_block]
+# Register clock pins by instance name
+proc clock_feed_register_pins {} {
     set pin_of [dict create]
     foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
         if {[get_property [get_cells -of_objects $pin] ref_name] eq "sdf_part"} continue
         dict set pin_of [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
     }
-    set roots [dict create]
-    set fed [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[string match *_chain_* $name] || [string match *_delay_* $name]} continue
-        if {[string match clkfeed_*_spine $name] || [string match clkfeed_u_tower_* $name]} {
-            set pins {}
-            foreach sink [strip_clock_sinks $inst] {
-                if {[dict exists $pin_of $sink]} {
-                    lappend pins [dict get $pin_of $sink]
-                    dict set fed $sink 1
-                }
-            }
-            dict set roots $name [list $inst $pins]
-        }
-    }
-    set others {}
-    dict for {sink pin} $pin_of {
-        if {![dict exists $fed $sink]} {
-            lappend others $pin
-        }
-    }
-    return [list $roots $others]
+    return $pin_of
 }
 
-# In the attach passes the new buffers are legalized before they are
-# timed, so that the alignment still holds after placement.
-proc strip_clock_update {parasitics} {
-    if {[info exists ::strip_clock_legalize] && $::strip_clock_legalize} {
-        detailed_placement
-    }
+proc clock_feed_update {parasitics} {
+    detailed_placement
     estimate_parasitics {*}$parasitics
     sta::worst_slack_cmd max
 }
 
-# ----------------------------------------------------------------------
-# Attach "tree": delay buffers at the feed roots
-# ----------------------------------------------------------------------
-# Each feed root gets delay buffers at its input until the mean of its
-# registers lies within half a buffer of the target, the mean of the
-# other clk registers less an offset that keeps the port registers just
-# early for input hold.
-proc strip_clock_align {parasitics {offset 30.0} {limit 6}} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::strip_clock_cell]
-    strip_clock_update $parasitics
-    lassign [strip_clock_groups] roots others
-    set target [expr {[strip_clock_mean $others max] - $offset}]
-    utl::info FLW 9178 [format "strip_clock_align: %d feed roots, %d other clk registers, target %.1f ps (slow)" \
-        [dict size $roots] [llength $others] $target]
-
-    dict for {name entry} $roots {
-        lassign $entry root pins
-        set before [strip_clock_mean $pins max]
-        set mean $before
-        set step 0.0
-        set added 0
-        while {$added < $limit} {
-            set gap [expr {$target - $mean}]
-            if {$gap <= 0 || ($step > 0 && $gap < $step / 2)} break
-            set input [$root findITerm A]
-            set upstream [$input getNet]
-            set delay [odb::dbInst_create $block $master ${name}_delay_$added]
-            lassign [$root getLocation] x y
-            $delay setOrient [$root getOrient]
-            $delay setLocation $x $y
-            $delay setPlacementStatus PLACED
-            set net [odb::dbNet_create $block ${name}_delay_${added}_clk]
-            $net setSigType CLOCK
-            $input disconnect
-            [$delay findITerm A] connect $upstream
-            [$delay findITerm Y] connect $net
-            $input connect $net
-            strip_clock_update $parasitics
-            set previous $mean
-            set mean [strip_clock_mean $pins max]
-            set step [expr {$mean - $previous}]
-            incr added
+# Registers whose D input a net reaches through at most four gates, or
+# more than four names once that many are found
+proc clock_feed_port_registers {net} {
+    set found {}
+    set nets [list $net 0]
+    while {[llength $nets] && [llength $found] <= 4} {
+        set nets [lassign $nets net depth]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+                if {[[$iterm getMTerm] getName] eq "D"} {
+                    lappend found [$inst getName]
+                }
+                continue
+            }
+            if {$depth >= 4} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet] [expr {$depth + 1}]
+                }
+            }
         }
-        utl::info FLW 9179 [format "strip_clock_align: %-26s %4d registers, %d delay buffers, %.1f to %.1f ps (slow), %.1f ps (fast)" \
-            $name [llength $pins] $added $before $mean [strip_clock_mean $pins min]]
     }
+    return $found
 }
 
 # ----------------------------------------------------------------------
-# Attach "after": buffer chains from the clock root
+# Chains
 # ----------------------------------------------------------------------
-# The chain starts on the net behind the clk port's first buffer and runs
-# up the channel to the root's height, then along the spine, with its
-# buffers evenly spaced. It is rebuilt until the measured mean of the
-# root's registers lies within half a buffer of the target. Before that,
-# the segments of each strip feed are padded to the latest of them.
 
 # Delay buffers in series at a driver's input
-proc strip_clock_pad {root count} {
+proc clock_feed_pad {root count} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::strip_clock_cell]
+    set master [[ord::get_db] findMaster $::clock_feed_cell]
     lassign [$root getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
         set input [$root findITerm A]
@@ -420,7 +443,7 @@ proc strip_clock_pad {root count} {
     }
 }
 
-proc strip_clock_chain_remove {name} {
+proc clock_feed_chain_remove {name} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
         if {[string match ${name}_chain_* [$inst getName]]} {
@@ -434,10 +457,12 @@ proc strip_clock_chain_remove {name} {
     }
 }
 
-proc strip_clock_chain {name root start_net x0 y0 count} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::strip_clock_cell]
-    strip_clock_chain_remove $name
+# Chain of count buffers from a start net at (x0, y0) to a root's input,
+# first upright to the root's height, then across, evenly spaced from the
+# start, so that the start net sees one input pin; returns its length in
+# database units
+proc clock_feed_chain {name root start_net x0 y0 count} {
+    clock_feed_chain_remove $name
     set input [$root findITerm A]
     if {[$input getNet] ne "NULL"} {
         $input disconnect
@@ -447,7 +472,7 @@ proc strip_clock_chain {name root start_net x0 y0 count} {
     set length [expr {$rise + abs($x1 - $x0)}]
     set net $start_net
     for {set index 0} {$index < $count} {incr index} {
-        set along [expr {$length * ($index + 0.5) / $count}]
+        set along [expr {$length * $index / $count}]
         if {$along <= $rise} {
             set x $x0
             set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]
@@ -455,75 +480,242 @@ proc strip_clock_chain {name root start_net x0 y0 count} {
             set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
             set y $y1
         }
-        set row [strip_clock_row_at $y]
-        set net [strip_clock_buffer ${name}_chain_$index $x $row $net]
+        set net [clock_feed_buffer ${name}_chain_$index $x [clock_feed_row_at $y] $net]
     }
     $input connect $net
     return $length
 }
 
-proc strip_clock_attach {parasitics {offset 20.0} {spacing 40.0} {passes 4} {step_guess 25.0}} {
+# ----------------------------------------------------------------------
+# Attach
+# ----------------------------------------------------------------------
+# A root buffer at the clk port drives a delay line of buffers 10 um
+# apart up the nearest channel. Every branch (partition column, spine
+# column, sorter, strip feed, tower stage) hangs on one tap of the line
+# through a chain of one buffer every spacing um (half that for port
+# branches), whose first buffer sits at the tap, so that a tap sees one
+# input pin whatever hangs on it. Two branches share the line up to the
+# earlier of their taps, which on-chip variation then spares. In the
+# first pass every branch hangs on the root. Each pass moves every branch
+# by the buffers that it is off its target, and the latest one back onto
+# the root.
+#
+# Targets, against the mean of the on-time branches' registers:
+#   partitions   flops (clock pin plus the middle of the view's
+#                insertion) partition_lag later, at the fast corner
+#   port         registers fed from input ports port_lead earlier, at the
+#                slow corner
+#   on time      the rest, on the mean of both corners' gaps
+# Input hold at a port register is timed from the reference pin of the
+# port budgets, which earns no reconvergence credit, so the whole
+# insertion's on-chip variation (about 27 ps at the fast corner) falls on
+# it. The lead buys back what the port-skew limit of 50 ps allows. Wire
+# makes up more of the port branches than of the others, so they lead
+# most at the slow corner, which therefore sets the lead. The lag gives
+# the partitions' record outputs hold margin that the stations' stream
+# inputs can spare.
+proc clock_feed_attach {parasitics {partition_lag 0.07} {port_lead 0.07} {spacing 150.0} {passes 6}} {
     set block [ord::get_db_block]
-    set dbu [expr {double([$block getDbUnitsPerMicron])}]
-    foreach name $::strip_clock_temporary {
-        delete_clock [get_clocks $name]
+    if {![info exists ::clock_feed_cell]} {
+        set ::clock_feed_cell BUFx12f_ASAP7_75t_L
     }
-    set ::strip_clock_temporary {}
-    set ::strip_clock_legalize 1
+    foreach clock [all_clocks] {
+        if {[string match clkfeed_* [get_name $clock]]} {
+            delete_clock $clock
+        }
+    }
     set_propagated_clock [all_clocks]
+    clock_feed_floorplan
+    lassign $::clock_feed_spine south_base north_base
+    set spine_middle [expr {($south_base + $north_base) / 2}]
 
-    # Start: the net behind the clk port's first buffer
-    set port_net [$block findNet clk]
-    set loads {}
+    source $::env(TOP_HOOKS)/view_check.tcl
+    lassign [partition_view_check $::env(PART_LIB_SLOW)] slow_low slow_high
+    lassign [partition_view_check $::env(PART_LIB_FAST)] fast_low fast_high
+    set inside [dict create max [expr {($slow_low + $slow_high) / 2}] min [expr {($fast_low + $fast_high) / 2}]]
+
+    # Root buffer at the port, the line in the channel nearest to it
+    set port [$block findBTerm clk]
+    set port_net [$port getNet]
+    lassign [$port getFirstPinLocation] - port_x port_y
     foreach iterm [$port_net getITerms] {
         if {![$iterm isOutputSignal]} {
-            lappend loads $iterm
+            utl::error FLW 9218 "clock_feed_attach: [[$iterm getInst] getName] is still on clk"
         }
     }
-    set start_net $port_net
-    if {[llength $loads] == 1} {
-        set first [[lindex $loads 0] getInst]
-        if {[string match BUF* [[$first getMaster] getName]]} {
-            set start_net [[$first findITerm Y] getNet]
+    set line_x 0
+    foreach west [lrange $::clock_feed_north 0 1] east [lrange $::clock_feed_north 1 2] {
+        set channel [expr {([lindex $west 2] + [lindex $east 1]) / 2}]
+        if {$line_x == 0 || abs($channel - $port_x) < abs($line_x - $port_x)} {
+            set line_x $channel
         }
     }
-    set driver [$start_net getFirstOutput]
-    if {$driver eq "NULL"} {
-        utl::error FLW 9183 "strip_clock_attach: clk has no buffer behind its port"
+    set root_net [clock_feed_buffer clkfeed_root $line_x [clock_feed_row_at $port_y] $port_net]
+    lassign [[$block findInst clkfeed_root] getLocation] - line_y
+    set ::clock_feed_line [list $root_net $line_x $line_y]
+
+    # Partition column drivers, each between its north and south clock
+    # pin
+    set branches [dict create]
+    set index 0
+    foreach north $::clock_feed_north south $::clock_feed_south {
+        set pins {}
+        set x_sum 0
+        foreach entry [list $north $south] {
+            set pin [[$block findInst [lindex $entry 0]] findITerm clk]
+            if {[$pin getNet] ne "NULL"} {
+                $pin disconnect
+            }
+            lappend pins $pin
+            lassign [$pin getAvgXY] - x y
+            incr x_sum $x
+        }
+        set name clkfeed_partition_$index
+        set net [clock_feed_buffer $name [expr {$x_sum / 2}] [clock_feed_row_at [expr {int($spine_middle)}]] ""]
+        foreach pin $pins {
+            $pin connect $net
+        }
+        dict set branches $name partition
+        incr index
     }
-    lassign [[$driver getInst] getLocation] x0 y0
-    foreach box $::strip_clock_partitions {
-        lassign $box bx0 bx1 by0 by1
-        if {$x0 > $bx0 && $x0 < $bx1 && $y0 > $by0 && $y0 < $by1} {
-            utl::error FLW 9180 "strip_clock_attach: the clock root lies inside a partition"
+
+    # Port branches: those whose registers are mostly port registers, the
+    # data inputs of a few registers each. Scan enable, test mode and the
+    # resets reach thousands and are left out that way.
+    set port_registers [dict create]
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} continue
+        set found [clock_feed_port_registers [$port getNet]]
+        if {[llength $found] <= 4} {
+            foreach name $found {
+                dict set port_registers $name 1
+            }
         }
     }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^clkfeed_(u_sorter_\d+|spine_\d+|(north|south)_(west|east)_spine|u_tower_(west|east))$} $name]} continue
+        set fed 0
+        set sinks [clock_feed_sinks $inst]
+        foreach sink $sinks {
+            if {[dict exists $port_registers $sink]} {
+                incr fed
+            }
+        }
+        dict set branches $name [expr {$fed > 0.25 * [llength $sinks] ? "port" : "on_time"}]
+        utl::info FLW 9220 "clock_feed_attach: $name, $fed of [llength $sinks] registers fed from input ports, [dict get $branches $name]"
+    }
+    set factors [dict create partition [expr {1.0 + $partition_lag}] port [expr {1.0 - $port_lead}] on_time 1.0]
+    set fast_weights [dict create partition 1.0 port 0.0 on_time 0.5]
 
-    # First pass: one buffer every spacing um at least
-    set counts [dict create]
-    foreach root [$block getInsts] {
-        set name [$root getName]
-        if {[string match *_chain_* $name] || [string match *_delay_* $name]} continue
-        if {![string match clkfeed_*_spine $name] && ![string match clkfeed_u_tower_* $name]} continue
-        lassign [$root getLocation] x1 y1
-        set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
-        dict set counts $name [expr {max(2, int(ceil($length / $spacing)))}]
-        strip_clock_chain $name $root $start_net $x0 $y0 [dict get $counts $name]
+    # Pass 0: every branch on the root
+    set taps [dict create]
+    dict for {name kind} $branches {
+        dict set taps $name 0
+    }
+    clock_feed_build $branches $taps $spacing
+    clock_feed_update $parasitics
+    clock_feed_pad_segments
+    clock_feed_update $parasitics
+
+    set steps [dict create max 22.0 min 13.0]
+    set history [dict create]
+    for {set pass 0} {$pass <= $passes} {incr pass} {
+        set arrivals [clock_feed_arrivals $branches $inside]
+
+        # Reference: the mean of the on-time branches' registers
+        set reference [dict create]
+        foreach side {max min} {
+            set sum 0.0
+            set count 0
+            dict for {name kind} $branches {
+                if {$kind ne "on_time"} continue
+                set registers [dict get $arrivals $name count]
+                set sum [expr {$sum + $registers * [dict get $arrivals $name $side]}]
+                incr count $registers
+            }
+            dict set reference $side [expr {$sum / $count}]
+        }
+        utl::info FLW 9219 [format "clock_feed_attach: pass %d reference %.1f ps (slow) %.1f ps (fast)" \
+            $pass [dict get $reference max] [dict get $reference min]]
+
+        set moves [dict create]
+        dict for {name kind} $branches {
+            set gaps {}
+            foreach side {max min} {
+                set value [dict get $arrivals $name $side]
+                set step [dict get $steps $side]
+                set tap [dict get $taps $name]
+                if {[dict exists $history $name $side]} {
+                    lassign [dict get $history $name $side] last_tap last_value
+                    if {$tap != $last_tap && ($value - $last_value) / ($tap - $last_tap) > 4.0} {
+                        set step [expr {($value - $last_value) / ($tap - $last_tap)}]
+                    }
+                }
+                dict set history $name $side [list $tap $value]
+                lappend gaps [expr {([dict get $reference $side] * [dict get $factors $kind] - $value) / $step}]
+            }
+            set weight [dict get $fast_weights $kind]
+            set gap [expr {(1.0 - $weight) * [lindex $gaps 0] + $weight * [lindex $gaps 1]}]
+            utl::info FLW 9214 [format "clock_feed_attach: pass %d %-24s tap %2d, %6.1f ps (slow) %6.1f ps (fast), %+5.1f buffers to target" \
+                $pass $name [dict get $taps $name] [dict get $arrivals $name max] [dict get $arrivals $name min] $gap]
+            dict set moves $name [expr {$pass == 0 || abs($gap) > 0.6 ? int(round($gap)) : 0}]
+        }
+        if {$pass == $passes} break
+
+        # New taps, with the latest branch on the root
+        set moved [dict map {name tap} $taps {expr {$tap + [dict get $moves $name]}}]
+        set lowest [tcl::mathfunc::min {*}[dict values $moved]]
+        set moved [dict map {name tap} $moved {expr {$tap - $lowest}}]
+        if {$moved eq $taps} break
+        set taps $moved
+        clock_feed_build $branches $taps $spacing
+        clock_feed_update $parasitics
+    }
+    utl::info FLW 9215 "clock_feed_attach: common delay line of [tcl::mathfunc::max {*}[dict values $taps]] buffers"
+}
+
+# The delay line to the deepest tap and every branch's chain from its tap
+proc clock_feed_build {branches taps spacing {pitch 10.0}} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    lassign $::clock_feed_line root_net x y0
+
+    foreach inst [$block getInsts] {
+        if {[string match clkfeed_line_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match clkfeed_line_* [$net getName]]} {
+            odb::dbNet_destroy $net
+        }
+    }
+    set length [tcl::mathfunc::max {*}[dict values $taps]]
+    set tap_nets [list $root_net]
+    set tap_heights [list $y0]
+    for {set index 0} {$index < $length} {incr index} {
+        set y [expr {$y0 + int(round($pitch * $dbu * ($index + 1)))}]
+        lappend tap_nets [clock_feed_buffer clkfeed_line_$index $x [clock_feed_row_at $y] [lindex $tap_nets end]]
+        lappend tap_heights $y
     }
 
-    strip_clock_update $parasitics
-    lassign [strip_clock_groups] roots others
-    set target [expr {[strip_clock_mean $others max] - $offset}]
-    set start [clock_report_arrival [get_pins [[$driver getInst] getName]/Y] max]
-    utl::info FLW 9181 [format "strip_clock_attach: start %s at %.1f %.1f um (%.1f ps), %d roots, target %.1f ps (slow)" \
-        [$start_net getName] [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] $start [dict size $roots] $target]
-
-    # Segments of one feed: the near ones padded to the latest
-    set pin_of [dict create]
-    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-        dict set pin_of [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+    dict for {name kind} $branches {
+        set root [$block findInst $name]
+        set tap [dict get $taps $name]
+        set y [lindex $tap_heights $tap]
+        lassign [$root getLocation] x1 y2
+        set distance [expr {(abs($x1 - $x) + abs($y2 - $y)) / $dbu}]
+        set stage [expr {$kind eq "port" ? $spacing / 2 : $spacing}]
+        set count [expr {$distance < 20.0 ? 0 : int(ceil($distance / $stage))}]
+        clock_feed_chain $name $root [lindex $tap_nets $tap] $x $y $count
     }
-    set padded 0
+}
+
+# Segments of one strip feed: the near ones padded to the latest
+proc clock_feed_pad_segments {{step_guess 25.0}} {
+    set block [ord::get_db_block]
+    set pin_of [clock_feed_register_pins]
     foreach feed [$block getInsts] {
         if {![string match clkfeed_*_strip [$feed getName]]} continue
         set means [dict create]
@@ -531,57 +723,60 @@ proc strip_clock_attach {parasitics {offset 20.0} {spacing 40.0} {passes 4} {ste
             set segment [$iterm getInst]
             if {![string match clkfeed_*_segment_* [$segment getName]]} continue
             set pins {}
-            foreach sink [strip_clock_sinks $segment] {
+            foreach sink [clock_feed_sinks $segment] {
                 if {[dict exists $pin_of $sink]} {
                     lappend pins [dict get $pin_of $sink]
                 }
             }
-            dict set means [$segment getName] [list $segment [strip_clock_mean $pins max]]
+            dict set means [$segment getName] [list $segment [clock_feed_mean $pins max]]
         }
         set latest [tcl::mathfunc::max {*}[lmap {name entry} $means {lindex $entry 1}]]
         dict for {name entry} $means {
             lassign $entry segment mean
             set count [expr {int(round(($latest - $mean) / $step_guess))}]
             if {$count > 0} {
-                strip_clock_pad $segment $count
-                incr padded $count
+                clock_feed_pad $segment $count
             }
-            utl::info FLW 9184 [format "strip_clock_attach: %-24s %.1f ps (slow), %.1f below the latest of its feed, %d delay buffers" \
+            utl::info FLW 9184 [format "clock_feed: %-24s %.1f ps (slow), %.1f below the latest of its feed, %d delay buffers" \
                 $name $mean [expr {$latest - $mean}] $count]
         }
     }
-    if {$padded} {
-        strip_clock_update $parasitics
-    }
+}
 
-    # Chain lengths corrected from the measured arrivals, with the delay
-    # of a buffer taken from the last change
-    set history [dict create]
-    for {set pass 1} {$pass <= $passes} {incr pass} {
-        set done 1
-        dict for {name entry} $roots {
-            lassign $entry root pins
-            set count [dict get $counts $name]
-            set mean [strip_clock_mean $pins max]
-            set step $step_guess
-            if {[dict exists $history $name]} {
-                lassign [dict get $history $name] last_count last_mean
-                if {$count != $last_count && ($mean - $last_mean) / ($count - $last_count) > 5.0} {
-                    set step [expr {($mean - $last_mean) / ($count - $last_count)}]
+# Mean arrivals of each branch's registers, late (max) and early (min);
+# a partition column's are its flops: clock pin plus the middle of the
+# view's insertion
+proc clock_feed_arrivals {branches inside} {
+    set block [ord::get_db_block]
+    set pin_of [clock_feed_register_pins]
+    set arrivals [dict create]
+    dict for {name kind} $branches {
+        set root [$block findInst $name]
+        if {$kind eq "partition"} {
+            set pins {}
+            foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend pins [get_pins [[$iterm getInst] getName]/clk]
                 }
             }
-            dict set history $name [list $count $mean]
-            set change [expr {int(round(($target - $mean) / $step))}]
-            utl::info FLW 9182 [format "strip_clock_attach: pass %d %-26s %2d buffers, registers %.1f ps (slow) %.1f ps (fast), %.1f ps a buffer" \
-                $pass $name $count $mean [strip_clock_mean $pins min] $step]
-            if {$change != 0 && $pass < $passes} {
-                set count [expr {max(1, $count + $change)}]
-                dict set counts $name $count
-                strip_clock_chain $name $root $start_net $x0 $y0 $count
-                set done 0
+            foreach side {max min} {
+                dict set arrivals $name $side [clock_feed_mean $pins $side [dict get $inside $side]]
+            }
+            continue
+        }
+        set pins {}
+        foreach sink [clock_feed_sinks $root] {
+            if {[dict exists $pin_of $sink]} {
+                lappend pins [dict get $pin_of $sink]
             }
         }
-        if {$done} break
-        strip_clock_update $parasitics
+        if {[llength $pins] == 0} {
+            utl::error FLW 9216 "clock_feed_attach: no register behind $name"
+        }
+        foreach side {max min} {
+            dict set arrivals $name $side [clock_feed_mean $pins $side]
+        }
+        dict set arrivals $name count [llength $pins]
     }
+    return $arrivals
 }

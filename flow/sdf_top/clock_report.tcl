@@ -54,6 +54,18 @@ proc clock_report {stage} {
         }
     }
 
+    # Worst clock pin slews of the top's registers
+    set slews {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "sdf_part"} continue
+        lappend slews [list [get_property $pin slew_max_rise] [get_full_name $pin]]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 2] {
+        set line [format "clock pin slew %6.1f ps  %s" {*}$entry]
+        puts $out $line
+        puts "clock_report: $line"
+    }
+
     # Partition clock pins and their own flops
     set line [format "partition insertion from its views: %.1f ps late (slow), %.1f ps early (fast)" \
         $internal $internal_fast]

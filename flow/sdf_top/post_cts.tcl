@@ -10,22 +10,22 @@
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 
-# The strip segments' and tower stages' own trees are joined to the clock
-# root through buffer chains whose lengths come from the measured
-# arrivals (clock_feed.tcl), and the port budgets are read again against
+# Clock branches
+# The partitions and the branch drivers of pre_cts.tcl are joined to the
+# clock root through the delay line of clock_feed.tcl, with buffer counts
+# from the measured arrivals, and the port budgets are read again against
 # the joined tree.
 source $::env(TOP_HOOKS)/clock_report.tcl
 source $::env(TOP_HOOKS)/clock_feed.tcl
-set_propagated_clock [all_clocks]
-strip_clock_attach -placement 0
+clock_feed_attach -placement
 source $::env(TOP_SDC)
 
 estimate_parasitics -placement
 clock_report 4_cts_tree
 
-# The register leaves spread by about 90 ps at the fast corner, so hold
-# repair needs about 16,000 buffers, over the resizer's default cap of 20%
-# of the instances (RSZ-0060).
+# Hold repair puts about 3,600 buffers in, most of them at the stream and
+# tower input ports (see clock_feed.tcl). The cap stays above the
+# resizer's default of 20% of the instances (RSZ-0060) to leave room.
 repair_timing_helper -max_buffer_percent 60
 
 # Hold buffers at the port registers crowd the narrow strips, where the
