@@ -31,7 +31,8 @@ Status          6 x 9    result station                      to the counters and
                                                              queue
 Configuration   24       receiver register in the spine      along the spine to all six
                                                              partitions
-Sorter lists    6 x 179  sorter and merger registers         each sorter to the merger
+List bus        52       sorter send registers, merger       each sorter's OR stage, west to
+                         output register                     east, to the east end
 Candidates      66       merger output register              spine to the east edge
 Tower bus       288      west stage, east stage              spine on M4 and M6
 ==============  =======  ==================================  ===============================
@@ -40,8 +41,9 @@ A stream bus holds two 48-bit words, two valid bits, ``start`` and ``end``.
 A record bus holds ``res_valid`` and the 48-bit record. The status bits are
 ``sts_ready``, ``sts_accept``, ``sts_frame_error`` and the three 2-bit drop
 counts. The configuration bus holds ``cfg_valid``, ``cfg_addr[2:0]`` and
-``cfg_data[19:0]``. A sorter list holds four 44-bit candidate entries, its
-valid and truncation bits, and the ``consume`` return.
+``cfg_data[19:0]``. The list bus holds one 51-bit list entry and its
+truncation bit. Each sorter also sends ``list_valid`` to the merger and
+receives ``consume``.
 
 2. Floorplan
 ============
@@ -223,12 +225,18 @@ pins are on M4 and M6 within the spine's span on the west and east edges.
 3.5 Candidates
 --------------
 
-The merger reads the four entries of each sorter's list and drives the 66
-candidate wires (``cand_valid``, ``cand_last``, ``cand_data``) from its
-output registers to the pins on the east edge. The merger and order queue
-are placed by global placement without a region. The planned figures of
-section 4 assume the merger in the spine of column 1, the position that the
-sorter lists pull it to.
+Each sorter drives its send register onto the 52-wire list bus through one
+OR stage, which stays in its record region with the sorter. The stages are
+chained west to east in region order (sorters 3, 0, 4, 1, 5 and 2), so every
+cut carries the bus once. From sorter 2's region the bus runs to the
+merger's output register, and the 66 candidate wires (``cand_valid``,
+``cand_last``, ``cand_data``) run from that register to the pins on the
+east edge. The path from sorter 3's send register to the output register is
+about 500 um in one cycle, with only the OR stages on it. The merger's
+sequencing and the order queue exchange ``list_valid`` and ``consume`` with
+all six sorters and send the 13 word fields to the output register. They
+are placed by global placement without a region, and the planned figures of
+section 4 assume them in the spine of column 1.
 
 4. Tracks
 =========
@@ -269,41 +277,41 @@ Total              1,815            1,012            803
 
 A cut may use at most 60% of the 803 usable tracks, 481 tracks. The plan's
 spine of 30 um was credited with 820 usable tracks before the power grid was
-counted, and a limit of 492, which the sorter lists below overran. Global
+counted, and a limit of 492, which the sorters' full lists overran. Global
 routing of that floorplan overflowed in the spine, and the spine was widened
 to 49.95 um for that reason. With the via stacks counted, the wider spine has
-fewer usable tracks than the narrow one was credited with.
+fewer usable tracks than the narrow one was credited with, and with each
+sorter's four entries crossing it to the merger the six inner cuts still
+needed 706 to 772 tracks (88% to 96%), 828 once the entries carried the hit
+count. The lists therefore share one bus.
 
 The horizontal wires that cross each vertical cut of the spine are planned
-below, one track each. The sorter lists are given at their full width (179
-wires for each sorter on the far side of the merger). The reset, scan and
-clock trunks are an allowance of 18 wires.
+below, one track each. The list column holds the 52-wire bus and the
+``list_valid`` and ``consume`` wires of the two sorters beyond the merger.
+The reset, scan and clock trunks are an allowance of 18 wires.
 
 =============================  ======  =====  =====  =====  =====  =====  =====  =======
 Cut (x in um)                  Tower   Lists  Cand.  Conf.  Stat.  Other  Total  Share
 =============================  ======  =====  =====  =====  =====  =====  =====  =======
 Column 0 west edge (4.32)      288     0      0      0      0      0      288    36%
-Column 0 east edge (182.30)    288     358    0      24     18     18     706    88%
-Channel 0-1 centre (188.14)    288     358    0      24     18     18     706    88%
-Column 1 west edge (193.97)    288     358    0      24     18     18     706    88%
-Column 1 east edge (371.95)    288     358    66     24     18     18     772    96%
-Channel 1-2 centre (377.78)    288     358    66     24     18     18     772    96%
-Column 2 west edge (383.62)    288     358    66     24     18     18     772    96%
+Column 0 east edge (182.30)    288     56     0      24     18     18     404    50%
+Channel 0-1 centre (188.14)    288     56     0      24     18     18     404    50%
+Column 1 west edge (193.97)    288     56     0      24     18     18     404    50%
+Column 1 east edge (371.95)    288     56     13     24     18     18     417    52%
+Channel 1-2 centre (377.78)    288     56     13     24     18     18     417    52%
+Column 2 west edge (383.62)    288     56     13     24     18     18     417    52%
 Column 2 east edge (561.60)    288     0      66     0      0      0      354    44%
 =============================  ======  =====  =====  =====  =====  =====  =====  =======
 
-The two end cuts stay within the limit of 481 tracks, and the six inner cuts
-exceed it. The track count of the Sundowner-SDF specification, section 7.4,
-leaves out the sorter lists, which carry all four 44-bit entries of every
-sorter to the merger, and at 30 um the six inner cuts needed 86% to 94% of
-the usable tracks.
+Every cut stays within the limit of 481 tracks. The candidate column east
+of the merger holds the 13 word fields on their way to the output register.
 
 The measured counts are the signal segments of the routed top on each layer
 whose x-range spans the cut inside the spine, read from the routed DEF by
 ``scripts/bus_tracks.py``. A net is assigned to a bus through its chain of
-buffers and inverters. The share counts M4 and M6 against their 803 usable
-tracks, and M2 is listed beside them. The counts below are those of the
-routed top of run top_route_10.
+buffers and inverters. The counts below are those of the routed top of run
+top_route_10, which still had the full lists; in that run the share counted
+M4 and M6 only against their 803 usable tracks.
 
 =============================  =====  =====  =====  ========  =======
 Cut (x in um)                  M2     M4     M6     M4 + M6   Share
@@ -318,13 +326,15 @@ Column 2 west edge (383.62)    338    209    64     273       34.0%
 Column 2 east edge (561.60)    118    249    89     338       42.1%
 =============================  =====  =====  =====  ========  =======
 
-Every cut stays within the limit: 30.0% to 51.8%, the most at column 0's
-west edge, 4 um inside the west end where the tower bus enters the spine
-(55.3% in run top_route_9). The router carries 118 to 380 long segments a
-cut on M2 between the rails, which the plan left out. On M6 it uses up to
-105 tracks of the 116 counted as usable. The script assigns most of the
-sorter-list wires to its class "other", because their chains pass the
-merger's logic.
+Counted so, every cut stayed within the limit (30.0% to 51.8%), but the
+router carried 118 to 380 long segments a cut on M2 between the rails, which
+the plan leaves to pin access, among them bus wires. The script now charges
+every bus wire that crosses a cut on M2 or M3 against the usable tracks too,
+and lists each layer's share against its own usable tracks. Read so, run
+top_route_10 uses 56.4% to 83.8% of the usable tracks and fails at five
+cuts, and M6 alone carries 47.4% to 90.5% of its 116. The script assigned
+most of that run's sorter-list wires to its class "other", because their
+chains passed the merger's logic.
 
 The script first stopped on run top_route_10's DEF, since the one-cut
 stacks name the technology LEF's fixed vias (VIA45 and the like), and

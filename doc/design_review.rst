@@ -15,8 +15,10 @@ step, and the plan was then changed. The faults R1 to R11 come from that
 review. The revised plan was reviewed in the same way, which gave S1 to S6.
 The fixes are part of the Sundowner-SDF specification and the Sundowner-SDF
 interface specification. T1 was found later, by the bus plan's track count
-and the top's first global route, and its fix, a wider spine, has not been
-through a review of its own.
+and the top's first global route. R12 to R14 were found by reading the
+design at RTL freeze, its run records and its reports. The wider spine of T1
+and the hit count of R13 were then reviewed in the same way as the plan,
+from the requirements and the specifications alone, which gave U1 to U3.
 
 A fault is rated high when legal traffic or a legal reset loses or corrupts
 results, stalls the output or breaks a budget, and medium when it degrades a
@@ -212,7 +214,79 @@ The findings and their fixes are listed below.
        the top's global route overflowed in the spine (40,187 at its tenth
        extra iteration).
      - high
-     - The spine is 49.95 um and the die 565.92 x 241.11 um; the worst cut
-       needs 56% of the usable tracks.
+     - The spine is 49.95 um and the die 565.92 x 241.11 um. The wider
+       spine alone did not meet the limit (U1, U2).
      - bus plan track count; the top's global and detailed route (run
        top_route_1)
+   * - R12
+     - Each bit of the south row's streams runs about 214 um of M7 from the
+       north strip to its station in the south strip with no repeater, so
+       60 station inputs read up to 0.536 ns of slew at SS against 0.32 ns
+       (run top_route_10).
+     - high
+     - A fixed BUFx4 repeater on each of the 300 runs at the spine's centre
+       line, x2 port registers and the stations' input gates fixed beside
+       the stations, sized in the bus plan, section 3.1. The latency stays
+       3 cycles. The global router still detours these runs round the
+       partitions, which the repeaters alone do not cure.
+     - sign-off ``electrical`` (not run since); stream-latency trace on the
+       placed netlist (passes)
+   * - R13
+     - The profile word's hit count is summed and stored, but no scanner,
+       record or port reads it, so a mutant that counts every lane-0 update
+       as a pair survived.
+     - medium
+     - The scanner sums the count over the time window and saturates it at
+       127. It travels in record bits [47:41] and candidate bits [6:0]. The
+       record stays 48 bits, because the slot follows from the record's
+       position and no consumer read ``seeded`` or ``found``.
+     - ``review:r13_hit_count`` (passes; fails with every lane-0 update
+       counted as a pair, a merged pair counted as one or three, and
+       saturation at 128)
+   * - R14
+     - The top's tree spreads its ``clk`` registers over 102.3 ps at a mean
+       insertion of 578 ps, and its tree stage adds 7,680 hold buffers, a
+       third of the top's cells, many in the spine.
+     - medium
+     - Open: the clock structure and the scan order are being changed at
+       their cause, followed by a hold ECO on the routed database.
+     - clock report, hold-buffer count by class, sign-off ``slack`` (not
+       run yet)
+   * - U1
+     - With the grid's via stacks the spine has 803 usable tracks, so a cut
+       may use 481. The bus plan's own count needs 706 to 772 tracks at the
+       six inner cuts (88% to 96%), because every sorter's four entries
+       cross the spine to the merger, and 828 (103%) once the entries carry
+       the hit count (207 wires a list).
+     - high
+     - The sorters share one 52-wire list bus. After the merger's
+       ``consume`` a sorter sends its four entries one a cycle from a send
+       register of its own, which is zero at all other times, and the
+       registers meet by OR from west to east. The candidate ports are the
+       same cycle for cycle, and the planned worst cut needs 417 tracks
+       (52%).
+     - the eight testbench runs (pass, with every ``cand_*`` cycle equal to
+       the full-list RTL's in a comparison run); bus plan track table; track
+       count of the next routed top (not run yet)
+   * - U2
+     - The routed count that closed T1 did not measure the plan's budget. It
+       counted M4 and M6 only, while in run top_route_10 the router put up
+       to 283 bus wires a cut on M2 and M3, among them at least 47 tower wires at
+       channel 1-2. M6 alone carried 47.4% to 90.5% of its 116 usable
+       tracks.
+     - medium
+     - The track count charges bus wires on M2 and M3 against the usable
+       tracks and reports each layer's share. Run top_route_10 then reads
+       56.4% to 83.8% and fails at five cuts.
+     - ``make bus-tracks`` on run top_route_10 (fails, as it should)
+   * - U3
+     - The hit count includes cells of zero energy, which add nothing to the
+       time, while the interface specification gave it as the number of
+       cells behind the time. One cell of energy 500 and 126 cells of energy
+       0 in the time window give 127 hits and the time of one cell.
+     - medium
+     - The count is defined as every cell of the time window, zero-energy
+       cells included, as the profile word counts them, and the claim is
+       withdrawn.
+     - ``review:r13_hit_count`` (a zero-energy cell in the merged-pair
+       window, passes)
