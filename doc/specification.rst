@@ -523,6 +523,43 @@ partition k in series, chain 6 holds the top's ``clk`` registers and chain 7
 its ``hclk`` registers. Each chain holds registers of one clock only, and the
 synchronizer stages stay out of the chains.
 
+6.5 Clock structure
+-------------------
+
+The ``clk`` port on the south edge drives one root buffer, which drives a
+common delay line up a channel to the spine. Every branch of the top hangs
+on a tap of that line: the six partitions' clock pins, the register tree of
+the spine, one driver for each sorter (its clock gates and ``list_valid``),
+one for each column of spine registers, and the strips and tower stages.
+Two branches share the line up to the earlier of their taps, so most of the
+insertion is common to any launch and capture pair and the 5% derates act
+on the rest only. The taps are chosen from the arrivals measured at the
+slow and fast corners after the tree is built. The partitions are set 7%
+later at the fast corner, so that the records into the spine gain hold
+margin, and the port branches 7% earlier at the slow corner, within the
+50 ps that the port registers may lie from the mean.
+
+The tree builder builds only the compact trees below each driver, with
+BUFx12f cells. Its wire estimate uses M6, on which the routed clock mostly
+runs. The top's targets are listed below with the figures of the placed
+trial from run top_route_10's placement (slow corner unless stated).
+
+===============================  ============  ================  =========
+Figure                           Target        Run top_route_10  Trial
+===============================  ============  ================  =========
+Port registers from the mean     50 ps         within            32.8 ps
+Clock slew at a register pin     60 ps (TT)    72.0 ps           50.5 ps
+Spread of ``clk`` registers      (none)        102.3 ps          67.3 ps
+Mean insertion                   (none)        624 ps            481 ps
+Hold buffers of the tree stage   (none)        7,680             3,304
+===============================  ============  ================  =========
+
+Hold is repaired with a margin of 16 ps in a partition and 10 ps at the
+top. A partition repaired to 10 ps ended at +1.9 ps at its own sign-off
+(run part_route_2), and flat timing reads a partition's paths up to 3.1 ps
+worse in some placements, so 16 ps leaves about 4 ps flat. The top repairs
+what is left after routing in a hold ECO on the routed database.
+
 7. Floorplan
 ============
 
