@@ -52,6 +52,11 @@ top_route_9     sdf_top   GDS, sign-off     -134.2      -1.36      +2.2        0
 top_route_10    sdf_top   GDS, sign-off     +12.8       0          -3.2        0         19     one-cut rail stacks; routed
                                             [18]_                              [19]_            ECO with unchanged cells
                                                                                                 locked in legalization
+part_route_4    sdf_part  GDS, sign-off     +115.0      0          +9.5        0         0      hit count, 16 ps hold margin;
+                                                                                                SIGNOFF FAIL (scan_en slew,
+                                                                                                chain balance, an allowance)
+part_route_5    sdf_part  GDS, sign-off     +129.8      0          +10.8       0         0      44,810 cells at synthesis;
+                                                                                                SIGNOFF PASS
 ==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
 
 .. [1] At the macro write-address pins, which need 50 ps of hold; left for

@@ -4,18 +4,18 @@ sdf_part,bench_event_interval,25
 sdf_part,bench_event_latency,176
 sdf_part,bench_event_latency_last_cell,311
 sdf_part,bench_tower_latency,2
-sdf_part,cell_area_um2,6656.62
+sdf_part,cell_area_um2,6998.2
 sdf_part,core_area_um2,16146.7
 sdf_part,die_area_um2,16242.8
 sdf_part,excepted_endpoints,0
 sdf_part,exceptions,2
-sdf_part,hold_slack_ns,0.001868
+sdf_part,hold_slack_ns,0.010832
 sdf_part,period_ns,1
-sdf_part,power_mw,34.059
-sdf_part,setup_slack_ns,0.136751
-sdf_part,synth_cells,44018
-sdf_part,timed_endpoints,28230
-sdf_part,wire_length_um,279050
+sdf_part,power_mw,34.5254
+sdf_part,setup_slack_ns,0.12981
+sdf_part,synth_cells,44810
+sdf_part,timed_endpoints,28880
+sdf_part,wire_length_um,285721
 sdf_top,bench_cycles,1784
 sdf_top,bench_event_interval,25
 sdf_top,bench_event_latency,176

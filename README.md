@@ -36,8 +36,8 @@ measured it; `runs/runs.rst` lists the runs and their records.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Partition sign-off at its own level | SIGNOFF PASS | SIGNOFF PASS, 28 checks | part_route_2 |
-| Trigger clock, partition (slow / fast corner, 5% OCV, 30 ps) | 1.0 GHz, slack >= 0 | setup +136.8 ps, hold +1.9 ps, both modes, three corners | part_route_2 |
+| Partition sign-off at its own level | SIGNOFF PASS | SIGNOFF PASS, 28 checks | part_route_5 |
+| Trigger clock, partition (slow / fast corner, 5% OCV, 30 ps) | 1.0 GHz, slack >= 0 | setup +129.8 ps, hold +10.8 ps, both modes, three corners | part_route_5 |
 | Trigger clock, top | 1.0 GHz, slack >= 0 | setup +12.8 ps (SS), met at SS, TT and FF; hold -3.2 ps at FF (4 of 10,475 endpoints in sorters 0, 1 and 4, three of them scan inputs; -9.3 ps in all), +7.3 ps SS, +5.9 ps TT; sign-off, both modes: open (run top_route_9: setup -134.2 ps) | top_route_10 |
 | Top routed, GDS, sign-off run | SIGNOFF PASS | GDS with 19 router violations, all at one VSS strap beside result station 5; whole sign-off run: 22 checks pass; slack (hold at FF), routing, lvs, drc, clocks, electrical and mutants open; faults errored on the track-count fault, since the track count then failed without it (a fault of the count script, fixed after the run; a run of the faults alone then had all 10 fail as they should): open | top_route_10 |
 | Flat timing, both levels | slack >= 0 | setup +11.6 ps (slow), hold +7.1 ps (slow) and -2.3 ps (fast, 15 endpoints: event counters' clear into sorter 4 -2.3 ps, tower bus input stage -2.0 ps, result station 1 to sorter 1 -0.8 ps, inside partitions 2 and 5 -0.5 and -1.2 ps): open (run top_route_9: setup -135.5 ps, hold -11.9 ps) | top_route_10 |
@@ -48,25 +48,27 @@ measured it; `runs/runs.rst` lists the runs and their records.
 | Last cell to last candidate word | <= 200 (requirements) | 311: not met, by design (see specification section 5.2) | bench `workload` |
 | Tower bus latency | exactly 2 cycles | 2 | bench, all runs |
 | Stream port to partition first register | <= 5, equal for all six | 3 for all 600 bits | stream-latency trace, top_place_1 |
-| Partition starting utilization | 53% | 53.1% (55.5% final) | part_route_2 |
-| Static IR drop, partition | 1% | 0.93% | part_route_2 |
-| SLVT share | <= 32% of cells, clock cells LVT | partition 15.0%, top 0.0%, all flops and clock cells LVT | part_route_2, top_route_10 |
-| Partition cells (plan) | 26,000 (limit 52,000) | 44,018 at synthesis, 47,855 final | part_route_2 |
+| Partition starting utilization | 53% | 53.1% at the frozen outline (58% final with the hit count and the 16 ps hold margin) | part_route_2, part_route_5 |
+| Static IR drop, partition | 1% | 0.94% | part_route_5 |
+| SLVT share | <= 32% of cells, clock cells LVT | partition 13.6%, top 0.0%, all flops and clock cells LVT | part_route_5, top_route_10 |
+| Partition cells (plan) | 26,000 (limit 52,000) | 44,810 at synthesis with the hit count, 51,600 final | part_route_5 |
 | Top's own cells (plan) | 14,000 (limit 28,000) | 22,251 at synthesis | top_place_2 |
-| Coverage | 90% lines and branches | top 99.7% / 97.9%; partition 100% / 100% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | partition 27 of 30, 16 of 20; top 25 of 30 (open), 18 of 20 | sign-off mutants |
-| Scan chains | 4 per partition, 8 at the top | partition 1,680 / 1,680 / 1,680 / 1,679; top 6 x 6,719, 4,631 and 207; all shifted in simulation | part_route_2, top_route_10 |
-| Clock tree, partition (slow) | (no bar) | insertion 238 ps mean, skew 41.6 ps, slew 51 ps | part_route_2 |
+| Coverage | 90% lines and branches | top 99.7% / 98.0%; partition 100% / 100% | sign-off coverage (commit 245bcd2), part_route_5 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30, 16 of 20; top 25 of 30 (open, every survivor's reason in `signoff/pending`), 18 of 20 | part_route_5; sign-off mutants at the top (commit 245bcd2) |
+| Scan chains | 4 per partition, 8 at the top | partition 1,721 / 1,720 / 1,720 / 1,720; top 6 x 6,719, 4,631 and 207; all shifted in simulation | part_route_5, top_route_10 |
+| Clock tree, partition (slow) | (no bar) | insertion 256 ps mean, skew 42.6 ps, slew 51.5 ps | part_route_5 |
 | Clock tree, top (slow) | port registers within 50 ps of the mean | insertion 577.7 ps mean, skew 96.2 ps; port registers within the limit (sign-off `clocks`); clock slew at TT 72.0 ps at one pin (sorter 2's `list_valid`) against 60 ps | top_route_10 |
 
 ## RTL freeze
 
-The RTL is frozen at commit 152fa23: nothing under `rtl/` has changed
-since. Its last changes came from the first routed partition's sign-off
-run: the merger's reset is asserted with the rest of the `clk` domain and
-only its release is stretched (the gate-level bench from all-ones starts
-had `cand_valid` high in reset). With this RTL the partition's outline is
-177.984 x 91.26 um (53.1% at the first floorplan) and the die is
+The RTL was frozen at commit 152fa23 and has had two changes since, both
+from review findings (doc/design_review.rst, R13 and U1). The cluster hit
+count now reaches the candidate word (commit c455236): the scanner sums the
+profile counts over the time window, saturated at 127, and sends them in
+record bits [47:41] and candidate bits [6:0]. The sorters' lists now share
+one 52-wire bus to the merger (commit 31ababb), with the candidate ports the
+same cycle for cycle. The ports of both levels are unchanged. The outline
+frozen with the RTL stays: the partition is 177.984 x 91.26 um and the die
 565.92 x 241.11 um, with a 49.95 um spine (specification section 7.1).
 
 ## Test command
