@@ -177,18 +177,18 @@ puts a BUFx3 beside each of these port registers, which then drives the
 north run, but the plan does not rely on it.
 
 The runs are straight only if the global router takes M7 over the
-partitions, and the flow's global router does not. In run top_route_10
-nearly all halves of these runs went sideways through the spine or a strip to
-the nearest channel or die edge and along it on M2 to M5, up to 294 um
-for a half. Those detours gave 94 of the 95 pins over the slew limit at
-SS in that run's sign-off (worst 0.536 ns): 59 station inputs and 35
-inputs of the cells that placement put in the spine on the same runs. The
-95th is a net of the reset tree, which made the same detour. Routed alone
-on that run's placement, a few of these nets crossed a partition on M7
-only when the abstract left M6 free or M8 was opened to signals, so the
-router takes no vertical track over a partition whose abstract blocks
-every horizontal layer. The repeaters bring the slew within the limit
-only once these runs are routed straight.
+partitions. Over a macro the global router takes every track of its top
+layer when the macro's obstructions cover the layer below, and the
+partition's abstract covers M1 to M6. With M7 as the top layer, no gcell
+over the six partitions had an M7 track, and in run top_route_10 nearly all
+halves of these runs went sideways through the spine or a strip to the
+nearest channel or die edge and along it on M2 to M5, up to 294 um for a
+half. Those detours gave 94 of the 95 pins over the slew limit at SS in that
+run's sign-off (worst 0.536 ns). Every global route of the top therefore
+runs with M8 as its top layer at no capacity, and M7 is the top layer again
+before the detailed route. In run top_route_11 the 600 half runs were
+routed in 72,839 um against 70,730 um of half perimeters, and 16 of them
+ran over 1.2 times their half perimeter.
 
 3.2 Records and status
 ----------------------
