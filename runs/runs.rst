@@ -57,6 +57,9 @@ part_route_4    sdf_part  GDS, sign-off     +115.0      0          +9.5        0
                                                                                                 chain balance, an allowance)
 part_route_5    sdf_part  GDS, sign-off     +129.8      0          +10.8       0         0      44,810 cells at synthesis;
                                                                                                 SIGNOFF PASS
+top_route_11    sdf_top   GDS, sign-off     +55.8       0          +3.5        0         4      list bus, tapped clock feed,
+                                                                                                M7 open over the partitions;
+                                                                                                1 h 55 min to GDS
 ==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
 
 .. [1] At the macro write-address pins, which need 50 ps of hold; left for

@@ -159,8 +159,8 @@ reason = "the partition ties this drop count bit low, since only lane 1 can find
 # ----------------------------------------------------------------------
 [[allow]]
 what   = "constant_output"
-names  = ["cand_data[0]", "cand_data[1]", "cand_data[2]", "cand_data[3]", "cand_data[4]", "cand_data[5]", "cand_data[6]", "cand_data[7]"]
-reason = "reserved bits of the candidate word, zero by the interface specification, section 4.4"
+names  = ["cand_data[7]"]
+reason = "reserved bit of the candidate word, zero by the interface specification, section 4.4"
 
 [[allow]]
 what   = "constant_output"
