@@ -101,5 +101,6 @@ simulation, the VT share is 0.0% SLVT, and the clock report gives 476.1 ps
 of mean insertion and 96.7 ps of skew over all ``clk`` registers including
 the partitions' (slow).
 
-Not run: the scripted hold ECO (not ready), a second sign-off after the
+Not run: a hold ECO (its trial on run top_route_10 is recorded in
+``hold_eco_trial.rst``; its scripts are not in the flow yet), a second sign-off after the
 stale entries were mended, and the reset simulation on the final netlists.

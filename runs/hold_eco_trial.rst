@@ -1,0 +1,56 @@
+.. ======================================================================
+.. hold_eco_trial.rst  Hold ECO on run top_route_10's routed database
+.. ======================================================================
+
+==========================================================
+Trial: hold ECO on the routed database of run top_route_10
+==========================================================
+
+Run top_route_10 missed hold at FF by 3.2 ps at 4 endpoints. An earlier
+trial of a hold repair on its 6_final.odb had stopped with EST-0104 at its
+first repair command. This trial found the cause and repaired hold on a
+copy of that database. Its scripts are not in the repository yet, because
+the flow's slot for a hold ECO takes the routed ECO's database, not
+6_final.odb, and the two have not been joined.
+
+The cause is ``remove_fillers`` on 6_final.odb. Every filler there has its
+VDD and VSS pins connected (260,886 pins), and removing the fillers
+disconnects them, which marks the two supply nets' parasitics stale once
+parasitics have been set. The resizer's next command then stops with
+EST-0104, since outside an incremental route it refuses to start with
+stale nets. The routed ECO does not meet this, because its input,
+5_3_fillcell.odb, has none of its fillers' supply pins connected. The
+sequences tried, each about 35 seconds, are below.
+
+=====================================================  ===============
+Sequence                                               Result
+=====================================================  ===============
+remove_fillers, start_incremental, repair_design       EST-0104
+remove_fillers, repair_design                          EST-0104
+start_incremental, repair_design                       runs
+remove_fillers, start_incremental, insert_buffer       EST-0104
+remove_fillers before the parasitics are set           runs
+=====================================================  ===============
+
+With the fillers removed first, the repair read the flow's extracted
+parasitics for each corner, inserted 34 BUFx2 at 33 endpoints under a 5
+ps margin, legalized with every unchanged cell locked and rerouted the 61
+nets whose pins changed and 3 nets that blocked new pins (one a clock
+leaf), one cluster a run, since a detailed route of the whole die did not
+fit in 12 GB. A per-net hash showed no other net's wire changed. The
+sign-off command's timing and routing checks on the result gave the
+figures below (ps, mode ``func``; ``shift`` gives the same hold).
+
+======  ===========  ==========  ============  ===========
+Corner  Hold before  Hold after  Setup before  Setup after
+======  ===========  ==========  ============  ===========
+SS      +7.3         +12.1       +12.8         +12.6
+TT      +5.9         +10.1       +219.8        +219.6
+FF      -3.2         +4.9        +292.8        +292.1
+======  ===========  ==========  ============  ===========
+
+The routing check found the same 19 markers before and after. Not run:
+the GDS and the checks that need it (DRC, LVS, equivalence, function).
+While the clusters were routed, the clocks' double spacing was lifted and
+their wires were copied back, so new wires may lie at the normal spacing
+from a clock wire, which the sign-off command does not flag.

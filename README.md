@@ -152,9 +152,10 @@ Open at the top, each in `signoff/pending` with its figure, or below:
 - Slew: 2 pins over 0.32 ns at SS (`electrical`; 95 in run top_route_10).
 - Flat timing: hold -6.9 ps at the fast corner on stream stations 0 and 1
   into partitions 0 and 1 (35 endpoints), although the top's own sign-off
-  with the partition's views meets hold there. The scripted hold ECO on
-  the routed database, and the cause of EST-0104 in its first trial, are
-  not done.
+  with the partition's views meets hold there. A hold ECO on the routed
+  database repaired run top_route_10's FF hold from -3.2 to +4.9 ps in a
+  trial, and the cause of its first trial's EST-0104 is found
+  (`runs/hold_eco_trial.rst`), but its scripts are not yet in the flow.
 - Bus tracks: one cut over 60% (62.1% at column 0's west edge, where the
   tower's west stage sits), with bus wires on M2 and M3 now counted, so
   the sign-off's track-count fault cannot be judged (`faults`).
