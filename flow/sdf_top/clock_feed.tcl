@@ -61,6 +61,20 @@ proc clock_feed_row_at {y} {
     return $best
 }
 
+# Sink pins of a clock net other than the partitions', each with its
+# instance's centre: iterm x y ...
+proc clock_feed_register_sinks {clock_net} {
+    set sinks {}
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sdf_part"} continue
+        set box [$inst getBBox]
+        lappend sinks $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return $sinks
+}
+
 # Temporary clock on a driver's output, so that the tree builder builds
 # the tree behind it apart from clk
 proc clock_feed_own {name} {
@@ -141,13 +155,7 @@ proc clock_feed_strips {{cell BUFx12f_ASAP7_75t_L}} {
 
     # Strip registers by segment
     set sinks [dict create]
-    foreach iterm [$clock_net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq "sdf_part"} continue
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {iterm x y} [clock_feed_register_sinks $clock_net] {
         dict for {strip bands} $strips {
             lassign $bands y_low y_high
             if {$y < $y_low || $y > $y_high} continue
@@ -301,12 +309,7 @@ proc clock_feed_spine {} {
         lappend cuts [expr {([lindex $west 2] + [lindex $east 1]) / 2}]
     }
     set groups [dict create]
-    foreach iterm [$clock_net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq "sdf_part"} continue
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach {iterm x y} [clock_feed_register_sinks $clock_net] {
         set column [expr {$x < [lindex $cuts 0] ? 0 : ($x < [lindex $cuts 1] ? 1 : 2)}]
         dict lappend groups $column $iterm
     }

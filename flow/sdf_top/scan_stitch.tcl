@@ -47,6 +47,16 @@ proc drive_port {name net} {
     }
 }
 
+# Instance driving a net, or ""
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 # Clock port behind a flop's clock pin, through clock gates and buffers
 proc clock_root {net} {
     for {set depth 0} {$depth < 16} {incr depth} {
@@ -55,13 +65,7 @@ proc clock_root {net} {
                 return [$bterm getName]
             }
         }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-                break
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq ""} {
             return ""
         }
@@ -80,13 +84,7 @@ proc clock_root {net} {
 # Clock gate behind a flop's clock pin, through buffers, or ""
 proc clock_gate {net} {
     for {set depth 0} {$depth < 16} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-                break
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq ""} {
             return ""
         }
