@@ -291,7 +291,8 @@ FORCE:
 # ----------------------------------------------------------------------
 # Both levels from a clean checkout to GDS, ECOs included, the sign-off
 # command on each and the project's own checks. The partition's flow runs
-# alone on both thread shares. Its sign-off and checks then run on
+# alone on PART_FLOW_CORES, the thread count of its signed-off run
+# part_route_5, so that it repeats that run. Its sign-off and checks then run on
 # PART_CORES beside the top's flow on TOP_CORES, and the top's sign-off on
 # TOP_CORES beside the checks of both levels' final layouts on PART_CORES.
 # Each step records PASS or FAIL with its log under build/signoff_steps. A
@@ -299,7 +300,7 @@ FORCE:
 # result, and the target fails if any step failed.
 PART_CORES    ?= 3
 TOP_CORES     ?= 11
-FLOW_CORES     = $(shell expr $(PART_CORES) + $(TOP_CORES))
+PART_FLOW_CORES ?= 6
 SIGNOFF_LOG   := $(BUILD)/signoff_steps
 SIGNOFF_STEPS := part-flow part-signoff part-final-checks top-flow bus-tracks top-signoff \
                  flat-timing top-final-checks top-stream-latency reset-x
@@ -338,7 +339,7 @@ signoff:
 
 # Partition
 signoff-part-flow:
-	$(call signoff_step,part-flow,$(MAKE) --no-print-directory -j1 part-final NUM_CORES=$(FLOW_CORES))
+	$(call signoff_step,part-flow,$(MAKE) --no-print-directory -j1 part-final NUM_CORES=$(PART_FLOW_CORES))
 	$(call signoff_needed,part-flow)
 
 signoff-part-signoff: signoff-part-flow

@@ -39,6 +39,21 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# Partition pins
+# A partition's view folds its own clock tree and input paths into one
+# check arc at each pin, which the derates above do not reach. Flat timing
+# of run top_route_11 read hold from stream station 0 into partition 0
+# 13 ps worse than the views did (-6.9 against +6.1 ps at FF), about 5% of
+# the partition's clock insertion (162 ps at FF) and input path. The
+# checks at the partitions' pins carry 15 ps on top of the clock's own
+# uncertainty, which a pin's uncertainty replaces. Flat timing has no
+# partition cell and applies the derates inside it instead.
+if {[llength [get_lib_cells -quiet */sdf_part]]} {
+    set partition_clock_pins [get_pins u_part*/clk]
+    set_clock_uncertainty -setup 45 $partition_clock_pins
+    set_clock_uncertainty -hold  23 $partition_clock_pins
+}
+
 # ----------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------

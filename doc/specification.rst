@@ -536,8 +536,9 @@ insertion is common to any launch and capture pair and the 5% derates act
 on the rest only. The taps are chosen from the arrivals measured at the
 slow and fast corners after the tree is built. The partitions are set 7%
 later at the fast corner, so that the records into the spine gain hold
-margin, and the port branches 7% earlier at the slow corner, within the
-50 ps that the port registers may lie from the mean.
+margin, and the port branches 6% earlier at the slow corner, within the
+50 ps that the port registers may lie from the mean (7% put the earliest
+50.4 ps early in run top_route_11).
 
 The tree builder builds only the compact trees below each driver, with
 BUFx12f cells. Its wire estimate uses M6, on which the routed clock mostly
@@ -558,7 +559,17 @@ Hold is repaired with a margin of 16 ps in a partition and 10 ps at the
 top. A partition repaired to 10 ps ended at +1.9 ps at its own sign-off
 (run part_route_2), and flat timing reads a partition's paths up to 3.1 ps
 worse in some placements, so 16 ps leaves about 4 ps flat. The top repairs
-what is left after routing in a hold ECO on the routed database.
+what is left after routing in its routed ECO, on extracted parasitics.
+
+A partition's timing view folds the partition's clock tree and input paths
+into one check arc at each pin, so the top's 5% derates do not reach them.
+In run top_route_11 flat timing read hold from stream station 0 into
+partition 0 13 ps worse than the views (-6.9 against +6.1 ps at FF). That
+is 5% of the partition's own clock insertion (162 ps at FF) plus 5% of its
+input path, about 10 ps, and the extraction of the top's side accounts for
+the rest. The top's constraints therefore give the checks at the partition
+pins 15 ps of uncertainty on top of the clock's (23 ps for hold, 45 ps for
+setup), which the top's repair and sign-off both see.
 
 7. Floorplan
 ============

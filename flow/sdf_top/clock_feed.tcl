@@ -514,10 +514,12 @@ proc clock_feed_chain {name root start_net x0 y0 count} {
 # insertion's on-chip variation (about 27 ps at the fast corner) falls on
 # it. The lead buys back what the port-skew limit of 50 ps allows. Wire
 # makes up more of the port branches than of the others, so they lead
-# most at the slow corner, which therefore sets the lead. The lag gives
+# most at the slow corner, which therefore sets the lead. A lead of 7%
+# put the earliest port register 50.4 ps before the mean at the slow
+# corner in run top_route_11, so it is 6%. The lag gives
 # the partitions' record outputs hold margin that the stations' stream
 # inputs can spare.
-proc clock_feed_attach {parasitics {partition_lag 0.07} {port_lead 0.07} {spacing 150.0} {passes 6}} {
+proc clock_feed_attach {parasitics {partition_lag 0.07} {port_lead 0.06} {spacing 150.0} {passes 6}} {
     set block [ord::get_db_block]
     if {![info exists ::clock_feed_cell]} {
         set ::clock_feed_cell BUFx12f_ASAP7_75t_L

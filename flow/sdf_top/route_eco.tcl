@@ -81,8 +81,12 @@ foreach bterm [$block getBTerms] {
     utl::info FLW 9155 "route_eco: port [$bterm getName] buffered, driven by [[$driver getInst] getName]"
 }
 # Slew and capacitance on the extracted routes: run top_route_5's final
-# database had 141 pins over the slew limit at the slow corner.
-repair_design -verbose
+# database had 141 pins over the slew limit at the slow corner. The margin
+# of 15% covers the detailed route below, which routes every signal net
+# again: in run top_route_11 a 180 um tower net's slew rose from 284 to
+# 392 ps there, and without the margin one BUFx2 on a partition pin stayed
+# at 354 ps after the repair (repaired with it on that run's database).
+repair_design -slew_margin 15 -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence "sizeup,swap" -verbose
 # The passes are capped as on the global routes, where one scan input
 # took a buffer a pass without moving (grt_eco.tcl).
