@@ -217,9 +217,11 @@ edge.
 -------------
 
 The west stage is fixed within 20 um of the west edge and the east stage
-within 20 um of the east edge, three flops to a spine row at 2, 8 and 14 um
-from the edge, with bit 0 lowest and 96 rows in all. Between them the 288 wires run the full width of the spine
-on M4 and M6, about 540 um in one cycle. The ``tower_in`` and ``tower_out``
+within 20 um of the east edge, three flops to a spine row at 6, 12 and 18 um
+from the edge, with bit 0 lowest and 96 rows in all. Every flop lies beyond
+the cut at the partitions' outer side (4.32 um from the edge), so that each
+bit crosses that cut once. Between the stages the 288 wires run the full
+width of the spine on M4 and M6, about 530 um in one cycle. The ``tower_in`` and ``tower_out``
 pins are on M4 and M6 within the spine's span on the west and east edges.
 
 3.5 Candidates

@@ -119,7 +119,7 @@ proc eco_clock_cell {inst} {
     return 0
 }
 
-proc eco_legalize {block masters} {
+proc eco_legalize {block masters strips} {
     set unchanged {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -136,10 +136,17 @@ proc eco_legalize {block masters} {
             lappend locked $inst
         }
         utl::info FLW 9157 "route_eco: legalization with [llength $locked] of [llength $unchanged] unchanged cells locked ($scope)"
-        set failed [catch {
-            detailed_placement
-            check_placement -verbose
-        } message]
+        set blockages {}
+        foreach strip $strips {
+            lappend blockages [odb::dbBlockage_create $block {*}$strip]
+        }
+        set failed [catch { detailed_placement } message]
+        foreach blockage $blockages {
+            odb::dbBlockage_destroy $blockage
+        }
+        if {!$failed} {
+            set failed [catch { check_placement -verbose } message]
+        }
         foreach inst $locked {
             $inst setPlacementStatus PLACED
         }
@@ -152,7 +159,46 @@ proc eco_legalize {block masters} {
         utl::warn FLW 9166 "route_eco: legalization with every unchanged cell locked failed ($message), again with the clock network's cells locked"
     }
 }
-eco_legalize $block $masters
+
+# New cells keep 2.5 um from a partition's side. Both router faults of run
+# top_route_11 were BUFx12 cells of this repair on the first site beside
+# a partition in a south-row channel, whose nets came down the channel on
+# M6 between the partition's obstruction and the channel's VSS strap and
+# were left shorted there. Hard blockages cover those strips while the
+# legalizer runs, and go before check_placement, which would flag the taps
+# and end caps under them. On that run's filled database the legalizer put
+# 4 new cells there without them and none with them.
+proc eco_partition_strips {block distance} {
+    set strips {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sdf_part"} continue
+        set box [$inst getBBox]
+        lappend strips [list [expr {[$box xMin] - $distance}] [$box yMin] [$box xMin] [$box yMax]]
+        lappend strips [list [$box xMax] [$box yMin] [expr {[$box xMax] + $distance}] [$box yMax]]
+    }
+    return $strips
+}
+
+proc eco_cells_in_strips {block masters strips} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $masters [$inst getName]]} continue
+        set box [$inst getBBox]
+        foreach strip $strips {
+            lassign $strip x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                incr found
+                break
+            }
+        }
+    }
+    return $found
+}
+
+set strips [eco_partition_strips $block [expr {round(2.5 * [$block getDbUnitsPerMicron])}]]
+utl::info FLW 9186 "route_eco: [eco_cells_in_strips $block $masters $strips] new cells beside a partition before legalization"
+eco_legalize $block $masters $strips
+utl::info FLW 9187 "route_eco: [eco_cells_in_strips $block $masters $strips] new cells beside a partition after legalization"
 
 # The changed nets get global routes of their own; every other net keeps
 # its guide. The incremental route may leave overflow (-allow_congestion)

@@ -205,9 +205,13 @@ utl::info FLW 9114 "placed $placed stream port and station flops"
 # ----------------------------------------------------------------------
 # Tower stages
 # ----------------------------------------------------------------------
-# Three flops a row, bit 0 lowest, within 20 um of their edge.
+# Three flops a row, bit 0 lowest, within 20 um of their edge. Every slot
+# lies beyond the partitions' outer sides (4.32 um in), so that each bit
+# crosses the cut at that side once, on its pin's layer. With a slot at
+# 2 um, run top_route_11 counted 487 tower wires across the west cut, 169
+# of them on M2, 62.1% of its tracks.
 set die       [$block getDieArea]
-set slots_um  {2.0 8.0 14.0}
+set slots_um  {6.0 12.0 18.0}
 foreach {stage edge} {u_tower_west west u_tower_east east} {
     set flops {}
     foreach inst [$block getInsts] {
