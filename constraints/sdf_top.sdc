@@ -44,13 +44,16 @@ set_timing_derate -late  1.05 -net_delay
 # check arc at each pin, which the derates above do not reach. Flat timing
 # of run top_route_11 read hold from stream station 0 into partition 0
 # 13 ps worse than the views did (-6.9 against +6.1 ps at FF), about 5% of
-# the partition's clock insertion (162 ps at FF) and input path. The
+# the partition's clock insertion (162 ps at FF) and input path. The hold
 # checks at the partitions' pins carry 15 ps on top of the clock's own
-# uncertainty, which a pin's uncertainty replaces. Flat timing has no
-# partition cell and applies the derates inside it instead.
+# uncertainty, which a pin's uncertainty replaces for setup and hold
+# alike. Setup there takes hclk's 75 ps, since the sign-off command holds
+# a pin's uncertainty to the bars of both clocks; the partitions' inputs
+# keep more than 200 ps of setup slack flat. Flat timing has no partition
+# cell and applies the derates inside it instead.
 if {[llength [get_lib_cells -quiet */sdf_part]]} {
     set partition_clock_pins [get_pins u_part*/clk]
-    set_clock_uncertainty -setup 45 $partition_clock_pins
+    set_clock_uncertainty -setup 75 $partition_clock_pins
     set_clock_uncertainty -hold  23 $partition_clock_pins
 }
 
