@@ -517,7 +517,8 @@ with the cell's scan enable on ``scan_en``, so that gated registers shift in
 mode ``shift``. SRAMs and synchronizers are also behind wrappers.
 
 Each partition has four scan chains of ``clk`` registers, about 1,100 flops
-each for an estimated 4,500 scan flops. The top stitches them into eight
+each for an estimated 4,500 scan flops. The built partition has 6,881, in
+chains of 1,720 or 1,721 (run part_route_5). The top stitches them into eight
 chains at its ports. Chain k (0 to 5) runs through the four chains of
 partition k in series, chain 6 holds the top's ``clk`` registers and chain 7
 its ``hclk`` registers. Each chain holds registers of one clock only, and the
@@ -556,10 +557,24 @@ Hold buffers of the tree stage   (none)        7,680             3,304
 ===============================  ============  ================  =========
 
 Hold is repaired with a margin of 16 ps in a partition and 10 ps at the
-top. A partition repaired to 10 ps ended at +1.9 ps at its own sign-off
-(run part_route_2), and flat timing reads a partition's paths up to 3.1 ps
-worse in some placements, so 16 ps leaves about 4 ps flat. The top repairs
-what is left after routing in its routed ECO, on extracted parasitics.
+top. The partition's margin is derived below from run part_route_2, which
+repaired to 10 ps.
+
+==================================================  ========
+Item                                                ps
+==================================================  ========
+Margin of the repair in run part_route_2            10
+Hold at its own sign-off (FF)                       +1.9
+Lost between the repair and sign-off                8.1
+Lost again in flat timing, worst placement          3.1
+Left in flat timing with 16 ps (16 - 8.1 - 3.1)     about 4.8
+==================================================  ========
+
+Run part_route_5, repaired to 16 ps, signed off at +10.8 ps and so lost
+5.2 ps. Flat timing with that partition has not run yet. The top repairs
+what is left after routing in its routed ECO, on extracted parasitics. In
+run top_route_11 that ECO took the top's hold on extracted parasitics from
++0.3 to +3.5 ps, which sign-off confirmed.
 
 A partition's timing view folds the partition's clock tree and input paths
 into one check arc at each pin, so the top's 5% derates do not reach them.
@@ -567,9 +582,13 @@ In run top_route_11 flat timing read hold from stream station 0 into
 partition 0 13 ps worse than the views (-6.9 against +6.1 ps at FF). That
 is 5% of the partition's own clock insertion (162 ps at FF) plus 5% of its
 input path, about 10 ps, and the extraction of the top's side accounts for
-the rest. The top's constraints therefore give the checks at the partition
-pins 15 ps of uncertainty on top of the clock's (23 ps for hold, 45 ps for
-setup), which the top's repair and sign-off both see.
+the rest. The top's constraints therefore give the hold checks at the
+partition pins 15 ps of uncertainty on top of the clock's (23 ps), which
+the top's repair and sign-off both see. The 15 ps covers the 13 ps
+measured with 2 ps to spare. A pin's uncertainty replaces the clock's for
+setup too, and the sign-off command holds it to the bars of both clocks,
+so setup at the partition pins takes ``hclk``'s 75 ps. The partitions'
+inputs kept more than 200 ps of setup slack in flat timing of that run.
 
 7. Floorplan
 ============
@@ -602,11 +621,27 @@ The heights add to 4.05 + 91.26 + 49.95 + 91.26 + 4.59 = 241.11 um, with the
 rows on the 0.27 um row grid. The plan's spine of 30 um could not hold the
 sorters' lists to the merger besides the tower, record and candidate buses
 within 60% of its tracks, and global routing overflowed there, so the spine
-is 49.95 um (Sundowner-SDF bus plan, section 4.1). Across, the partitions step by 189.648 um, a
-multiple of the 0.432 um column grid that keeps every copy's M5 pins on the
-top's tracks, so three partitions and two channels take 557.28 um and leave
-4.32 um at each side. The pins of the south edge (AHB-Lite, clocks, resets
-and scan) reach the spine on M7 over the south row.
+is 49.95 um (Sundowner-SDF bus plan, section 4.1), as derived in section
+7.4.
+
+Across, the partitions step by a multiple of the 0.432 um column grid, which
+keeps every copy's M5 pins on the top's tracks. The step is the largest such
+multiple within the partition's width plus the 12 um that a channel may
+take, as below.
+
+==========================================================  ============
+Item                                                        um
+==========================================================  ============
+Partition width, 412 columns                                177.984
+Step, 439 columns, as (177.984 + 12) / 0.432 = 439.8         189.648
+Channel, 189.648 - 177.984 (27 columns)                     11.664
+Three partitions and two channels                           557.280
+Left at each side, (565.92 - 557.28) / 2                    4.320
+==========================================================  ============
+
+The pins of the south edge (AHB-Lite, clocks, resets and scan) lie under
+the two channels of the south row, so that their nets reach the spine
+without crossing a partition (Sundowner-SDF bus plan, section 4.2).
 
 7.2 Partition
 -------------
@@ -629,8 +664,25 @@ the spine-edge pins pass over the macros on M5 and M6.
 The outline is set from the utilization measured at the first floorplan. The
 scan netlist with 12 seed slots has 6,324 um2 of cells and taps besides the
 2,247 um2 of macros, against the 26,000 cells of about 0.2 um2 that the
-plan's 152 x 78 um outline was sized for. The core of 177.98 x 90.72 um (336
-rows) gives 53.1%. Its width is a multiple of the top's column grid.
+plan's 152 x 78 um outline was sized for. The core is derived below from the
+starting utilization of 53%.
+
+==========================================================  ============
+Item                                                        Value
+==========================================================  ============
+Cells and taps, scan netlist with 12 seed slots             6,324 um2
+Macros, 8 x 8.36 x 33.6 um                                  2,247 um2
+Core needed at 53%, 8,571 / 0.53                            16,172 um2
+Core width, 412 columns of 0.432 um                         177.984 um
+Core height needed, 16,172 / 177.984                        90.86 um
+Core height, 336 rows of 0.27 um                            90.72 um
+Utilization, 8,571 / (177.984 x 90.72)                      53.1%
+==========================================================  ============
+
+The width is a multiple of the top's column grid. The 90.86 um needed lies
+between 336 rows (53.1%) and 337 rows (52.9%), and the shorter core is used.
+One row height is added above and below the core, so the partition is
+177.984 x 91.26 um.
 
 7.3 Power
 ---------
@@ -642,7 +694,22 @@ which connect down to the partitions' M6 straps and to the top's own rows.
 
 Static IR drop is limited to 3% per rail from the chip's M9 grid. The drops
 of the two levels add, so the limit is split as 1% inside a partition and 2%
-in the top. Each macro is counted at 2 mW, an estimate given by integration.
+in the top. The top takes the larger share because its grid carries the
+current of the whole block from the M9 straps down to every partition's M6
+straps, while a partition's grid carries its own current only, from those
+straps to its cells. The split is checked below against the power and drop
+of the last runs, which are estimates because they rest on the macro power
+below.
+
+==========  =====  ==============================  =============
+Level       Share  Power carried                   Drop measured
+==========  =====  ==============================  =============
+Partition   1%     34.5 mW (run part_route_5)      0.94%
+Top         2%     224.1 mW (run top_route_11)     1.59%
+Both        3%                                     2.53%
+==========  =====  ==============================  =============
+
+Each macro is counted at 2 mW, an estimate given by integration.
 The kit's macro Liberty charges 1.345 pJ on each edge of both macro clocks,
 about 5.4 mW at 1 GHz, and sign-off adds the 2 mW on top. The flow therefore
 reads a run-time view of that Liberty without internal power, made outside
@@ -688,6 +755,27 @@ leaves the output register at the east edge and crosses no inner cut. The
 record buses run from each partition to its station and sorter beside it
 and cross no distant cut.
 
+The spine's height follows from that cut. The usable tracks grow with the
+height at about 16.1 per um (803 in 49.95 um), because the via stacks take
+the same share of each layer's tracks at any height. The derivation is
+given below.
+
+==========================================================  ============
+Item                                                        Value
+==========================================================  ============
+Tracks at the worst cut                                     417
+Usable tracks needed at 60%, 417 / 0.6                      695
+Height needed, 695 / 16.1                                   about 43.2 um
+Usable tracks at the plan's 30 um, 30 x 16.1                about 482
+Spine, 185 rows of 0.27 um                                  49.95 um
+Usable tracks, limit and margin at the worst cut            803, 481, 64
+==========================================================  ============
+
+The plan's 30 um would allow about 289 tracks at a cut, fewer than the 417
+needed. The 49.95 um spine leaves 64 tracks below the limit at the worst
+cut for the bus wires that the router puts on M2 and M3, which the count
+charges against the same usable tracks.
+
 8. Budgets
 ==========
 
@@ -696,11 +784,29 @@ and cross no distant cut.
 
 Every partition port is registered next to its pin. Partition inputs must
 arrive by 40% of the period (400 ps) and outputs must leave by 40%, in all six
-placements, so one constraint set serves all six instances. Each side of a
-partition boundary then has 570 ps after the 30 ps uncertainty.
+placements, so one constraint set serves all six instances. Both count from
+the mean clock arrival at the partition's registers. A path across the
+boundary runs from a register on one side to a register on the other, and
+the budget cuts its period at the pin, as below.
+
+==============================  ===================  =========================
+Path                            Launch to the pin    Pin to the capture
+==============================  ===================  =========================
+Top into a partition input      400 ps in the top    1,000 - 400 - 30 = 570 ps
+                                                     in the partition
+Partition output to the top     400 ps in the        570 ps in the top
+                                partition
+==============================  ===================  =========================
+
+The cut is the same in both directions, so the partition's constraints are
+an input delay of 0.4 T and an output delay of 0.6 T on every port. A port
+register that lies away from the mean arrival spends its offset from its
+own side's share, which the 50 ps window of section 6.5 bounds.
 
 The top's external budgets are listed below with the time left inside the
-block after the setup uncertainty.
+block, the period less the external delay and the setup uncertainty (for
+the streams 1,000 - 400 - 30 = 570 ps). They count from the mean clock
+arrival at the top's port registers.
 
 =================  =========  =========  ===========
 Interface          Delay      Period     Left inside
