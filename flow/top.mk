@@ -37,7 +37,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
     DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-views top-estimate top-synth top-floorplan top-place top-cts top-grt top-route top-final \
-        top-eco-run top-hold-eco-run top-final-checks top-scan-run top-clock-report-run top-utilization-run top-vt-share-run \
+        top-eco-run top-hold-eco top-final-checks top-scan-run top-clock-report-run top-utilization-run top-vt-share-run \
         top-stream-latency top-stream-latency-run top-early top-clean
 
 # ----------------------------------------------------------------------
@@ -148,38 +148,15 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/top-grt-eco.hash $(TOP_RESULTS)/5_1_0_
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/top-droute.hash $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
-# The hold ECO on the routed database, once flow/sdf_top/hold_eco.tcl
-# exists. TOP_HOLD_ECO is empty until then, and the routed ECO writes the
-# 5_route.odb that the final stage reads. With the script in place, the
-# routed ECO's database is kept as 5_4_eco.odb (with its .sdc), and the
-# hold ECO reads it as ECO_IN and writes 5_route.odb and 5_route.sdc, as
-# route_eco.tcl does. It reruns when its script, the shared ECO procedures,
-# the constraints or the detailed-routing settings change.
-TOP_HOLD_ECO     := $(wildcard $(CURDIR)/flow/sdf_top/hold_eco.tcl)
-TOP_ROUTE_ECO_DB := $(if $(TOP_HOLD_ECO),$(TOP_RESULTS)/5_4_eco.odb,$(TOP_RESULTS)/5_route.odb)
-TOP_LAST_ECO     := $(if $(TOP_HOLD_ECO),top-hold-eco,top-eco)
-
 # The timing ECO reads the filled database and alone writes 5_route.odb,
 # so that a failed ECO leaves no routed database that looks finished.
-$(TOP_ROUTE_ECO_DB): $(TOP_STAMPS)/top-eco.hash $(TOP_RESULTS)/5_3_fillcell.odb
-	rm -f $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/top-eco.hash $(TOP_RESULTS)/5_3_fillcell.odb
+	rm -f $@
 	$(MAKE) --no-print-directory top-eco-run
-	$(if $(TOP_HOLD_ECO),mv $(TOP_RESULTS)/5_route.odb $@)
-	$(if $(TOP_HOLD_ECO),mv $(TOP_RESULTS)/5_route.sdc $(@:.odb=.sdc))
 
 top-eco-run:
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/sdf_top/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_IN=5_3_fillcell.odb ECO_REPORT=$(TOP_WORK)/reports/asap7/sdf_top/base/5_4_eco.rpt run
-
-ifneq ($(TOP_HOLD_ECO),)
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/top-hold-eco.hash $(TOP_RESULTS)/5_4_eco.odb
-	rm -f $@
-	$(MAKE) --no-print-directory top-hold-eco-run
-endif
-
-top-hold-eco-run:
-	$(TOP_ORFS) RUN_SCRIPT=$(TOP_HOLD_ECO) RUN_LOG_NAME_STEM=5_5_hold_eco \
-	    ECO_IN=5_4_eco.odb ECO_REPORT=$(TOP_WORK)/reports/asap7/sdf_top/base/5_5_hold_eco.rpt run
 
 # The commit of the checkout is kept beside the final database for the
 # hand-off manifest.
@@ -189,6 +166,43 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/top-final.hash $(TOP_RESULTS)/5_route.
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 	(git -C $(CURDIR) describe --always --dirty --abbrev=12 2>/dev/null || echo unknown) > $(TOP_RESULTS)/6_final.commit
+
+# ----------------------------------------------------------------------
+# Hold ECO on the final database
+# ----------------------------------------------------------------------
+# For hold misses that the top's sign-off finds on the final database;
+# make signoff does not run it. hold_eco.tcl buffers every endpoint under
+# 5 ps at any corner, timed on the final SPEF, and routes the changed nets
+# globally. hold_eco_route.tcl then routes one cluster of them a run,
+# leaving every other net's wire in place, and the run that finds none
+# left writes 6_1_fill.odb. On run top_route_11's final database, 142
+# buffers made 15 clusters and took 14 runs. The final report and GDS follow in the flow
+# variant hold_eco, whose results then replace the final database; the
+# previous one is kept as 6_final_before_hold_eco.
+TOP_HOLD_RESULTS = $(TOP_WORK)/results/asap7/sdf_top/hold_eco
+TOP_HOLD_ORFS = $(TOP_ORFS) FLOW_VARIANT=hold_eco CORNERS="slow typ fast" \
+    TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_PART_VIEWS)/sdf_part_typ.lib' \
+    ECO_IN=../base/6_final.odb ECO_OUT=6_1_fill ECO_REPORT=$(TOP_WORK)/reports/asap7/sdf_top/hold_eco/6_0_hold_eco.rpt \
+    HOLD_ECO_SPEF="slow $(TOP_RESULTS)/6_final.spef typ $(TOP_RESULTS)/6_final.spef fast $(TOP_RESULTS)/6_final.spef"
+TOP_FINAL_FILES = odb gds v spef sdc def
+
+top-hold-eco:
+	test -f $(TOP_RESULTS)/6_final.odb
+	rm -rf $(TOP_HOLD_RESULTS) $(TOP_WORK)/logs/asap7/sdf_top/hold_eco $(TOP_WORK)/reports/asap7/sdf_top/hold_eco
+	mkdir -p $(TOP_WORK)/reports/asap7/sdf_top/hold_eco
+	$(TOP_HOLD_ORFS) RUN_SCRIPT=$(CURDIR)/flow/sdf_top/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco run
+	for run in $$(seq 30); do \
+	    test -f $(TOP_HOLD_RESULTS)/6_1_fill.odb && break; \
+	    $(TOP_HOLD_ORFS) RUN_SCRIPT=$(CURDIR)/flow/sdf_top/hold_eco_route.tcl \
+	        RUN_LOG_NAME_STEM=6_0_hold_eco_route_$$run run || exit 1; \
+	done
+	test -f $(TOP_HOLD_RESULTS)/6_1_fill.odb
+	cp $(TOP_HOLD_RESULTS)/6_1_fill.sdc $(TOP_HOLD_RESULTS)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=hold_eco do-6_report do-gds
+	for kind in $(TOP_FINAL_FILES); do \
+	    cp $(TOP_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_final_before_hold_eco.$$kind && \
+	    cp $(TOP_HOLD_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_final.$$kind || exit 1; \
+	done
 
 # ----------------------------------------------------------------------
 # Checks
@@ -272,8 +286,7 @@ HASH_top-droute = $(TOP_STAMPS)/top-grt-eco.hash
 HASH_top-eco   = $(TOP_STAMPS)/top-droute.hash $(TOP_HOOKS_DIR)/route_eco.tcl $(TOP_HOOKS_DIR)/eco_common.tcl \
                  $(TOP_HOOKS_DIR)/route_layers.tcl \
                  constraints/sdf_top.sdc
-HASH_top-hold-eco = $(TOP_STAMPS)/top-eco.hash $(TOP_HOLD_ECO) $(TOP_HOOKS_DIR)/eco_common.tcl constraints/sdf_top.sdc
-HASH_top-final = $(TOP_STAMPS)/$(TOP_LAST_ECO).hash $(TOP_HOOKS_DIR)/pre_final_report.tcl $(TOP_PART_GDS)
+HASH_top-final = $(TOP_STAMPS)/top-eco.hash $(TOP_HOOKS_DIR)/pre_final_report.tcl $(TOP_PART_GDS)
 
 SETTINGS_top-views = echo '$(TOP_PART_DB) $(TOP_PART_TREE)'
 SETTINGS_top-synth = true
@@ -283,15 +296,13 @@ SETTINGS_top-route = $(call top_config_section,Routing)
 SETTINGS_top-grt-eco = $(call top_config_section,Routing)
 SETTINGS_top-droute = $(call top_config_section,Detailed routing)
 SETTINGS_top-eco   = $(call top_config_section,Detailed routing)
-SETTINGS_top-hold-eco = $(call top_config_section,Detailed routing)
 SETTINGS_top-final = $(call top_config_section,Final report and GDS)
 
 $(TOP_STAMPS)/top-route.hash: $(TOP_STAMPS)/top-cts.hash
 $(TOP_STAMPS)/top-grt-eco.hash: $(TOP_STAMPS)/top-route.hash
 $(TOP_STAMPS)/top-droute.hash: $(TOP_STAMPS)/top-grt-eco.hash
 $(TOP_STAMPS)/top-eco.hash: $(TOP_STAMPS)/top-droute.hash
-$(TOP_STAMPS)/top-hold-eco.hash: $(TOP_STAMPS)/top-eco.hash
-$(TOP_STAMPS)/top-final.hash: $(TOP_STAMPS)/$(TOP_LAST_ECO).hash
+$(TOP_STAMPS)/top-final.hash: $(TOP_STAMPS)/top-eco.hash
 
 $(TOP_STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)

@@ -54,3 +54,26 @@ the GDS and the checks that need it (DRC, LVS, equivalence, function).
 While the clusters were routed, the clocks' double spacing was lifted and
 their wires were copied back, so new wires may lie at the normal spacing
 from a clock wire, which the sign-off command does not flag.
+
+Second trial: ``make top-hold-eco`` on run top_route_11
+=======================================================
+
+The two scripts are now in the flow as ``flow/sdf_top/hold_eco.tcl`` and
+``flow/sdf_top/hold_eco_route.tcl``, behind the ``top-hold-eco`` target,
+which works on the final database in the flow variant ``hold_eco`` and then
+puts its results in place of the final files (the previous ones are kept
+as ``6_final_before_hold_eco``). ``make signoff`` does not run it. It was
+run on 3 threads on a copy of run top_route_11's final database, with the
+top's constraints of commit 05e2d13, whose 23 ps hold uncertainty at the
+partition pins put 127 endpoints under the 5 ps margin (FF -8.9 ps, all
+stream inputs of partitions 0 and 1).
+
+The repair inserted 142 BUFx2. Their 269 changed nets made 15 clusters,
+which took 13 routing runs of 1 to 5 minutes (a first cap of 12 runs was
+too few and was raised to 30); the router changed no other net's wire, and
+two nets that stood in a new pin's way were routed again from their own
+guides. The final report and GDS then ran in the variant. On the new
+final SPEF, ``sta`` (not the sign-off command) reads FF hold +4.6 ps at
+the worst endpoint (u_part[0]/cs_word1[41]) with the same constraints.
+Not run on the result: the sign-off command, DRC, LVS and the project's
+checks.
