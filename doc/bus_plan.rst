@@ -134,14 +134,15 @@ between them in order of x. The station's input gate (the NOR2 of its
 synchronous reset) is fixed in row 2 or 3 of the south strip beside its
 station, so that it is the only load of the south run. The repeater is
 combinational, so the latency from the port to the partition's first
-register stays 3 cycles. The repeaters are listed below.
+register stays 3 cycles. The repeaters are listed below as placed in run
+release_1.
 
 =======  ==========  =====  ==================  ===========================
 Stream   Partitions  Count  x of centres (um)   Instances
 =======  ==========  =====  ==================  ===========================
-3        0, 3        100    6.7 to 179.4        ``cs3_*_repeater``
+3        0, 3        100    7.2 to 179.4        ``cs3_*_repeater``
 4        1, 4        100    196.9 to 369.1      ``cs4_*_repeater``
-5        2, 5        100    386.5 to 559.1      ``cs5_*_repeater``
+5        2, 5        100    386.5 to 558.7      ``cs5_*_repeater``
 =======  ==========  =====  ==================  ===========================
 
 An instance is named after the port bit that it carries (``cs4_word1_15_repeater``
@@ -186,8 +187,8 @@ nearest channel or die edge and along it on M2 to M5, up to 294 um for a
 half. Those detours gave 94 of the 95 pins over the slew limit at SS in that
 run's sign-off (worst 0.536 ns). Every global route of the top therefore
 runs with M8 as its top layer at no capacity, and M7 is the top layer again
-before the detailed route. In run top_route_11 the 600 half runs were
-routed in 72,839 um against 70,730 um of half perimeters, and 16 of them
+before the detailed route. In run release_1 the 600 half runs were
+routed in 73,262 um against 70,726 um of half perimeters, and 22 of them
 ran over 1.2 times their half perimeter.
 
 3.2 Records and status
@@ -265,9 +266,9 @@ spacing of each layer in the technology LEF. A track is usable when a
 minimum-width wire on it keeps the layer's spacing from the partition
 outlines and from every power-grid shape in the spine. The power grid and
 the track grid are fixed at the floorplan. ``scripts/bus_tracks.py``
-repeats the derivation on every DEF that it reads; the figures below are
-the same with the stock via arrays (run top_route_9) and with the one-cut
-stacks of commit eabb438 (run top_route_10).
+repeats the derivation on every DEF that it reads. The figures below are
+the same with the stock via arrays (run top_route_9), with the one-cut
+stacks of commit eabb438 (run top_route_10) and in run release_1.
 
 =====  ==========  ===============  ===============  ======
 Layer  Pitch (nm)  Tracks in spine  Taken by power   Usable
@@ -311,32 +312,43 @@ of the merger holds the 13 word fields on their way to the output register.
 The measured counts are the signal segments of the routed top on each layer
 whose x-range spans the cut inside the spine, read from the routed DEF by
 ``scripts/bus_tracks.py``. A net is assigned to a bus through its chain of
-buffers and inverters. The counts below are those of the routed top of run
-top_route_10, which still had the full lists; in that run the share counted
-M4 and M6 only against their 803 usable tracks.
+buffers and inverters. Every wire that crosses a cut on M4 or M6 takes a
+usable track, and so does every bus wire that crosses it on M2 or M3. The
+M2 column holds every long segment on M2, of which only the bus wires are
+counted. The counts below are those of the routed top of run release_1,
+with the share taken against the 803 usable tracks and the M6 share
+against that layer's 116.
 
-=============================  =====  =====  =====  ========  =======
-Cut (x in um)                  M2     M4     M6     M4 + M6   Share
-=============================  =====  =====  =====  ========  =======
-Column 0 west edge (4.32)      257    335    81     416       51.8%
-Column 0 east edge (182.30)    341    295    105    400       49.8%
-Channel 0-1 centre (188.14)    289    246    75     321       40.0%
-Column 1 west edge (193.97)    380    305    93     398       49.6%
-Column 1 east edge (371.95)    322    222    75     297       37.0%
-Channel 1-2 centre (377.78)    269    186    55     241       30.0%
-Column 2 west edge (383.62)    338    209    64     273       34.0%
-Column 2 east edge (561.60)    118    249    89     338       42.1%
-=============================  =====  =====  =====  ========  =======
+=============================  =====  =====  =====  ==========  =======  =======  ========
+Cut (x in um)                  M2     M4     M6     Bus on M2,  Counted  Share    M6 share
+                                                    M3
+=============================  =====  =====  =====  ==========  =======  =======  ========
+Column 0 west edge (4.32)      163    90     8      163         261      32.5%    6.9%
+Column 0 east edge (182.30)    200    257    83     96          436      54.3%    71.6%
+Channel 0-1 centre (188.14)    211    239    77     98          414      51.6%    66.4%
+Column 1 west edge (193.97)    250    280    91     118         489      60.9%    78.4%
+Column 1 east edge (371.95)    245    230    41     177         448      55.8%    35.3%
+Channel 1-2 centre (377.78)    164    211    29     136         376      46.8%    25.0%
+Column 2 west edge (383.62)    180    202    32     140         374      46.6%    27.6%
+Column 2 east edge (561.60)    151    206    8      142         356      44.3%    6.9%
+=============================  =====  =====  =====  ==========  =======  =======  ========
 
-Counted so, every cut stayed within the limit (30.0% to 51.8%), but the
-router carried 118 to 380 long segments a cut on M2 between the rails, which
-the plan leaves to pin access, among them bus wires. The script now charges
-every bus wire that crosses a cut on M2 or M3 against the usable tracks too,
-and lists each layer's share against its own usable tracks. Read so, run
-top_route_10 uses 56.4% to 83.8% of the usable tracks and fails at five
-cuts, and M6 alone carries 47.4% to 90.5% of its 116. The script assigned
-most of that run's sorter-list wires to its class "other", because their
-chains passed the merger's logic.
+The west edge of column 1 is the one cut over the limit, with 489 tracks
+against 481. Of the 621 segments that cross it on M2, M4 and M6, the
+script assigns 295 to the tower bus, 39 to the configuration bus, 22 to
+status, 20 to clocks, 8 to records, 7 to streams, 4 to reset, 2 to the
+sorter lists and 224 to its class "other". The west edge of column 0,
+which counted 62.1% in run top_route_11 with a tower flop 2 um from the
+edge, counts 32.5% with the tower stages' slots of section 3.4.
+
+Before the bus wires on M2 and M3 were charged, the script counted M4 and
+M6 only. Counted so, run top_route_10 stayed within the limit at every cut
+(30.0% to 51.8%), but its router carried 118 to 380 long segments a cut on
+M2 between the rails, which the plan leaves to pin access, among them bus
+wires. With those charged, that run used 56.4% to 83.8% of the usable
+tracks and failed at five cuts, and M6 alone carried 47.4% to 90.5% of its
+116. The script assigned most of that run's sorter-list wires to its class
+"other", because their chains passed the merger's logic.
 
 The script first stopped on run top_route_10's DEF, since the one-cut
 stacks name the technology LEF's fixed vias (VIA45 and the like), and
@@ -381,8 +393,9 @@ up again at the same x, so it keeps its M7 track over both rows. Over the
 south row, the AHB-Lite, clock, reset and scan pins of the
 south edge add at most 108 wires, which lie under the two channels of the
 south row and can reach the spine without crossing a partition. In the
-routed top of run top_route_10 the script finds 0, 2 and 1 M7 wires across
-the north row's cut over columns 0, 1 and 2.
+routed top of run release_1 the script finds 95, 94 and 94 M7 wires across
+the north row's cut over columns 0, 1 and 2 (3.9% of the usable tracks
+each), of which 94, 91 and 94 belong to the streams.
 
 5. Segment timing
 =================
@@ -394,34 +407,34 @@ together with the top's functional constraints, at the slow and the fast
 corner (``scripts/flat_timing.tcl``). The segment names are the keys of that
 script's summary. The slacks below are the worst of both corners and, for a
 segment of each stream or partition, of all six, from the routed top of run
-top_route_10. Hold is at the fast corner unless marked.
+release_1. The worst setup slack of every segment lies at the slow corner
+and the worst hold slack at the fast corner.
 
 ================================================  ==============================================  ====================  ========================
 Segment                                           From, to                                        Setup slack           Hold slack
 ================================================  ==============================================  ====================  ========================
-``streamK.port_in`` (K = 0 to 5)                  ``csK_*`` pins, port registers                  +308.7 ps (K = 0)     +5.1 ps (K = 1)
-``streamK.port_to_station``                       port registers, stations                        +309.9 ps (K = 5)     +18.7 ps (K = 1)
-``streamK.station_to_partition``                  stations, partition input register              +504.1 ps (K = 4)     +23.8 ps (K = 1)
-``recordsK.partition_to_station``                 partition ``res_*``, ``sts_*``, result station  +645.3 ps (K = 1)     +0.1 ps (K = 3)
-``recordsK.station_to_sorter``                    result station, sorter                          +11.6 ps (K = 3)      -0.8 ps (K = 1)
-``records.stations_to_order_queue``               result stations, order queue                    +582.8 ps             +38.2 ps
-``config.sender_to_receiver``                     ``hclk`` sender, ``clk`` receiver               +512.0 ps             none, crossing
-``config.receiver_to_partitionK``                 receiver, partition ``cfg_*``                   +358.8 ps (K = 2)     +55.1 ps (K = 4)
-``reset.partitionK``                              reset control, partition ``rst_n``              +497.2 ps (K = 3)     +58.0 ps (K = 1)
-``tower.port_in``                                 ``tower_in``, west stage                        +215.9 ps             -2.0 ps
-``tower.west_to_east``                            west stage, east stage                          +211.6 ps             +168.1 ps
-``tower.port_out``                                east stage, ``tower_out``                       +184.5 ps             +60.3 ps
-``candidates.sorters_to_merger``                  sorters and order queue, merger                 +20.0 ps              +5.6 ps
-``candidates.port_out``                           merger, ``cand_*``                              +135.0 ps             +55.2 ps
+``streamK.port_in`` (K = 0 to 5)                  ``csK_*`` pins, port registers                  +251.1 ps (K = 2)     +17.3 ps (K = 0)
+``streamK.port_to_station``                       port registers, stations                        +588.5 ps (K = 3)     +13.9 ps (K = 2)
+``streamK.station_to_partition``                  stations, partition input register              +276.1 ps (K = 3)     +7.3 ps (K = 1)
+``recordsK.partition_to_station``                 partition ``res_*``, ``sts_*``, result station  +602.1 ps (K = 4)     +5.5 ps (K = 5)
+``recordsK.station_to_sorter``                    result station, sorter                          +207.7 ps (K = 2)     +8.3 ps (K = 4)
+``records.stations_to_order_queue``               result stations, order queue                    +515.2 ps             +27.5 ps
+``config.sender_to_receiver``                     ``hclk`` sender, ``clk`` receiver               +470.7 ps             none, crossing
+``config.receiver_to_partitionK``                 receiver, partition ``cfg_*``                   +287.8 ps (K = 2)     +52.2 ps (K = 1)
+``reset.partitionK``                              reset control, partition ``rst_n``              +544.4 ps (K = 3)     +34.3 ps (K = 1)
+``tower.port_in``                                 ``tower_in``, west stage                        +221.6 ps             +16.6 ps
+``tower.west_to_east``                            west stage, east stage                          +299.1 ps             +161.1 ps
+``tower.port_out``                                east stage, ``tower_out``                       +286.1 ps             +41.5 ps
+``candidates.sorters_to_merger``                  sorters and order queue, merger                 +107.4 ps             +0.8 ps
+``candidates.port_out``                           merger, ``cand_*``                              +297.8 ps             +41.7 ps
 ================================================  ==============================================  ====================  ========================
 
 The configuration handshake into the ``clk`` domain is bounded by a maximum
 delay of one ``clk`` period and has no hold check, as set in the top's
 constraints. Every other segment must show positive setup and hold slack at
-both corners. In run top_route_10 every segment meets setup at both
-corners, the least being result station 3 to sorter 3 (+11.6 ps, slow),
-and two miss hold at the fast corner: the tower bus's input stage
-(-2.0 ps; -11.9 ps in run top_route_9) and result station 1 to sorter 1
-(-0.8 ps). Flat timing's worst hold, -2.3 ps (fast, 15 endpoints in all),
-lies inside the top, from the event counters' clear register to sorter
-4's list; inside partitions 2 and 5 hold reads -0.5 and -1.2 ps (fast).
+both corners. In run release_1 every segment does so. The least setup
+slack is +107.4 ps, from the sorters to the merger, and the least hold
+slack +0.8 ps, from sorter 2's send register into the merger, which is also
+flat timing's worst hold. Flat timing's worst setup, +49.8 ps (slow), lies
+inside sorter 3. Inside every partition copy setup reads +129.8 ps (slow)
+and hold +10.8 ps (fast).

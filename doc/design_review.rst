@@ -297,11 +297,10 @@ The findings and their fixes are listed below.
 =========
 
 The testbench cases named above passed in the top's sign-off ``bench``
-check of run top_route_11, which runs all eight testbench runs on the RTL
-of commit d74d104. Neither the RTL nor the testbench has changed since.
-Every figure of the top comes from run top_route_11, which was built on
-the partition of run part_route_4, and every figure of the partition from
-run part_route_5. The status of each finding is listed below.
+check of run release_1, which runs all eight testbench runs on the RTL of
+commit 05e2d13. Every figure below comes from run release_1, the release
+1.0 run of ``make signoff`` from a clean clone, whose partition repeated
+run part_route_5 exactly. The status of each finding is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -346,10 +345,11 @@ run part_route_5. The status of each finding is listed below.
      - open
      - The 30 um spine overflowed (T1) and was widened. On the routed top
        the global route has no overflow, but the bus-track count reads
-       46.0% to 62.1% of the 803 usable tracks and fails at one cut,
-       column 0's west edge, where the tower's west stage sits and 487
-       tower segments cross it.
-     - yes
+       32.5% to 60.9% of the 803 usable tracks and fails at one cut,
+       partition 1's west edge (489 wires against 481). Column 0's west
+       edge, 62.1% in run top_route_11, is at 32.5% with the tower
+       stages' new slots.
+     - done
    * - R9
      - fixed
      - 53.1% at the floorplan of the frozen outline (runs part_route_1 and
@@ -396,37 +396,31 @@ run part_route_5. The status of each finding is listed below.
    * - T1
      - open
      - The overflow is gone (0 after global route, 0 violations after the
-       detailed route before the routed ECO). The 60% limit is still
+       detailed route and after the routed ECO). The 60% limit is still
        missed at one cut, as under R8.
-     - yes
+     - done
    * - R12
-     - fixed on the stream runs, check open
-     - The ``electrical`` check reads 2 pins over 0.32 ns at SS, against
-       95 in run top_route_10, 94 of them on stream runs. Neither is a
-       station input. One is on a spine net of about 180 um between two
-       BUFx3 cells (0.419 ns), the other on a branch of ``cfg_data[10]``
-       (0.353 ns). Of the 600 stream half runs, 16 are routed over 1.2
-       times their half perimeter. The stream-latency trace read 3 cycles
-       for all 600 bits on the placed trial with the repeaters, and no
-       record gives it for run top_route_11.
-     - yes
+     - fixed
+     - The ``electrical`` check passes with no pin over 0.32 ns, against
+       95 in run top_route_10 (94 on stream runs) and 2 in run
+       top_route_11, which the routed ECO's 15% slew margin removed. The
+       stream-latency trace reads 3 cycles for all 600 bits.
+     - done
    * - R13
      - fixed
      - Case passes, and it fails with every lane-0 update counted as a
        pair, a merged pair counted as one or three, and saturation at 128.
      - no
    * - R14
-     - partly fixed, open
-     - Hold buffers of the tree stage 3,451 (7,680), spread 73.5 ps at the
-       slow corner (102.3 ps) and mean insertion 500 ps after global
-       route. The ``slack`` check passes (setup +55.8 ps, hold +3.5 ps at
-       FF). Still open: port skew 50.4 ps against 50 ps at 7 of 1,242
-       port registers (``clocks``), and flat timing misses hold at the
-       fast corner by 6.9 ps at 35 endpoints into partitions 0 and 1. The
-       hold ECO on the routed database has run only as a trial and is not
-       in the flow. Flat timing with the partition of run part_route_5 has
-       not run.
-     - yes
+     - fixed but for port skew
+     - Hold buffers of the tree stage 3,209 (7,680 in run top_route_10).
+       The ``slack`` check passes (setup +49.8 ps, hold +0.8 ps at FF),
+       and so does flat timing (hold +0.8 ps fast, +7.3 ps or more into
+       the partitions). Open: port skew 51.3 ps against 50 ps at SS, 52
+       of 1,242 port registers (``clocks``). The hold ECO on the final
+       database is in the flow as ``make top-hold-eco`` and was tried on
+       run top_route_11's database; release 1.0 did not need it.
+     - done
    * - U1
      - fixed
      - The eight testbench runs pass and their ``cand_*`` ports matched
@@ -444,11 +438,9 @@ run part_route_5. The status of each finding is listed below.
        zero-energy cells included.
      - no
 
-The release run (``make signoff`` from a clean checkout) is the first to
-build the top on the signed-off partition. The rows marked yes depend on
-its figures: the track share at column 0's west edge (R8, T1), the two
-slew pins (R12), for which the routed ECO's slew repair now takes a 15%
-margin, and the port skew and flat hold (R14), for which the checks at
-the partition's pins now carry 15 ps more uncertainty and the port
-branches are set 6% early instead of 7%. The other rows rest on the RTL
-and the testbench, which the release run checks again without change.
+Run release_1 is the first to build the top on the signed-off partition.
+The rows marked done in the last column take their figures from it. Of
+the four findings that run top_route_11 left open, R12 is now fixed, R14
+is fixed but for the port skew, and R8 and T1 still miss the 60% track
+limit at one cut. The other rows rest on the RTL and the testbench, which
+the release run checked again without change.

@@ -44,7 +44,9 @@ The block holds six copies of one hardened partition (``sdf_part``,
 between the rows. Stream k feeds partition k. The south row is mirrored so
 that the record, configuration, clock and scan pins of every copy face the
 spine. The placements are listed below, with the origin at the lower left
-corner of each placed outline.
+corner of each placed outline. The partition is that of run part_route_5,
+which run release_1 (release 1.0) rebuilt identically, and the block's
+figures in these notes are those of run release_1.
 
 ===========  ======  ===================  ===========
 Instance     Row     Origin (um)          Orientation
@@ -72,7 +74,7 @@ The block's supply pins are its M9 straps, which run the full height of the
 block. The M8 straps run the full width and join the M9 straps to the top's
 M7 straps, which in turn reach the partitions' M6 straps and the rails of the
 top's own rows. The upper grid is listed below in um, as built in run
-top_route_11.
+release_1.
 
 =====  ==========  ======  ======  ==========  ================  ============
 Layer  Direction   Width   Gap     Pair pitch  First VSS, VDD    Straps a net
@@ -99,7 +101,7 @@ measured figures rest on the power estimate of section 3.3.
 Level        Share  Counted from         Measured (VDD, VSS)
 ===========  =====  ===================  ============================
 Partition    1%     its M6 straps        0.94%, 0.90% (part_route_5)
-Top          2%     the M9 straps        1.57%, 1.59% (top_route_11)
+Top          2%     the M9 straps        1.58%, 1.59% (release_1)
 Block        3%     the M9 straps        at most 2.53%
 ===========  =====  ===================  ============================
 
@@ -116,7 +118,7 @@ The results below are therefore estimates.
 Level          Power        Of which SRAM         Run
 =============  ===========  ====================  ================
 Partition      34.5 mW      16 mW                 part_route_5
-Block          224.1 mW     96 mW                 top_route_11
+Block          224.4 mW     96 mW                 release_1
 =============  ===========  ====================  ================
 
 4. Clocks
@@ -140,7 +142,7 @@ clocks must run while either reset is asserted. The hold uncertainty is 8 ps
 for both.
 
 Each clock enters at its own pin and is distributed inside the block. In run
-top_route_11 the ``clk`` pin lies at x 372.0 um on M5 and the ``hclk`` pin
+release_1 the ``clk`` pin lies at x 372.0 um on M5 and the ``hclk`` pin
 at x 190.5 um on M7. ``clk`` drives one delay line up the east channel of the
 south row into the spine, and every branch of the block, the six partition
 clock pins included, hangs on a tap of that line.
@@ -151,22 +153,22 @@ clock pins included, hangs on a tap of that line.
 The port budgets of section 6.1 count from the mean clock arrival at the
 block's port registers, so the chip's tree is balanced to that arrival and
 not to the clock pin. The hand-off Liberty carries the insertion. The
-figures of run top_route_11 (sign-off, mode ``func``) are listed below.
+figures of run release_1 (sign-off, mode ``func``) are listed below.
 
 ======  ============  ==============  =============  ==============
 Corner  ``clk``       ``clk`` worst   ``hclk``       ``hclk`` worst
         mean          from the mean   mean           from the mean
 ======  ============  ==============  =============  ==============
-SS      464.3 ps      50.4 ps         140.8 ps       4.2 ps
-TT      353.4 ps      38.1 ps         107.4 ps       3.0 ps
-FF      290.5 ps      32.4 ps         89.5 ps        3.9 ps
+SS      465.4 ps      51.3 ps         146.5 ps       6.0 ps
+TT      354.4 ps      39.2 ps         112.3 ps       5.6 ps
+FF      291.3 ps      33.4 ps         94.0 ps        5.9 ps
 ======  ============  ==============  =============  ==============
 
 Every port register must lie within 50 ps of the mean for ``clk`` and within
-125 ps for ``hclk`` (5% of each period). At SS, 7 of the 1,242 ``clk`` port
-registers miss this by up to 0.4 ps (section 8). Over all ``clk`` registers,
-the partitions' included, the arrival spans 424.1 to 520.8 ps at SS and
-263.0 to 337.4 ps at FF.
+125 ps for ``hclk`` (5% of each period). At SS, 52 of the 1,242 ``clk``
+port registers miss this by up to 1.3 ps (section 8). Over all ``clk``
+registers, the partitions' included, the arrival spans 424.2 to 516.9 ps at
+SS and 262.7 to 328.8 ps at FF.
 
 5. Resets and test
 ==================
@@ -201,7 +203,7 @@ rising edge of ``hclk`` with ``hresetn`` high.
 operation. In scan shift both are high, the reset synchronizers are bypassed
 and both resets are driven from the ports. Each chain holds registers of one
 clock only, and the synchronizer stages stay out of the chains. The chains
-are listed below with their lengths in run top_route_11.
+are listed below with their lengths in run release_1.
 
 =========  ======================  ========  =======  ==============================
 Chain      Ports                   Clock     Flops    Contents
@@ -217,7 +219,7 @@ Chain      Ports                   Clock     Flops    Contents
 In run part_route_5 the partition's chains hold 1,721, 1,720, 1,720 and
 1,720 flops. Every chain inverts, so ``scan_out`` gives the complement of the
 bit shifted in. All eight chains were traced and shifted in simulation on the
-final netlists of run top_route_11.
+final netlists of run release_1.
 
 6. Data interfaces
 ==================
@@ -291,32 +293,32 @@ DRC and LVS do not see inside it.
 8. Known misses
 ===============
 
-The block is not signed off. The top's sign-off of run top_route_11 ended
-SIGNOFF FAIL with 19 checks passing, and no ``make signoff`` has yet run both
-levels in one go. The top of that run was built on the partition of run
-part_route_4, which differs from the signed-off partition of run
-part_route_5 inside the partition only. The items open in run top_route_11
-are listed below.
+The block is not signed off. Run release_1 ran ``make signoff`` on both
+levels in one go from a clean clone of commit 05e2d13. The partition's
+sign-off passed (SIGNOFF PASS), and the top's ended SIGNOFF FAIL with 26
+checks passing. The items open at the top are listed below.
 
 ===================  ===========================================================
-Item                 Figure in run top_route_11
+Item                 Figure in run release_1
 ===================  ===========================================================
-Routing, LVS, DRC    two nets that the routed ECO buffered into south-row
-                     channels short to a VSS strap on M6 (4 router markers,
-                     1 LVS short, 2 DRC markers)
-Port skew            50.4 ps at SS against 50 ps, 7 of 1,242 ``clk`` port
-                     registers
-Slew                 2 pins over 0.32 ns at SS
-Flat timing          hold -6.9 ps at FF at 35 endpoints, from stream stations
-                     0 and 1 into partitions 0 and 1
-Spine tracks         62.1% of the usable tracks at column 0's west edge
-                     against 60%, so the sign-off's track-count fault cannot
-                     be judged
+Port skew            51.3 ps at SS against 50 ps, 52 of 1,242 ``clk`` port
+                     registers (39.2 ps at TT and 33.4 ps at FF pass)
+Spine tracks         60.9% of the usable tracks against 60% (489 against 481)
+                     at partition 1's west edge (x 193.968 um), so the
+                     sign-off's track-count fault cannot be judged
 Mutants at the top   25 of 30 caught against 26
 ===================  ===========================================================
 
-The flow has had changes since that run for each item but the mutants, and
-none of them has yet been measured on a routed top. Two misses are by design.
+Every other check of the top passes at sign-off, with setup +49.8 ps at SS
+and hold +0.8 ps at FF. The antenna check does not apply, because the kit
+has no antenna rules. DRC ran on 285 of the die's 1,425 windows and does
+not judge 19 rules that stock blocks also break (111,823 markers). LVS
+traced the metal and vias to the cells' pins without extracting devices,
+since the kit has no LVS deck. Flat timing of both levels with all six
+copies passes at both corners, with setup +49.8 ps and hold +24.6 ps at the
+slow corner and hold +0.8 ps at the fast corner.
+
+Two misses are by design.
 The latency from an event's last cell to its last candidate word is up to 311
 cycles against 200 (Sundowner-SDF specification, section 5.2), and a burst of
 distinct addresses into one bank slice drops updates, which are counted and

@@ -537,9 +537,11 @@ insertion is common to any launch and capture pair and the 5% derates act
 on the rest only. The taps are chosen from the arrivals measured at the
 slow and fast corners after the tree is built. The partitions are set 7%
 later at the fast corner, so that the records into the spine gain hold
-margin, and the port branches 6% earlier at the slow corner, within the
-50 ps that the port registers may lie from the mean (7% put the earliest
-50.4 ps early in run top_route_11).
+margin, and the port branches 6% earlier at the slow corner, to keep the
+port registers within the 50 ps that they may lie from the mean (7% put the
+earliest 50.4 ps early in run top_route_11). That window is not yet met. In
+run release_1 the earliest port register lies 51.3 ps early at SS, and 52
+of the 1,242 ``clk`` port registers lie more than 50 ps from the mean.
 
 The tree builder builds only the compact trees below each driver, with
 BUFx12f cells. Its wire estimate uses M6, on which the routed clock mostly
@@ -571,10 +573,20 @@ Left in flat timing with 16 ps (16 - 8.1 - 3.1)     about 4.8
 ==================================================  ========
 
 Run part_route_5, repaired to 16 ps, signed off at +10.8 ps and so lost
-5.2 ps. Flat timing with that partition has not run yet. The top repairs
-what is left after routing in its routed ECO, on extracted parasitics. In
-run top_route_11 that ECO took the top's hold on extracted parasitics from
-+0.3 to +3.5 ps, which sign-off confirmed.
+5.2 ps. Run release_1 rebuilt that partition identically, and its flat
+timing reads +10.8 ps at FF inside every copy, so flat timing takes no
+further margin from the partition. The top repairs what is left after
+routing in its routed ECO, on extracted parasitics. The ECO of run
+release_1 inserted 99 hold buffers, with the figures below, and sign-off
+confirmed hold at +0.8 ps (FF).
+
+==========================  ==============  =============
+Figure (extracted)          Before the ECO  After the ECO
+==========================  ==============  =============
+Setup, slow corner          +49.6 ps        +49.8 ps
+Hold, slow corner           +11.5 ps        +24.6 ps
+Hold, fast corner           -7.9 ps         +0.8 ps
+==========================  ==============  =============
 
 A partition's timing view folds the partition's clock tree and input paths
 into one check arc at each pin, so the top's 5% derates do not reach them.
@@ -589,6 +601,10 @@ measured with 2 ps to spare. A pin's uncertainty replaces the clock's for
 setup too, and the sign-off command holds it to the bars of both clocks,
 so setup at the partition pins takes ``hclk``'s 75 ps. The partitions'
 inputs kept more than 200 ps of setup slack in flat timing of that run.
+With the 23 ps in place, flat timing of run release_1 reads hold into the
+partitions at +7.3 ps at FF at the least (stream station 1 into partition
+1) and +11.2 ps from stream station 0 into partition 0, and setup into
+them at +189.9 ps at the least (slow corner).
 
 7. Floorplan
 ============
@@ -698,14 +714,15 @@ in the top. The top takes the larger share because its grid carries the
 current of the whole block from the M9 straps down to every partition's M6
 straps, while a partition's grid carries its own current only, from those
 straps to its cells. The split is checked below against the power and drop
-of the last runs, which are estimates because they rest on the macro power
+of run release_1, whose partition is that of run part_route_5, rebuilt
+identically. The figures are estimates because they rest on the macro power
 below.
 
 ==========  =====  ==============================  =============
 Level       Share  Power carried                   Drop measured
 ==========  =====  ==============================  =============
 Partition   1%     34.5 mW (run part_route_5)      0.94%
-Top         2%     224.1 mW (run top_route_11)     1.59%
+Top         2%     224.4 mW (run release_1)        1.59%
 Both        3%                                     2.53%
 ==========  =====  ==============================  =============
 
@@ -774,7 +791,8 @@ Usable tracks, limit and margin at the worst cut            803, 481, 64
 The plan's 30 um would allow about 289 tracks at a cut, fewer than the 417
 needed. The 49.95 um spine leaves 64 tracks below the limit at the worst
 cut for the bus wires that the router puts on M2 and M3, which the count
-charges against the same usable tracks.
+charges against the same usable tracks. In run release_1 the count exceeds
+the limit at one cut, the west edge of column 1, with 489 tracks (60.9%).
 
 8. Budgets
 ==========

@@ -60,6 +60,10 @@ part_route_5    sdf_part  GDS, sign-off     +129.8      0          +10.8       0
 top_route_11    sdf_top   GDS, sign-off     +55.8       0          +3.5        0         4      list bus, tapped clock feed,
                                                                                                 M7 open over the partitions;
                                                                                                 1 h 55 min to GDS
+release_1       both      GDS, sign-off     +49.8       0          +0.8        0         0      make signoff from a clean clone
+                                            [20]_                                               of 05e2d13 in 3 h; partition
+                                                                                                SIGNOFF PASS (part_route_5
+                                                                                                repeated), top SIGNOFF FAIL
 ==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
 
 .. [1] At the macro write-address pins, which need 50 ps of hold; left for
@@ -127,3 +131,9 @@ top_route_11    sdf_top   GDS, sign-off     +55.8       0          +3.5        0
 
 .. [19] The routed ECO's incremental global route had no overflow; 1 of
    its 216 changed nets detoured.
+
+.. [20] The top's figures, from the sign-off command on the final
+   database; the partition's equal run part_route_5's. The top misses
+   port skew (51.3 ps against 50) and the bus-track count (60.9% at one
+   cut). Flat timing passes at both corners. The record is
+   ``release_1.rst``.
