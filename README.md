@@ -17,13 +17,16 @@ from west to east through exactly two flop stages.
 a clean clone of commit 05e2d13 with an empty build folder (run
 release_1, 3 hours on 15 cores, record `runs/release_1.rst`), and the
 picture is that run's routed top. The later commits change documents, run
-records, the pending list and the optional `make top-hold-eco` target,
-which `make signoff` does not run. The partition is signed off (SIGNOFF
+records, the pending list and the flow's unused hold-ECO slot, which
+gave way to the optional `make top-hold-eco` target that `make signoff`
+does not run. The partition is signed off (SIGNOFF
 PASS). The top is not: its sign-off ends SIGNOFF FAIL on port skew
 (51.3 ps against 50 ps) and on the track-count fault, which cannot be
 judged while the project's bus-track count misses at one cut (60.9%
 against 60%), with mutants open at 25 of 30 against 26. Every other check
-of the top passes, and so does flat timing of both levels.
+of the top passes, and so does flat timing of both levels. `make handoff`
+built the 43 views of both levels and their manifest from that run's
+databases in 4 minutes.
 
 ## Targets and results
 
