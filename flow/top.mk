@@ -176,9 +176,10 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/top-final.hash $(TOP_RESULTS)/5_route.
 # globally. hold_eco_route.tcl then routes one cluster of them a run,
 # leaving every other net's wire in place, and the run that finds none
 # left writes 6_1_fill.odb. On run top_route_11's final database, 142
-# buffers made 15 clusters and took 14 runs. The final report and GDS follow in the flow
-# variant hold_eco, whose results then replace the final database; the
-# previous one is kept as 6_final_before_hold_eco.
+# buffers took 12 routing runs and the run that wrote the output. The
+# final report and GDS follow in the flow variant hold_eco, whose results
+# then replace the final database; the previous one is kept as
+# 6_final_before_hold_eco.
 TOP_HOLD_RESULTS = $(TOP_WORK)/results/asap7/sdf_top/hold_eco
 TOP_HOLD_ORFS = $(TOP_ORFS) FLOW_VARIANT=hold_eco CORNERS="slow typ fast" \
     TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_PART_VIEWS)/sdf_part_typ.lib' \

@@ -68,11 +68,11 @@ top's constraints of commit 05e2d13, whose 23 ps hold uncertainty at the
 partition pins put 127 endpoints under the 5 ps margin (FF -8.9 ps, all
 stream inputs of partitions 0 and 1).
 
-The repair inserted 142 BUFx2. Their 269 changed nets made 15 clusters,
-which took 13 routing runs of 1 to 5 minutes (a first cap of 12 runs was
-too few and was raised to 30); the router changed no other net's wire, and
-two nets that stood in a new pin's way were routed again from their own
-guides. The final report and GDS then ran in the variant. On the new
+The repair inserted 142 BUFx2. Their 269 changed nets made 10 clusters,
+and the two nets that stood in a new pin's way and were routed again from
+their own guides made two more, so 12 routing runs of 1 to 5 minutes and
+a 13th that wrote the output (a first cap of 12 runs was too few and was
+raised to 30). The router changed no other net's wire. The final report and GDS then ran in the variant. On the new
 final SPEF, ``sta`` (not the sign-off command) reads FF hold +4.6 ps at
 the worst endpoint (u_part[0]/cs_word1[41]) with the same constraints.
 Not run on the result: the sign-off command, DRC, LVS and the project's

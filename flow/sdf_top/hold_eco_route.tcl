@@ -96,14 +96,17 @@ while {$merged} {
     }
 }
 
+proc hold_eco_add_guides {net boxes} {
+    foreach guide $boxes {
+        lassign $guide layer via_layer at_term x0 y0 x1 y1
+        set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+        $new setIsConnectedToTerm $at_term
+    }
+}
+
 proc hold_eco_restore_guides {block guides} {
     dict for {name boxes} $guides {
-        set net [$block findNet $name]
-        foreach guide $boxes {
-            lassign $guide layer via_layer at_term x0 y0 x1 y1
-            set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
-            $new setIsConnectedToTerm $at_term
-        }
+        hold_eco_add_guides [$block findNet $name] $boxes
     }
 }
 
@@ -145,8 +148,7 @@ foreach net [$block getNets] {
 # The detailed router takes memory by the area that it sweeps, whatever
 # lies there: over the whole die, with 61 nets to route, it passed 10 GB
 # a fifth into its first pass, as the flow's own route of every net does.
-# So the
-# die and the gcell grid are cut down to the cluster. A gcell grid
+# So the die and the gcell grid are cut down to the cluster. A gcell grid
 # smaller than the die made it take 21 GB at once, so the die goes with
 # the grid; and a second route in the same session, on another window,
 # stopped with DRT-0406 (no tracks at the first window's edge), so a
@@ -170,12 +172,7 @@ utl::info FLW 9231 [format "hold_eco_route: %d nets in %.1f %.1f %.1f %.1f um, %
     [llength $nets] {*}[lmap value $box { expr {$value / double($dbu)} }] [llength $clusters]]
 
 foreach name $nets {
-    set net [$block findNet $name]
-    foreach guide [dict get $guides $name] {
-        lassign $guide layer via_layer at_term gx0 gy0 gx1 gy1
-        set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0]
-        $new setIsConnectedToTerm $at_term
-    }
+    hold_eco_add_guides [$block findNet $name] [dict get $guides $name]
 }
 set report $::env(REPORTS_DIR)/6_0_hold_eco_drc_[llength [glob -nocomplain $::env(REPORTS_DIR)/6_0_hold_eco_drc_*]].rpt
 detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
