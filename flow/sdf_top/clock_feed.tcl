@@ -377,6 +377,21 @@ proc clock_feed_mean {pins side {offset 0.0}} {
     return [expr {$sum / $count + $offset}]
 }
 
+# Earliest late arrival of pins at the slow corner
+proc clock_feed_earliest {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [clock_report_arrival $pin max]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        error "clock_feed: no arrival"
+    }
+    return [tcl::mathfunc::min {*}$arrivals]
+}
+
 # Register clock pins by instance name
 proc clock_feed_register_pins {} {
     set pin_of [dict create]
@@ -506,20 +521,28 @@ proc clock_feed_chain {name root start_net x0 y0 count} {
 # Targets, against the mean of the on-time branches' registers:
 #   partitions   flops (clock pin plus the middle of the view's
 #                insertion) partition_lag later, at the fast corner
-#   port         registers fed from input ports port_lead earlier, at the
-#                slow corner
+#   port         the earliest register of the branch (most of them fed
+#                from input ports) port_lead earlier, at the slow corner,
+#                and never earlier than that: its tap is rounded up
 #   on time      the rest, on the mean of both corners' gaps
 # Input hold at a port register is timed from the reference pin of the
 # port budgets, which earns no reconvergence credit, so the whole
 # insertion's on-chip variation (about 27 ps at the fast corner) falls on
-# it. The lead buys back what the port-skew limit of 50 ps allows. Wire
-# makes up more of the port branches than of the others, so they lead
-# most at the slow corner, which therefore sets the lead. A lead of 7%
-# put the earliest port register 50.4 ps before the mean at the slow
-# corner in run top_route_11, so it is 6%. The lag gives
-# the partitions' record outputs hold margin that the stations' stream
-# inputs can spare.
-proc clock_feed_attach {parasitics {partition_lag 0.07} {port_lead 0.06} {spacing 150.0} {passes 6}} {
+# it. The lead buys back part of that within the port-skew limit of 50 ps
+# (5% of the period) on every port register; the hold repair covers the
+# rest. Wire makes up more of the port branches than of the others, so
+# they lead most at the slow corner, which therefore sets the lead.
+# Until release 1.0 the lead was set on the branch's mean and rounded to
+# the nearest tap: a lead of 6% then put run release_1's earliest port
+# register 9.2% ahead of the on-time mean at this stage (a branch's
+# registers spread over about 13 ps, and one delay-line buffer is about
+# 22 ps), and the routed tree put that branch (the spine's north-east
+# port registers) another 17 ps ahead of the registers' mean, 51.3 ps at
+# sign-off. With the lead on the earliest register, rounded up, no port
+# register leads by more than 5% plus 0.15 of a buffer here, which
+# leaves about 15 ps for the routed tree. The lag gives the partitions'
+# record outputs hold margin that the stations' stream inputs can spare.
+proc clock_feed_attach {parasitics {partition_lag 0.07} {port_lead 0.05} {spacing 150.0} {passes 6}} {
     set block [ord::get_db_block]
     if {![info exists ::clock_feed_cell]} {
         set ::clock_feed_cell BUFx12f_ASAP7_75t_L
@@ -649,6 +672,9 @@ proc clock_feed_attach {parasitics {partition_lag 0.07} {port_lead 0.06} {spacin
             set gaps {}
             foreach side {max min} {
                 set value [dict get $arrivals $name $side]
+                if {$kind eq "port" && $side eq "max"} {
+                    set value [dict get $arrivals $name earliest]
+                }
                 set step [dict get $steps $side]
                 set tap [dict get $taps $name]
                 if {[dict exists $history $name $side]} {
@@ -664,7 +690,13 @@ proc clock_feed_attach {parasitics {partition_lag 0.07} {port_lead 0.06} {spacin
             set gap [expr {(1.0 - $weight) * [lindex $gaps 0] + $weight * [lindex $gaps 1]}]
             utl::info FLW 9214 [format "clock_feed_attach: pass %d %-24s tap %2d, %6.1f ps (slow) %6.1f ps (fast), %+5.1f buffers to target" \
                 $pass $name [dict get $taps $name] [dict get $arrivals $name max] [dict get $arrivals $name min] $gap]
-            dict set moves $name [expr {$pass == 0 || abs($gap) > 0.6 ? int(round($gap)) : 0}]
+            if {$kind eq "port"} {
+                utl::info FLW 9236 [format "clock_feed_attach: pass %d %-24s earliest register %6.1f ps (slow), target %6.1f ps" \
+                    $pass $name [dict get $arrivals $name earliest] [expr {[dict get $reference max] * [dict get $factors port]}]]
+                dict set moves $name [expr {int(ceil($gap - 0.15))}]
+            } else {
+                dict set moves $name [expr {$pass == 0 || abs($gap) > 0.6 ? int(round($gap)) : 0}]
+            }
         }
         if {$pass == $passes} break
 
@@ -781,6 +813,7 @@ proc clock_feed_arrivals {branches inside} {
         foreach side {max min} {
             dict set arrivals $name $side [clock_feed_mean $pins $side]
         }
+        dict set arrivals $name earliest [clock_feed_earliest $pins]
         dict set arrivals $name count [llength $pins]
     }
     return $arrivals

@@ -84,8 +84,8 @@ utl::info FLW 9104 [format "spine %.3f to %.3f um, channels %.3f um" \
 # the global route cleared by sending 45 nets of the spine around through
 # the die's edge strips, the candidate bus among them (run top_route_7).
 # With the south regions offset, the same route on a trial copy sent none
-# of the spine's own nets round and was 7% shorter. The AHB-Lite port, the
-# handshake and the counters sit above the south edge's AHB-Lite pins.
+# of the spine's own nets round and was 7% shorter. The host side is
+# placed below (Host side).
 # Global placement keeps other cells out of a region, so each region is
 # only a few times the area of its units and leaves the rest of the spine
 # to the merger, the order queue and the repair buffers.
@@ -126,7 +126,6 @@ set halo         $::env(MACRO_ROWS_HALO_Y)
 set spine_bottom [expr {$south_y + $height + $halo}]
 set spine_top    [expr {$north_y - $halo}]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2.0}]
-set host_width    70.0
 
 # Record regions and the M7 straps
 # Buffers on a record region's nets are kept out of the region and pile
@@ -182,12 +181,41 @@ dict for {index inst} $partitions {
     }
 }
 
-# The host region starts east of partition 3's record region if the two
-# would meet.
-set west_channel [expr {([[[dict get $partitions 3] getBBox] xMax] + [[[dict get $partitions 4] getBBox] xMin]) / 2.0 / $dbu}]
-set host_x0 [expr {max($west_channel - $host_width / 2, $records_end + 2.0)}]
-spine_region host $host_x0 $spine_bottom [expr {$host_x0 + $host_width}] $spine_middle \
-    {u_ahb_port u_cfg_sender u_cfg_receiver u_counters}
+# Host side
+# The AHB-Lite port and the configuration sender (hclk) sit in the south
+# row's west channel, between the AHB-Lite pins and the spine; the
+# configuration receiver and the counters (clk) sit in the spine's south
+# half between partition 3's record region and the channel. The two sides
+# share about 60 nets, the port and the sender about 180. Until release
+# 1.0 all four units shared one region 70 um wide centred on the channel,
+# across partition 1's west edge, where about 65 of their own nets
+# crossed on M4 and M6 and the bus-track count read 60.9% of the usable
+# tracks (run release_1). Below the spine no cut of the bus plan counts
+# them. The host region is 6 um of the channel's 9.7 um between the halos:
+# the legalizer keeps every other cell out of a region, and with the whole
+# channel in it the AHB-Lite pins' port buffers and the repair's buffers
+# on the port's nets found no site within reach (DPL-0036, 48 cells, on a
+# trial copy). They take the channel's east side.
+set halo_x       $::env(MACRO_ROWS_HALO_X)
+set host_width   6.0
+set west_channel [list [expr {[[[dict get $partitions 3] getBBox] xMax] / double($dbu)}] \
+                       [expr {[[[dict get $partitions 4] getBBox] xMin] / double($dbu)}]]
+set south_y0     [expr {[[[dict get $partitions 3] getBBox] yMin] / double($dbu)}]
+lassign $west_channel channel_x0 channel_x1
+if {$channel_x1 - $channel_x0 - 2 * $halo_x < $host_width + 2.0} {
+    utl::error FLW 9238 [format "floorplan.tcl: the west channel is %.3f um wide, too narrow for the host region" \
+        [expr {$channel_x1 - $channel_x0}]]
+}
+spine_region host [expr {$channel_x0 + $halo_x}] $south_y0 [expr {$channel_x0 + $halo_x + $host_width}] $spine_bottom \
+    {u_ahb_port u_cfg_sender}
+set receiver_x0 [expr {$records_end + 2.0}]
+set receiver_x1 [expr {$channel_x0 - $halo_x}]
+if {$receiver_x1 - $receiver_x0 < 20.0} {
+    utl::error FLW 9237 [format "floorplan.tcl: %.3f um between partition 3's record region and the west channel, 20 needed" \
+        [expr {$receiver_x1 - $receiver_x0}]]
+}
+spine_region receiver $receiver_x0 $spine_bottom $receiver_x1 $spine_middle \
+    {u_cfg_receiver u_counters}
 
 # The reset control sits in the middle of the die, in the spine's north
 # half, so that the trigger synchronizer's synchronous reset reaches the
