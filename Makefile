@@ -302,7 +302,7 @@ PART_CORES    ?= 3
 TOP_CORES     ?= 11
 PART_FLOW_CORES ?= 6
 SIGNOFF_LOG   := $(BUILD)/signoff_steps
-SIGNOFF_STEPS := part-flow part-signoff part-final-checks top-flow bus-tracks top-signoff \
+SIGNOFF_STEPS := part-flow part-signoff part-final-checks top-flow top-hold-eco bus-tracks top-signoff \
                  flat-timing top-final-checks top-stream-latency reset-x
 
 # A sign-off step passes on SIGNOFF PASS alone, since OPEN exits with 0 too.
@@ -358,7 +358,15 @@ signoff-top-flow: signoff-part-flow
 	$(call signoff_step,top-flow,$(MAKE) --no-print-directory -j1 top-final TOP_CORES=$(TOP_CORES))
 	$(call signoff_needed,top-flow)
 
-signoff-bus-tracks: signoff-top-flow
+# The hold ECO on the final database (flow/top.mk) buffers what the routed
+# ECO left under its margin, timed on the final SPEF. In run release_2 the
+# routed ECO left two scan inputs between sorter branches at -11.2 and
+# -2.3 ps at the fast corner.
+signoff-top-hold-eco: signoff-top-flow
+	$(call signoff_step,top-hold-eco,$(MAKE) --no-print-directory -j1 top-hold-eco TOP_CORES=$(TOP_CORES))
+	$(call signoff_needed,top-hold-eco)
+
+signoff-bus-tracks: signoff-top-hold-eco
 	$(call signoff_step,bus-tracks,$(MAKE) --no-print-directory -j1 bus-tracks)
 
 signoff-top-signoff: signoff-bus-tracks signoff-part-signoff signoff-part-final-checks
@@ -367,7 +375,7 @@ signoff-top-signoff: signoff-bus-tracks signoff-part-signoff signoff-part-final-
 
 # Checks of both final layouts, one after another beside the top's
 # sign-off
-signoff-flat-timing: signoff-top-flow signoff-part-final-checks
+signoff-flat-timing: signoff-top-hold-eco signoff-part-final-checks
 	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory -j1 flat-timing)
 
 signoff-top-final-checks: signoff-flat-timing

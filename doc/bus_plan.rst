@@ -201,16 +201,23 @@ therefore crosses only the half of the spine next to its partition and no
 cut of section 4.
 
 The status bits leave the result station for the status counters in the
-host region and, for ``sts_accept``, for the order queue. The host region is
-70 um wide and lies in the south half of the spine over channel 0-1, starting
-just east of partition 3's record region. It holds the AHB-Lite port, the
-configuration sender and receiver and the counters.
+receiver region and, for ``sts_accept``, for the order queue. The host side
+is placed in two regions. The host region, 6 um wide and 91.5 um high, lies
+in the south row's west channel (between partitions 3 and 4, below the
+spine) against partition 3's halo, above the AHB-Lite pins, and holds the
+AHB-Lite port and the configuration sender (``hclk``). The receiver region
+lies in the south half of the spine between partition 3's record region and
+that channel (x 139.5 to 181.3 um) and holds the configuration receiver and
+the counters (``clk``). About 60 nets join the two. Until release 1.0 one
+region 70 um wide, centred on the channel, held all four units, and about 65
+of their own nets crossed partition 1's west edge on M4 and M6 (run
+release_1).
 
 3.3 Configuration
 -----------------
 
 The configuration receiver registers ``cfg_valid``, ``cfg_addr`` and
-``cfg_data`` in the host region. The 24 wires fan out to the ``cfg_*`` pins
+``cfg_data`` in the receiver region. The 24 wires fan out to the ``cfg_*`` pins
 of all six partitions, which lie at the west end of each partition's spine
 edge.
 

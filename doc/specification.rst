@@ -627,9 +627,12 @@ North strip     565.92 x 4.59       stream port registers, stations of streams 0
 North row       3 x 177.98 x 91.26  partitions 0 to 2, 11.66 um channels between
                                     them
 Spine           565.92 x 49.95      tower stages, result stations, sorters, order
-                                    queue, AHB-Lite port, reset control, clock root
+                                    queue, configuration receiver, counters, reset
+                                    control
 South row       3 x 177.98 x 91.26  partitions 3 to 5, 11.66 um channels between
-                                    them
+                                    them; AHB-Lite port and configuration sender
+                                    in the west channel, clock root and the delay
+                                    line up the east channel
 South strip     565.92 x 4.05       stations of streams 3 to 5
 ==============  ==================  ================================================
 

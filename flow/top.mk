@@ -170,8 +170,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/top-final.hash $(TOP_RESULTS)/5_route.
 # ----------------------------------------------------------------------
 # Hold ECO on the final database
 # ----------------------------------------------------------------------
-# For hold misses that the top's sign-off finds on the final database;
-# make signoff does not run it. hold_eco.tcl buffers every endpoint under
+# For hold misses left on the final database; make signoff runs it after
+# the top's flow (step top-hold-eco). hold_eco.tcl buffers every endpoint under
 # 5 ps at any corner, timed on the final SPEF, and routes the changed nets
 # globally. hold_eco_route.tcl then routes one cluster of them a run,
 # leaving every other net's wire in place, and the run that finds none
