@@ -322,31 +322,31 @@ whose x-range spans the cut inside the spine, read from the routed DEF by
 buffers and inverters. Every wire that crosses a cut on M4 or M6 takes a
 usable track, and so does every bus wire that crosses it on M2 or M3. The
 M2 column holds every long segment on M2, of which only the bus wires are
-counted. The counts below are those of the routed top of run release_1,
-with the share taken against the 803 usable tracks and the M6 share
-against that layer's 116.
+counted. The counts below are those of the routed top of run release_2
+(after its hold ECO), with the share taken against the 803 usable tracks
+and the M6 share against that layer's 116.
 
 =============================  =====  =====  =====  ==========  =======  =======  ========
 Cut (x in um)                  M2     M4     M6     Bus on M2,  Counted  Share    M6 share
                                                     M3
 =============================  =====  =====  =====  ==========  =======  =======  ========
-Column 0 west edge (4.32)      163    90     8      163         261      32.5%    6.9%
-Column 0 east edge (182.30)    200    257    83     96          436      54.3%    71.6%
-Channel 0-1 centre (188.14)    211    239    77     98          414      51.6%    66.4%
-Column 1 west edge (193.97)    250    280    91     118         489      60.9%    78.4%
-Column 1 east edge (371.95)    245    230    41     177         448      55.8%    35.3%
-Channel 1-2 centre (377.78)    164    211    29     136         376      46.8%    25.0%
-Column 2 west edge (383.62)    180    202    32     140         374      46.6%    27.6%
-Column 2 east edge (561.60)    151    206    8      142         356      44.3%    6.9%
+Column 0 west edge (4.32)      132    29     99     132         260      32.4%    85.3%
+Column 0 east edge (182.30)    163    224    87     114         425      52.9%    75.0%
+Channel 0-1 centre (188.14)    155    177    90     127         394      49.1%    77.6%
+Column 1 west edge (193.97)    184    156    93     149         398      49.6%    80.2%
+Column 1 east edge (371.95)    164    223    37     135         395      49.2%    31.9%
+Channel 1-2 centre (377.78)    158    218    26     126         370      46.1%    22.4%
+Column 2 west edge (383.62)    170    215    29     134         378      47.1%    25.0%
+Column 2 east edge (561.60)    157    204    4      144         352      43.8%    3.4%
 =============================  =====  =====  =====  ==========  =======  =======  ========
 
-The west edge of column 1 is the one cut over the limit, with 489 tracks
-against 481. Of the 621 segments that cross it on M2, M4 and M6, the
-script assigns 295 to the tower bus, 39 to the configuration bus, 22 to
-status, 20 to clocks, 8 to records, 7 to streams, 4 to reset, 2 to the
-sorter lists and 224 to its class "other". The west edge of column 0,
-which counted 62.1% in run top_route_11 with a tower flop 2 um from the
-edge, counts 32.5% with the tower stages' slots of section 3.4.
+Every cut is within the limit of 481 tracks; the east edge of column 0 is
+the fullest, at 52.9%. In run release_1 the west edge of column 1 counted
+489 tracks (60.9%), 224 of its segments in the class "other", among them
+about 65 local nets of the AHB-Lite port, the configuration sender and
+receiver and the counters, which shared a region across that edge. With
+the host side placed as in section 3.2 it counts 398 (49.6%), 60 of them
+"other".
 
 Before the bus wires on M2 and M3 were charged, the script counted M4 and
 M6 only. Counted so, run top_route_10 stayed within the limit at every cut

@@ -300,7 +300,10 @@ The testbench cases named above passed in the top's sign-off ``bench``
 check of run release_1, which runs all eight testbench runs on the RTL of
 commit 05e2d13. Every figure below comes from run release_1, the release
 1.0 run of ``make signoff`` from a clean clone, whose partition repeated
-run part_route_5 exactly. The status of each finding is listed below.
+run part_route_5 exactly, except those of R8, T1 and R14, which come from
+run release_2 (release 1.1: ``make signoff`` from a clean clone of commit
+85fa4e2, then the hold ECO on the top's final database). The status of
+each finding is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -342,13 +345,14 @@ run part_route_5 exactly. The status of each finding is listed below.
      - Case passes against the reference model.
      - no
    * - R8
-     - open
+     - fixed
      - The 30 um spine overflowed (T1) and was widened. On the routed top
-       the global route has no overflow, but the bus-track count reads
-       32.5% to 60.9% of the 803 usable tracks and fails at one cut,
-       partition 1's west edge (489 wires against 481). Column 0's west
-       edge, 62.1% in run top_route_11, is at 32.5% with the tower
-       stages' new slots.
+       the global route has no overflow, and the bus-track count reads
+       32.4% to 52.9% of the 803 usable tracks (run release_2). In run
+       release_1 it failed at partition 1's west edge (489 wires against
+       481), where about 65 local nets of the host side's units crossed;
+       those units now sit in the south row's west channel and west of
+       it, and that edge counts 398.
      - done
    * - R9
      - fixed
@@ -394,10 +398,10 @@ run part_route_5 exactly. The status of each finding is listed below.
      - Case passes.
      - no
    * - T1
-     - open
+     - fixed
      - The overflow is gone (0 after global route, 0 violations after the
-       detailed route and after the routed ECO). The 60% limit is still
-       missed at one cut, as under R8.
+       detailed route and after the routed ECO), and every cut is within
+       the 60% limit (R8).
      - done
    * - R12
      - fixed
@@ -412,14 +416,16 @@ run part_route_5 exactly. The status of each finding is listed below.
        pair, a merged pair counted as one or three, and saturation at 128.
      - no
    * - R14
-     - fixed but for port skew
-     - Hold buffers of the tree stage 3,209 (7,680 in run top_route_10).
-       The ``slack`` check passes (setup +49.8 ps, hold +0.8 ps at FF),
-       and so does flat timing (hold +0.8 ps fast, +7.3 ps or more into
-       the partitions). Open: port skew 51.3 ps against 50 ps at SS, 52
-       of 1,242 port registers (``clocks``). The hold ECO on the final
-       database is in the flow as ``make top-hold-eco`` and was tried on
-       run top_route_11's database; release 1.0 did not need it.
+     - fixed
+     - Hold buffers of the tree stage 4,056 (7,680 in run top_route_10).
+       The ``slack`` check passes (setup +74.5 ps, hold +5.1 ps at FF),
+       and so does flat timing (hold +3.6 ps fast, +7.0 ps or more into
+       the partitions). Port skew 33.9 ps against 50 ps at SS (51.3 ps in
+       run release_1), with the port branches set by their earliest
+       register. The hold ECO on the final database
+       (``make top-hold-eco``) fixed the two scan inputs that the routed
+       ECO left at -11.2 and -2.3 ps, and is now a step of ``make
+       signoff``.
      - done
    * - U1
      - fixed
@@ -439,8 +445,8 @@ run part_route_5 exactly. The status of each finding is listed below.
      - no
 
 Run release_1 is the first to build the top on the signed-off partition.
-The rows marked done in the last column take their figures from it. Of
-the four findings that run top_route_11 left open, R12 is now fixed, R14
-is fixed but for the port skew, and R8 and T1 still miss the 60% track
-limit at one cut. The other rows rest on the RTL and the testbench, which
-the release run checked again without change.
+The rows marked done in the last column take their figures from the
+release runs. Of the four findings that run top_route_11 left open, R12
+was fixed in run release_1, and R8, T1 and R14 are fixed in run
+release_2. The other rows rest on the RTL and the testbench, which the
+release runs checked again without change.

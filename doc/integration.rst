@@ -45,8 +45,10 @@ between the rows. Stream k feeds partition k. The south row is mirrored so
 that the record, configuration, clock and scan pins of every copy face the
 spine. The placements are listed below, with the origin at the lower left
 corner of each placed outline. The partition is that of run part_route_5,
-which run release_1 (release 1.0) rebuilt identically, and the block's
-figures in these notes are those of run release_1.
+which runs release_1 (release 1.0) and release_2 (release 1.1) rebuilt
+identically. The block's figures in sections 4.2 and 8 are those of run
+release_2; the others are those of run release_1, whose grid, pins and
+buses release_2 keeps (its power, 225.0 mW, and IR drop, 1.59%, match).
 
 ===========  ======  ===================  ===========
 Instance     Row     Origin (um)          Orientation
@@ -153,22 +155,22 @@ clock pins included, hangs on a tap of that line.
 The port budgets of section 6.1 count from the mean clock arrival at the
 block's port registers, so the chip's tree is balanced to that arrival and
 not to the clock pin. The hand-off Liberty carries the insertion. The
-figures of run release_1 (sign-off, mode ``func``) are listed below.
+figures of run release_2 (sign-off, mode ``func``) are listed below.
 
 ======  ============  ==============  =============  ==============
 Corner  ``clk``       ``clk`` worst   ``hclk``       ``hclk`` worst
         mean          from the mean   mean           from the mean
 ======  ============  ==============  =============  ==============
-SS      465.4 ps      51.3 ps         146.5 ps       6.0 ps
-TT      354.4 ps      39.2 ps         112.3 ps       5.6 ps
-FF      291.3 ps      33.4 ps         94.0 ps        5.9 ps
+SS      469.2 ps      33.9 ps         144.5 ps       5.2 ps
+TT      357.1 ps      26.8 ps         112.2 ps       7.3 ps
+FF      293.5 ps      23.2 ps         95.4 ps        8.7 ps
 ======  ============  ==============  =============  ==============
 
 Every port register must lie within 50 ps of the mean for ``clk`` and within
-125 ps for ``hclk`` (5% of each period). At SS, 52 of the 1,242 ``clk``
-port registers miss this by up to 1.3 ps (section 8). Over all ``clk``
-registers, the partitions' included, the arrival spans 424.2 to 516.9 ps at
-SS and 262.7 to 328.8 ps at FF.
+125 ps for ``hclk`` (5% of each period), and every one does. Over all
+``clk`` registers, the partitions' included, the arrival spans 436.6 to
+529.9 ps at SS and 271.0 to 337.1 ps at FF (clock report, without the 5%
+derates).
 
 5. Resets and test
 ==================
@@ -293,30 +295,28 @@ DRC and LVS do not see inside it.
 8. Known misses
 ===============
 
-The block is not signed off. Run release_1 ran ``make signoff`` on both
-levels in one go from a clean clone of commit 05e2d13. The partition's
-sign-off passed (SIGNOFF PASS), and the top's ended SIGNOFF FAIL with 26
-checks passing. The items open at the top are listed below.
+The block is not signed off. Run release_2 ran ``make signoff`` on both
+levels in one go from a clean clone of commit 85fa4e2, then the hold ECO
+on the top's final database and the top's sign-off again. The partition's
+sign-off passed (SIGNOFF PASS), and the top's ended SIGNOFF OPEN with 28
+checks passing. The item open at the top is listed below.
 
 ===================  ===========================================================
-Item                 Figure in run release_1
+Item                 Figure in run release_2
 ===================  ===========================================================
-Port skew            51.3 ps at SS against 50 ps, 52 of 1,242 ``clk`` port
-                     registers (39.2 ps at TT and 33.4 ps at FF pass)
-Spine tracks         60.9% of the usable tracks against 60% (489 against 481)
-                     at partition 1's west edge (x 193.968 um), so the
-                     sign-off's track-count fault cannot be judged
-Mutants at the top   25 of 30 caught against 26
+Mutants at the top   25 of 30 caught against 26; no test can reach the five
+                     survivors under the traffic that the interface
+                     specification allows (reasons on the pending list)
 ===================  ===========================================================
 
-Every other check of the top passes at sign-off, with setup +49.8 ps at SS
-and hold +0.8 ps at FF. The antenna check does not apply, because the kit
+Every other check of the top passes at sign-off, with setup +74.5 ps at SS
+and hold +5.1 ps at FF. The antenna check does not apply, because the kit
 has no antenna rules. DRC ran on 285 of the die's 1,425 windows and does
-not judge 19 rules that stock blocks also break (111,823 markers). LVS
+not judge 19 rules that stock blocks also break (113,527 markers). LVS
 traced the metal and vias to the cells' pins without extracting devices,
 since the kit has no LVS deck. Flat timing of both levels with all six
-copies passes at both corners, with setup +49.8 ps and hold +24.6 ps at the
-slow corner and hold +0.8 ps at the fast corner.
+copies passes at both corners, with setup +74.5 ps and hold +13.8 ps at the
+slow corner and hold +3.6 ps at the fast corner.
 
 Two misses are by design.
 The latency from an event's last cell to its last candidate word is up to 311

@@ -537,11 +537,15 @@ insertion is common to any launch and capture pair and the 5% derates act
 on the rest only. The taps are chosen from the arrivals measured at the
 slow and fast corners after the tree is built. The partitions are set 7%
 later at the fast corner, so that the records into the spine gain hold
-margin, and the port branches 6% earlier at the slow corner, to keep the
-port registers within the 50 ps that they may lie from the mean (7% put the
-earliest 50.4 ps early in run top_route_11). That window is not yet met. In
-run release_1 the earliest port register lies 51.3 ps early at SS, and 52
-of the 1,242 ``clk`` port registers lie more than 50 ps from the mean.
+margin. A port branch (its registers mostly fed from input ports) is set
+by its earliest register, 5% earlier than the on-time mean at the slow
+corner and never earlier than that, since its tap is rounded up; the rest
+of the input hold is left to the hold repair. This keeps the port
+registers within the 50 ps that they may lie from the mean with about
+15 ps for the routed tree. Until release 1.0 the branch's mean was set 6%
+earlier and rounded to the nearest tap, which put the earliest port
+register 9.2% ahead before routing and 51.3 ps ahead at SS in run
+release_1; in run release_2 the earliest lies 33.9 ps ahead at SS.
 
 The tree builder builds only the compact trees below each driver, with
 BUFx12f cells. Its wire estimate uses M6, on which the routed clock mostly
@@ -794,8 +798,13 @@ Usable tracks, limit and margin at the worst cut            803, 481, 64
 The plan's 30 um would allow about 289 tracks at a cut, fewer than the 417
 needed. The 49.95 um spine leaves 64 tracks below the limit at the worst
 cut for the bus wires that the router puts on M2 and M3, which the count
-charges against the same usable tracks. In run release_1 the count exceeds
-the limit at one cut, the west edge of column 1, with 489 tracks (60.9%).
+charges against the same usable tracks. In run release_1 the count exceeded
+the limit at one cut, the west edge of column 1, with 489 tracks (60.9%),
+about 65 of them local nets of the host side's units, which then shared a
+region across that edge. With the AHB-Lite port and the configuration
+sender in the west channel of the south row and the receiver and counters
+in the spine west of it (section 7.1), run release_2 counts 32.4% to
+52.9%, with 425 tracks at the fullest cut, the east edge of column 0.
 
 8. Budgets
 ==========

@@ -64,6 +64,10 @@ release_1       both      GDS, sign-off     +49.8       0          +0.8        0
                                             [20]_                                               of 05e2d13 in 3 h; partition
                                                                                                 SIGNOFF PASS (part_route_5
                                                                                                 repeated), top SIGNOFF FAIL
+release_2       both      GDS, sign-off     +74.5       0          +5.1        0         0      make signoff from a clean clone
+                                            [21]_                                               of 85fa4e2 in 3 h 12 min, then
+                                                                                                the hold ECO; partition SIGNOFF
+                                                                                                PASS, top SIGNOFF OPEN (mutants)
 ==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
 
 .. [1] At the macro write-address pins, which need 50 ps of hold; left for
@@ -137,3 +141,10 @@ release_1       both      GDS, sign-off     +49.8       0          +0.8        0
    port skew (51.3 ps against 50) and the bus-track count (60.9% at one
    cut). Flat timing passes at both corners. The record is
    ``release_1.rst``.
+
+.. [21] The top's figures, from the sign-off command on the final
+   database after ``make top-hold-eco`` (before it, hold read -11.2 ps
+   at FF at two scan inputs); the partition's equal run part_route_5's.
+   Port skew 33.9 ps, the bus-track count 52.9% at its fullest cut, and
+   only mutants open (25 of 30 against 26). Flat timing passes at both
+   corners. The record is ``release_2.rst``.

@@ -13,36 +13,40 @@ from west to east through exactly two flop stages.
 
 ![Routed top: six partitions in two rows, the spine between them](runs/top_final.png)
 
-**Release 1.0.** Every figure below comes from one `make signoff` run from
-a clean clone of commit 05e2d13 with an empty build folder (run
-release_1, 3 hours on 15 cores, record `runs/release_1.rst`), and the
-picture is that run's routed top. The later commits change documents, run
-records, the pending list and the flow's unused hold-ECO slot, which
-gave way to the optional `make top-hold-eco` target that `make signoff`
-does not run. The partition is signed off (SIGNOFF
-PASS). The top is not: its sign-off ends SIGNOFF FAIL on port skew
-(51.3 ps against 50 ps) and on the track-count fault, which cannot be
-judged while the project's bus-track count misses at one cut (60.9%
-against 60%), with mutants open at 25 of 30 against 26. Every other check
-of the top passes, and so does flat timing of both levels. `make handoff`
-built the 43 views of both levels and their manifest from that run's
-databases in 4 minutes.
+**Release 1.1.** Every figure below comes from run release_2 (record
+`runs/release_2.rst`), and the picture is that run's routed top. It is one
+`make signoff` from a clean clone of commit 85fa4e2 with an empty build
+folder (3 hours 12 minutes on 15 cores), followed in the same build
+folder by `make top-hold-eco` on the top's final database and the steps
+that read that database again: the bus-track count, the top's sign-off,
+flat timing and the top's final checks (35 minutes). The hold ECO was
+needed because the routed ECO left two scan inputs at -11.2 and -2.3 ps
+at the fast corner. Commit da7e1d5 makes the hold ECO a step of `make
+signoff`; a clean `make signoff` of that commit has not run. The later
+commits change documents, run records and this file only.
+
+The partition is signed off (SIGNOFF PASS). The top's sign-off ends
+SIGNOFF OPEN: 28 checks pass, and mutants are the one open check (25 of
+30 caught against 26, each survivor on the pending list with the reason
+why no test can reach it), so the top is not signed off. Flat timing of
+both levels passes. `make handoff` built the views of both levels and
+their manifest from that run's databases.
 
 ## Targets and results
 
 The targets are the specification's; `runs/signoff.csv` holds the
 recorded sign-off figures of both levels.
 
-| Target | Limit | Result (run release_1) |
+| Target | Limit | Result (run release_2) |
 |---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +129.8 ps (SS), hold +10.8 ps (FF), IR drop 0.94% |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks (port skew), faults (track count); mutants open |
-| Top timing at 1.0 GHz, both modes, three corners | slack >= 0 | setup +49.8 ps (SS), hold +0.8 ps (FF) |
-| Flat timing, top and six partitions | slack >= 0 | setup +49.8 ps, hold +24.6 ps (slow), +0.8 ps (fast) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: mutants open; 28 checks pass |
+| Top timing at 1.0 GHz, both modes, three corners | slack >= 0 | setup +74.5 ps (SS), hold +5.1 ps (FF) |
+| Flat timing, top and six partitions | slack >= 0 | setup +74.5 ps, hold +13.8 ps (slow), +3.6 ps (fast) |
 | Routing, DRC, LVS, slew and capacitance, top | clean | 0 router markers, 0 DRC markers, LVS clean, 0 pins over |
 | Static IR drop | 1% partition, 2% top | 0.94%, 1.59% |
-| Port registers from the mean clock arrival | 50 ps | 51.3 ps at SS (52 of 1,242 registers), 39.2 ps TT, 33.4 ps FF: not met |
-| Spine bus tracks | <= 60% of usable | 32.5 to 60.9% of 803, one cut over (partition 1's west edge): not met |
+| Port registers from the mean clock arrival | 50 ps | 33.9 ps at SS, 26.8 ps TT, 23.2 ps FF |
+| Spine bus tracks | <= 60% of usable | 32.4 to 52.9% of 803 |
 | Event interval, sustained workload | <= 25 cycles | 25 |
 | End cycle to last candidate word | <= 200 cycles | 176 (196 for six windows starting in one cycle) |
 | Last cell to last candidate word | <= 200 cycles | 311, not met by design (specification section 5.2) |
@@ -69,12 +73,11 @@ simulation, and `signoff run --early` on the placed partition and the
 synthesized top. It ends with `N passed, N failed` and takes about 12
 minutes on 15 cores.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and signs
-them off (3 hours for release 1.0); `make handoff` then writes the views of
-both levels with a manifest into `build/handoff/` (4 minutes). Nothing
-built is committed. `make top-hold-eco` is a scripted hold ECO on the top's
-final database for misses that its sign-off finds; `make signoff` does not
-run it.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+scripted hold ECO on the top's final database (`make top-hold-eco`) and
+signs both levels off (about 3 hours 50 minutes, from the two parts of run
+release_2); `make handoff` then writes the views of both levels with a
+manifest into `build/handoff/` (4 minutes). Nothing built is committed.
 
 ## Tools
 
@@ -88,31 +91,28 @@ Verilator 5, Icarus Verilog, Python 3 and Tcl. No kit file is kept here.
 ## What is closed and what is open
 
 Closed: the partition, signed off at its own level with every own check
-passing; at the top, setup and hold at every corner in both modes,
-routing, DRC and LVS, slew and capacitance, IR drop, power grid,
-equivalence, gate-level simulation, crossings, coverage and the levels
-check; flat timing of both levels; the scan chains, VT share, stream
-latency and four-state reset checks. CI passes from a clean clone.
+passing; at the top, every sign-off check but mutants: setup and hold at
+every corner in both modes, port skew and clock slew, routing, DRC and
+LVS, slew and capacitance, IR drop, power grid, equivalence, gate-level
+simulation, crossings, coverage, faults and the levels check; flat timing
+of both levels; the bus-track count, scan chains, VT share, stream latency
+and four-state reset checks. CI passes from a clean clone.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, each in `signoff/pending` or listed here with its figure and cause:
 
-- Port skew at SS, 51.3 ps against 50 ps. The clock feed sets the stream
-  port branches early for input hold, judged on the placement's clock
-  wire estimate; routed, the gap came out about 15 ps wider. Leads of 7%
-  and 6% gave 50.4 and 51.3 ps, so the next attempt must correct the
-  estimate rather than the lead.
-- The bus-track count, 60.9% at partition 1's west edge (489 wires against
-  481), after three changes to the spine (its height, the list bus and the
-  tower stages' slots). The sign-off's track-count fault cannot be judged
-  until the count passes.
-- Mutants at the top, 25 of 30 against 26; each survivor's reason is on
-  the pending list.
+- Mutants at the top, 25 of 30 against 26 (pending list). The five
+  survivors were each read against the RTL and the interface
+  specification, and none can change a port under traffic that the
+  specification allows; the reasons are on the pending list.
 - By design: the latency from an event's last cell (311 cycles against
   200) and the distinct-address burst into one bank slice, which drops
   updates and flags them (design review S1).
-- Not in `make signoff`: the hold ECO on the final database (`make
-  top-hold-eco`), tried on run top_route_11's database only
-  (`runs/hold_eco_trial.rst`), since release 1.0 meets hold.
+- The hold ECO as a step of `make signoff` (commit da7e1d5) has run only
+  by hand after `make signoff` of commit 85fa4e2, not inside one clean
+  `make signoff`. Its path when nothing is under its margin has not run.
+- The smaller port lead leaves more input hold to the repairs: the routed
+  ECO put 746 hold buffers in (99 in run release_1) and stalled on one
+  scan input between sorter branches, which the hold ECO then fixed.
 
 `doc/` holds the specification, the interface specification, the bus
 plan, the design review and the integration notes; `runs/` holds the run
