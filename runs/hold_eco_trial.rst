@@ -62,7 +62,9 @@ The two scripts are now in the flow as ``flow/sdf_top/hold_eco.tcl`` and
 ``flow/sdf_top/hold_eco_route.tcl``, behind the ``top-hold-eco`` target,
 which works on the final database in the flow variant ``hold_eco`` and then
 puts its results in place of the final files (the previous ones are kept
-as ``6_final_before_hold_eco``). ``make signoff`` does not run it. It was
+as ``6_final_before_hold_eco``). ``make signoff`` did not run it until
+commit da7e1d5, which made it a step after the top's flow (its first
+use on a release database is recorded in ``release_2.rst``). It was
 run on 3 threads on a copy of run top_route_11's final database, with the
 top's constraints of commit 05e2d13, whose 23 ps hold uncertainty at the
 partition pins put 127 endpoints under the 5 ps margin (FF -8.9 ps, all
