@@ -400,7 +400,7 @@ up again at the same x, so it keeps its M7 track over both rows. Over the
 south row, the AHB-Lite, clock, reset and scan pins of the
 south edge add at most 108 wires, which lie under the two channels of the
 south row and can reach the spine without crossing a partition. In the
-routed top of run release_1 the script finds 95, 94 and 94 M7 wires across
+routed tops of runs release_1 and release_2 the script finds 95, 94 and 94 M7 wires across
 the north row's cut over columns 0, 1 and 2 (3.9% of the usable tracks
 each), of which 94, 91 and 94 belong to the streams.
 
@@ -414,34 +414,36 @@ together with the top's functional constraints, at the slow and the fast
 corner (``scripts/flat_timing.tcl``). The segment names are the keys of that
 script's summary. The slacks below are the worst of both corners and, for a
 segment of each stream or partition, of all six, from the routed top of run
-release_1. The worst setup slack of every segment lies at the slow corner
+release_2 (after its hold ECO). The worst setup slack of every segment lies at the slow corner
 and the worst hold slack at the fast corner.
 
 ================================================  ==============================================  ====================  ========================
 Segment                                           From, to                                        Setup slack           Hold slack
 ================================================  ==============================================  ====================  ========================
-``streamK.port_in`` (K = 0 to 5)                  ``csK_*`` pins, port registers                  +251.1 ps (K = 2)     +17.3 ps (K = 0)
-``streamK.port_to_station``                       port registers, stations                        +588.5 ps (K = 3)     +13.9 ps (K = 2)
-``streamK.station_to_partition``                  stations, partition input register              +276.1 ps (K = 3)     +7.3 ps (K = 1)
-``recordsK.partition_to_station``                 partition ``res_*``, ``sts_*``, result station  +602.1 ps (K = 4)     +5.5 ps (K = 5)
-``recordsK.station_to_sorter``                    result station, sorter                          +207.7 ps (K = 2)     +8.3 ps (K = 4)
-``records.stations_to_order_queue``               result stations, order queue                    +515.2 ps             +27.5 ps
-``config.sender_to_receiver``                     ``hclk`` sender, ``clk`` receiver               +470.7 ps             none, crossing
-``config.receiver_to_partitionK``                 receiver, partition ``cfg_*``                   +287.8 ps (K = 2)     +52.2 ps (K = 1)
-``reset.partitionK``                              reset control, partition ``rst_n``              +544.4 ps (K = 3)     +34.3 ps (K = 1)
-``tower.port_in``                                 ``tower_in``, west stage                        +221.6 ps             +16.6 ps
-``tower.west_to_east``                            west stage, east stage                          +299.1 ps             +161.1 ps
-``tower.port_out``                                east stage, ``tower_out``                       +286.1 ps             +41.5 ps
-``candidates.sorters_to_merger``                  sorters and order queue, merger                 +107.4 ps             +0.8 ps
-``candidates.port_out``                           merger, ``cand_*``                              +297.8 ps             +41.7 ps
+``streamK.port_in`` (K = 0 to 5)                  ``csK_*`` pins, port registers                  +248.9 ps (K = 3)     +39.7 ps (K = 1)
+``streamK.port_to_station``                       port registers, stations                        +533.3 ps (K = 4)     +13.8 ps (K = 2)
+``streamK.station_to_partition``                  stations, partition input register              +336.4 ps (K = 3)     +7.0 ps (K = 0)
+``recordsK.partition_to_station``                 partition ``res_*``, ``sts_*``, result station  +618.9 ps (K = 4)     +3.6 ps (K = 5)
+``recordsK.station_to_sorter``                    result station, sorter                          +228.1 ps (K = 5)     +7.0 ps (K = 3)
+``records.stations_to_order_queue``               result stations, order queue                    +573.9 ps             +12.6 ps
+``config.sender_to_receiver``                     ``hclk`` sender, ``clk`` receiver               +507.3 ps             none, crossing
+``config.receiver_to_partitionK``                 receiver, partition ``cfg_*``                   +371.9 ps (K = 2)     +80.4 ps (K = 1)
+``reset.partitionK``                              reset control, partition ``rst_n``              +506.7 ps (K = 3)     +56.1 ps (K = 1)
+``tower.port_in``                                 ``tower_in``, west stage                        +170.2 ps             +40.5 ps
+``tower.west_to_east``                            west stage, east stage                          +279.2 ps             +163.3 ps
+``tower.port_out``                                east stage, ``tower_out``                       +277.2 ps             +35.9 ps
+``candidates.sorters_to_merger``                  sorters and order queue, merger                 +90.2 ps              +5.3 ps
+``candidates.port_out``                           merger, ``cand_*``                              +293.8 ps             +37.6 ps
 ================================================  ==============================================  ====================  ========================
 
 The configuration handshake into the ``clk`` domain is bounded by a maximum
 delay of one ``clk`` period and has no hold check, as set in the top's
 constraints. Every other segment must show positive setup and hold slack at
-both corners. In run release_1 every segment does so. The least setup
-slack is +107.4 ps, from the sorters to the merger, and the least hold
-slack +0.8 ps, from sorter 2's send register into the merger, which is also
-flat timing's worst hold. Flat timing's worst setup, +49.8 ps (slow), lies
-inside sorter 3. Inside every partition copy setup reads +129.8 ps (slow)
-and hold +10.8 ps (fast).
+both corners. In run release_2 every segment does so. The least setup
+slack is +90.2 ps, from the sorters to the merger, and the least hold
+slack +3.6 ps, from partition 5's record and status outputs into its
+result station, which is also flat timing's worst hold. Flat timing's
+worst setup, +74.5 ps (slow), lies inside sorter 2. Inside every
+partition copy setup reads +129.8 ps (slow) and hold +10.8 ps (fast). In
+run release_1 the least hold slack was +0.8 ps, from sorter 2's send
+register into the merger.
