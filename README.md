@@ -75,9 +75,9 @@ minutes on 15 cores.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 scripted hold ECO on the top's final database (`make top-hold-eco`) and
-signs both levels off (about 3 hours 50 minutes, from the two parts of run
+signs both levels off (about 4 hours, from the two parts of run
 release_2); `make handoff` then writes the views of both levels with a
-manifest into `build/handoff/` (4 minutes). Nothing built is committed.
+manifest into `build/handoff/` (5 minutes). Nothing built is committed.
 
 ## Tools
 
