@@ -550,17 +550,18 @@ release_1; in run release_2 the earliest lies 33.9 ps ahead at SS.
 The tree builder builds only the compact trees below each driver, with
 BUFx12f cells. Its wire estimate uses M6, on which the routed clock mostly
 runs. The top's targets are listed below with the figures of the placed
-trial from run top_route_10's placement (slow corner unless stated).
+trial from run top_route_10's placement and of the routed top of run
+release_2 (slow corner unless stated).
 
-===============================  ============  ================  =========
-Figure                           Target        Run top_route_10  Trial
-===============================  ============  ================  =========
-Port registers from the mean     50 ps         within            32.8 ps
-Clock slew at a register pin     60 ps (TT)    72.0 ps           50.5 ps
-Spread of ``clk`` registers      (none)        102.3 ps          67.3 ps
-Mean insertion                   (none)        624 ps            481 ps
-Hold buffers of the tree stage   (none)        7,680             3,304
-===============================  ============  ================  =========
+===============================  ============  ================  =========  ================
+Figure                           Target        Run top_route_10  Trial      Run release_2
+===============================  ============  ================  =========  ================
+Port registers from the mean     50 ps         within            32.8 ps    33.9 ps
+Clock slew at a register pin     60 ps (TT)    72.0 ps           50.5 ps    35.6 ps
+Spread of ``clk`` registers      (none)        102.3 ps          67.3 ps    93.3 ps
+Mean insertion                   (none)        624 ps            481 ps     481.1 ps
+Hold buffers of the tree stage   (none)        7,680             3,304      4,056
+===============================  ============  ================  =========  ================
 
 Hold is repaired with a margin of 16 ps in a partition and 10 ps at the
 top. The partition's margin is derived below from run part_route_2, which
