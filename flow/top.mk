@@ -37,7 +37,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
     DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-views top-estimate top-synth top-floorplan top-place top-cts top-grt top-route top-final \
-        top-eco-run top-hold-eco top-final-checks top-scan-run top-clock-report-run top-utilization-run top-vt-share-run \
+        top-eco-run top-hold-eco top-hold-eco-run top-final-checks top-scan-run top-clock-report-run top-utilization-run top-vt-share-run \
         top-stream-latency top-stream-latency-run top-early top-clean
 
 # ----------------------------------------------------------------------
@@ -179,7 +179,9 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/top-final.hash $(TOP_RESULTS)/5_route.
 # buffers took 12 routing runs and the run that wrote the output. The
 # final report and GDS follow in the flow variant hold_eco, whose results
 # then replace the final database; the previous one is kept as
-# 6_final_before_hold_eco.
+# 6_final_before_hold_eco. make signoff run again in a built folder finds
+# the final database already replaced by this ECO's output (same content)
+# and leaves it, so that the kept database stays the flow's.
 TOP_HOLD_RESULTS = $(TOP_WORK)/results/asap7/sdf_top/hold_eco
 TOP_HOLD_ORFS = $(TOP_ORFS) FLOW_VARIANT=hold_eco CORNERS="slow typ fast" \
     TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_PART_VIEWS)/sdf_part_typ.lib' \
@@ -189,6 +191,13 @@ TOP_FINAL_FILES = odb gds v spef sdc def
 
 top-hold-eco:
 	test -f $(TOP_RESULTS)/6_final.odb
+	if cmp -s $(TOP_RESULTS)/6_final.odb $(TOP_HOLD_RESULTS)/6_final.odb; then \
+	    echo "top-hold-eco: 6_final.odb is already the hold ECO's output, left as it is"; \
+	else \
+	    $(MAKE) --no-print-directory top-hold-eco-run; \
+	fi
+
+top-hold-eco-run:
 	rm -rf $(TOP_HOLD_RESULTS) $(TOP_WORK)/logs/asap7/sdf_top/hold_eco $(TOP_WORK)/reports/asap7/sdf_top/hold_eco
 	mkdir -p $(TOP_WORK)/reports/asap7/sdf_top/hold_eco
 	$(TOP_HOLD_ORFS) RUN_SCRIPT=$(CURDIR)/flow/sdf_top/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco run
