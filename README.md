@@ -23,7 +23,9 @@ flat timing and the top's final checks (35 minutes). The hold ECO was
 needed because the routed ECO left two scan inputs at -11.2 and -2.3 ps
 at the fast corner. Commit da7e1d5 makes the hold ECO a step of `make
 signoff`; a clean `make signoff` of that commit has not run. The later
-commits change documents, run records and this file only.
+commits change documents, run records and this file, and make the hold
+ECO leave a final database that is already its output (commit faaa897),
+which does not change a first run.
 
 The partition is signed off (SIGNOFF PASS). The top's sign-off ends
 SIGNOFF OPEN: 28 checks pass, and mutants are the one open check (25 of
