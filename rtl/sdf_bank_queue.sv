@@ -227,4 +227,32 @@ module sdf_bank_queue
     assign entry_et[i]      = et;
   end
 
+  // ----------------------------------------------------------------------
+  // Schedule checks
+  // ----------------------------------------------------------------------
+  // The checks wait for the queue's first reset, because the state before
+  // it is arbitrary. Only the assertions read reset_seen, and synthesis
+  // ignores them, so the flag has no hardware.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Early compares agree with the addresses they stand for
+  for (genvar port = 0; port < 2; port++) begin : g_early
+    for (genvar i = 1; i < DEPTH; i++) begin : g_entry
+      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+        !(push_valid[port] && (early_match[port][i] != (entry_valid[i] && (entry_address[i] == push_address[port])))));
+    end
+  end
+
+  // Entry widths hold every sum the queue can form
+  for (genvar port = 0; port < 2; port++) begin : g_width
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !(push_valid[port] && (sum_count[port][ENTRY_COUNT_BITS] || sum_esum[port][ENTRY_ESUM_BITS] || sum_et[port][ENTRY_ET_BITS])));
+  end
+
 endmodule

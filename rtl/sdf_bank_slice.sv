@@ -182,6 +182,20 @@ module sdf_bank_slice
   end
 
   // ----------------------------------------------------------------------
+  // Schedule checks
+  // ----------------------------------------------------------------------
+  // The checks wait for the slice's first reset, because the state before
+  // it is arbitrary. Only the assertions read reset_seen, and synthesis
+  // ignores them, so the flag has no hardware.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Macros, one per event buffer
   // ----------------------------------------------------------------------
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
@@ -218,6 +232,12 @@ module sdf_bank_slice
       .write_data    (write_word)
     );
 
+    // Scanner and update pipeline on different buffers
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(scan_read && update_read));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(scan_clear[buffer] && write_valid && (write_address[7] == buffer[0])));
   end
+
+  // Clear after reset ahead of all traffic
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !((clear_valid || clear_pending) && (head_valid || add_valid || write_valid || rd_valid)));
 
 endmodule

@@ -105,6 +105,9 @@ module sdf_cfg_sender
   logic [5:0] sent_word;
   logic       sent_commit;
   logic       sent_clear;
+  logic [5:0] rewritten;
+  logic [5:0] word_done;
+  logic [5:0] word_left;
 
   assign word_mask = commit_pending ? commit_barrier : (clear_pending ? clear_barrier : word_pending);
   assign word_pick = word_mask & (~word_mask + 6'd1);
@@ -124,6 +127,11 @@ module sdf_cfg_sender
   assign sent_commit = load && (word_mask == '0) && commit_pending;
   assign sent_clear  = load && (word_mask == '0) && !commit_pending;
 
+  // A word that a pending commit sends from its held copy, but that was
+  // written again since, stays pending for the next commit.
+  assign word_done = sent_word & ~(rewritten & {6{commit_pending}});
+  assign word_left = (word_pending & ~word_done) | word_write;
+
   // After any handshake reset every word and a commit are sent once
   always_ff @(posedge hclk) begin
     if (host_hs) begin
@@ -131,8 +139,8 @@ module sdf_cfg_sender
       commit_barrier <= '1;
       commit_pending <= 1'b1;
     end else begin
-      word_pending   <= (word_pending & ~sent_word) | word_write;
-      commit_barrier <= (commit_barrier | (commit_write ? word_pending : '0)) & ~sent_word;
+      word_pending   <= word_left;
+      commit_barrier <= (commit_barrier & ~sent_word) | (commit_write ? word_left : '0);
       commit_pending <= (commit_pending && !sent_commit) || commit_write;
     end
   end
@@ -142,8 +150,33 @@ module sdf_cfg_sender
       clear_barrier <= '0;
       clear_pending <= 1'b0;
     end else begin
-      clear_barrier <= (clear_barrier | (clear_write ? word_pending : '0)) & ~sent_word;
+      clear_barrier <= (clear_barrier & ~word_done) | (clear_write ? word_left : '0);
       clear_pending <= (clear_pending && !sent_clear) || clear_write;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Words held for a commit
+  // ----------------------------------------------------------------------
+  // A commit carries the words as they stood when it was written, or at
+  // the end of a reset, so a word written after that cannot go live with
+  // it. While a commit is pending its words are sent from these copies.
+  logic             hold_take;
+  logic [5:0][19:0] held_word;
+
+  assign hold_take = raw_reset || commit_write;
+
+  always_ff @(posedge hclk) begin
+    if (hold_take) begin
+      held_word <= cfg_word;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (hold_take) begin
+      rewritten <= word_write;
+    end else begin
+      rewritten <= (rewritten & ~sent_word) | word_write;
     end
   end
 
@@ -162,7 +195,7 @@ module sdf_cfg_sender
       cfg_req <= !cfg_req;
       if (word_mask != '0) begin
         cfg_req_addr <= word_addr;
-        cfg_req_data <= cfg_word[word_addr];
+        cfg_req_data <= commit_pending ? held_word[word_addr] : cfg_word[word_addr];
       end else begin
         cfg_req_addr <= commit_pending ? CFG_COMMIT : CFG_CLEAR;
         cfg_req_data <= '0;
