@@ -321,8 +321,8 @@ each finding is listed below.
      - fixed, one reading not met
      - ``event_latency`` 176 against 200 (196 for six windows that start
        in one cycle), and ``review:r2_short_behind_long`` passes.
-       ``event_latency_last_cell`` reads 311 against 200 and is not met,
-       by design (Sundowner-SDF specification, section 5.2).
+       The latency from the last cell is not met against 200, by design,
+       with its bound in the Sundowner-SDF specification, section 5.2.
      - no
    * - R3
      - fixed

@@ -140,8 +140,9 @@ hclk    400 MHz    100 MHz   AHB-Lite fabric clock, 75 ps setup uncertainty
 
 ``hclk`` is treated as asynchronous to ``clk``, even where the chip derives
 both from one source, and no phase relation between them is assumed. Both
-clocks must run while either reset is asserted. The hold uncertainty is 8 ps
-for both.
+clocks must run while either reset is asserted. ``hclk`` may stop while no
+transfer is under way and ``STATUS.PENDING`` is low. The ``clk`` domain runs
+on. The hold uncertainty is 8 ps for both.
 
 Each clock enters at its own pin and is distributed inside the block. In run
 release_1 the ``clk`` pin lies at x 372.0 um on M5 and the ``hclk`` pin
@@ -318,11 +319,11 @@ since the kit has no LVS deck. Flat timing of both levels with all six
 copies passes at both corners, with setup +74.5 ps and hold +13.8 ps at the
 slow corner and hold +3.6 ps at the fast corner.
 
-Two misses are by design.
-The latency from an event's last cell to its last candidate word is up to 311
-cycles against 200 (Sundowner-SDF specification, section 5.2), and a burst of
-distinct addresses into one bank slice drops updates, which are counted and
-flagged in the records (section 3.3 of that document).
+Two misses are by design. The latency from an event's last cell to its last
+candidate word exceeds the limit of 200 cycles, up to the bound that the
+Sundowner-SDF specification gives in section 5.2, and a burst of distinct
+addresses into one bank slice drops updates, which are counted and flagged
+in the records (section 3.3 of that document).
 
 9. Hand-off views
 =================

@@ -507,7 +507,8 @@ are as below.
 
 ERROR is the two-cycle AHB-Lite response: ``hresp`` high with ``hreadyout``
 low, then ``hresp`` high with ``hreadyout`` high. ``hrdata`` is zero except
-in the data phase of a successful read.
+in the data phase of a successful read. A transfer that ends with ERROR has
+no effect.
 
 6.2 Register map
 ----------------
@@ -619,7 +620,9 @@ A partition writes each word into a shadow set. The commit copies the shadow
 set into the live set in one cycle. Each window copies the live set at its
 start and uses that copy for all of its records, so writes during a window
 never change the window's results. A commit that reaches a partition in the
-same cycle as an accepted ``start`` applies from the next window on.
+same cycle as an accepted ``start`` applies from the next window on. A window
+that starts at the port after a read of ``STATUS`` has shown ``PENDING`` low
+uses the committed set.
 
 7. Resets
 =========
@@ -649,8 +652,11 @@ clocks. The effect of each reset alone is listed below.
      - Resets the AHB-Lite registers to their reset values and both sides of
        the configuration handshake. Partitions keep running with their live
        configuration. After both resets are released, every configuration
-       word (now at reset values) and a commit are sent once. Windows that
-       start before that commit reaches a partition use the old live set.
+       word (now at reset values) and a commit are sent once.
+       Windows that start before that commit reaches a partition use the old
+       live set. The reset values are live in every partition within 200
+       ``clk`` cycles of both resets being released. A CLEAR still pending
+       when ``hresetn`` falls may be lost.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -664,10 +670,11 @@ until the release of ``rst_n`` has passed its ``hclk`` synchronizer, 2 to 3
 counter accesses end with ERROR until it falls.
 
 While the ``clk`` domain is in reset the stream ports accept no window and
-``cand_valid`` is low. A window that starts in the first cycle after the
-release is dropped, since the partitions are still clearing. Both tower bus
-stages are reset too, so ``tower_out`` is zero while the ``clk`` domain is in
-reset.
+``cand_valid`` is low. A start sampled at the first two ``clk`` edges after
+``rst_n`` rises is not seen, and one at the third may not be. Every later
+window is framed as in section 5.1, whether or not it is accepted. Both tower
+bus stages are reset too, so ``tower_out`` is zero while the ``clk`` domain is
+in reset.
 
 7.2 Minimum reset length
 ------------------------

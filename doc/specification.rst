@@ -403,13 +403,17 @@ start in one cycle measure 180 in the testbench, and six in one cycle give
 ------------------------------
 
 Counted from an event's actual last cell instead of the end cycle, the
-latency ranges from 181 to 149 + 181 = 330 cycles on the budget (the
-workload run measures up to 311 on the built design), and the limit of 200 is not
-met. No event-ordered output can meet it with a 128-cycle scan. With windows
-25 cycles apart, an event whose cells all arrive in the first cycle of its
-window ends 149 - 25 = 124 cycles before the event ahead of it, which still
-needs its full scan, so the short event waits at least 124 + 128 = 252
-cycles. The testbench prints this figure, and it is listed as not met.
+latency of the built design is up to 149 + 176 = 325 cycles, and 345 for the
+last of six windows that start in one cycle (330 on the plan's budget). A
+window whose only cell sits beside its seed in its first cycle reaches the
+first figure. The limit of 200 is not met, and no event-ordered output can
+meet it with a 128-cycle scan. With windows 25 cycles apart, an event whose
+cells all arrive in the first cycle of its window ends 149 - 25 = 124 cycles
+before the event ahead of it, which still needs its full scan, so the short
+event waits at least 124 + 128 = 252 cycles. The testbench prints the
+largest latency from the last cell that its runs reach
+(``event_latency_last_cell``), which lies below the bound, and the limit is
+listed as not met.
 
 5.3 Throughput and buffer reuse
 -------------------------------

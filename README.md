@@ -51,7 +51,7 @@ recorded sign-off figures of both levels.
 | Spine bus tracks | <= 60% of usable | 32.4 to 52.9% of 803 |
 | Event interval, sustained workload | <= 25 cycles | 25 |
 | End cycle to last candidate word | <= 200 cycles | 176 (196 for six windows starting in one cycle) |
-| Last cell to last candidate word | <= 200 cycles | 311, not met by design (specification section 5.2) |
+| Last cell to last candidate word | <= 200 cycles | up to 325 (345 for the last of six windows that start in one cycle), not met by design (specification section 5.2) |
 | Tower bus latency | exactly 2 cycles | 2 |
 | Stream port to partition first register | <= 5, equal on all six | 3 for all 600 bits |
 | Partition starting utilization | 53% | 53.1% (57.7% final) |
@@ -106,9 +106,10 @@ Open, each in `signoff/pending` or listed here with its figure and cause:
   survivors were each read against the RTL and the interface
   specification, and none can change a port under traffic that the
   specification allows; the reasons are on the pending list.
-- By design: the latency from an event's last cell (311 cycles against
-  200) and the distinct-address burst into one bank slice, which drops
-  updates and flags them (design review S1).
+- By design: the latency from an event's last cell (its bound in the
+  specification, section 5.2, against 200) and the distinct-address burst
+  into one bank slice, which drops updates and flags them (design review
+  S1).
 - The hold ECO as a step of `make signoff` (commit da7e1d5) has run only
   by hand after `make signoff` of commit 85fa4e2, not inside one clean
   `make signoff`. Its path when nothing is under its margin has not run.
