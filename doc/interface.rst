@@ -596,7 +596,9 @@ A write to ``T_START``, ``T_CAND`` or ``WINDOW<g>`` completes at once in the
 ``clk`` domain one at a time over a toggle handshake with held data, in
 address order, and then broadcast on the partitions' configuration bus. A
 write of ``CONTROL.COMMIT`` or ``CONTROL.CLEAR`` is sent after the words that
-are pending at that time. The configuration bus codes are below.
+are pending at that time. A commit carries the values that the words held
+when it was written, and a word written again before it has been sent goes
+live with the next commit. The configuration bus codes are below.
 
 .. list-table::
    :header-rows: 1
@@ -647,12 +649,16 @@ clocks. The effect of each reset alone is listed below.
        values. Each partition then clears both profile buffers (128 cycles)
        and accepts no window until the clear is done and a commit has
        arrived. After both resets are released, every configuration word and
-       a commit are sent once.
+       a commit are sent once, with the values that the words held while the
+       reset was asserted. A word written before that commit has been sent
+       waits for a commit of its own.
    * - ``hresetn``
      - Resets the AHB-Lite registers to their reset values and both sides of
        the configuration handshake. Partitions keep running with their live
        configuration. After both resets are released, every configuration
-       word (now at reset values) and a commit are sent once.
+       word (now at reset values) and a commit are sent once, with the values
+       that the words held while the reset was asserted. A word written
+       before that commit has been sent waits for a commit of its own.
        Windows that start before that commit reaches a partition use the old
        live set. The reset values are live in every partition within 200
        ``clk`` cycles of both resets being released. A CLEAR still pending

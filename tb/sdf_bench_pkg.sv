@@ -347,6 +347,22 @@ package sdf_bench_pkg;
   endclass
 
   // ----------------------------------------------------------------------
+  // Candidate words worked out by hand for one window
+  // ----------------------------------------------------------------------
+  class sdf_word_case;
+    string                 name;
+    int                    stream;
+    longint                start_cycle;
+    logic [CAND_BITS-1:0]  word [4];
+
+    function new(string case_name, int stream_number, longint cycle);
+      name        = case_name;
+      stream      = stream_number;
+      start_cycle = cycle;
+    endfunction
+  endclass
+
+  // ----------------------------------------------------------------------
   // AHB-Lite transfers
   // ----------------------------------------------------------------------
   typedef struct packed {

@@ -238,6 +238,7 @@ module sdf_tb;
   int                  crowded_events = 0;
   int                  valid_words = 0;
   sdf_hits_case        hits_cases [$];
+  sdf_word_case        word_cases [$];
 
   // Tower bus
   logic [TOWER_BITS-1:0] tower_history [8];
@@ -479,6 +480,31 @@ module sdf_tb;
     end
   endfunction
 
+  // The four words worked out from the definitions, against the model and
+  // the words seen
+  function automatic void check_words(sdf_expect entry);
+    sdf_word_case         hand;
+    logic [CAND_BITS-1:0] expected_word;
+    logic [CAND_BITS-1:0] model_word;
+    for (int i = 0; i < word_cases.size(); i++) begin
+      hand = word_cases[i];
+      if (hand.stream != entry.window.stream || hand.start_cycle != entry.window.start_cycle)
+        continue;
+      for (int w = 0; w < 4; w++) begin
+        expected_word = sdf_with_tag(hand.word[w], tag_count);
+        model_word    = sdf_with_tag(entry.result[0].cand[w], tag_count);
+        if (model_word !== expected_word)
+          fail($sformatf("%s stream %0d word %0d: model gives %016h, the definitions %016h",
+                         hand.name, hand.stream, w, model_word, expected_word));
+        if (group[w] !== expected_word)
+          fail($sformatf("%s stream %0d word %0d: seen %016h, expected %016h",
+                         hand.name, hand.stream, w, group[w], expected_word));
+      end
+      word_cases.delete(i);
+      return;
+    end
+  endfunction
+
   function automatic bit crowded(longint start_cycle);
     int near;
     near = 0;
@@ -508,6 +534,7 @@ module sdf_tb;
       if (!matched)
         report_mismatch(entry);
       check_hits(entry);
+      check_words(entry);
       latency = int'(cycle - entry.window.end_cycle);
       if (crowded(entry.window.start_cycle)) begin
         crowded_events++;
@@ -1306,6 +1333,57 @@ module sdf_tb;
   endfunction
 
   // ----------------------------------------------------------------------
+  // Windows checked by hand
+  // ----------------------------------------------------------------------
+  // Seed 0 in cycle 0, then one lane-0 cell a cycle in cycles 1 to 19, one
+  // step from the seed in u, on layer first_layer + c / per_layer
+  function automatic sdf_plan neighbour_plan(int first_layer, int per_layer);
+    sdf_plan plan;
+    plan = new();
+    plan.seed(0, 0, seed_u(0), seed_v(0));
+    for (int c = 1; c < 20; c++)
+      plan.add_cell(c, 0, first_layer + c / per_layer, seed_u(0) + 1, seed_v(0), 400, 50);
+    return plan;
+  endfunction
+
+  function automatic logic [CAND_BITS-1:0] slot_zero_word(int stream, bit found, int depth, int time_value,
+                                                          int energy, int hits);
+    logic [CAND_BITS-1:0] word;
+    word        = '0;
+    word[62:60] = stream[2:0];
+    if (found) begin
+      word[63]    = 1'b1;
+      word[46:38] = depth[8:0];
+      word[37:26] = time_value[11:0];
+      word[25:8]  = energy[17:0];
+      word[6:0]   = hits[6:0];
+    end
+    return word;
+  endfunction
+
+  // One window on every stream; word 0 is slot 0 when found, and the other
+  // three words are empty
+  task automatic hand_windows(string name, sdf_plan plan, bit found, int depth, int time_value, int energy,
+                              int hits);
+    sdf_word_case hand;
+    longint       first;
+    first = cycle + 10;
+    for (int s = 0; s < STREAMS; s++) begin
+      schedule[s].window(first + ROTATION * s, plan);
+      hand         = new(name, s, first + ROTATION * s);
+      hand.word[0] = slot_zero_word(s, found, depth, time_value, energy, hits);
+      for (int w = 1; w < 4; w++)
+        hand.word[w] = slot_zero_word(s, 1'b0, 0, 0, 0, 0);
+      word_cases.push_back(hand);
+    end
+    wait_drain();
+    foreach (word_cases[i])
+      fail($sformatf("%s stream %0d window at cycle %0d never checked", word_cases[i].name,
+                     word_cases[i].stream, word_cases[i].start_cycle));
+    word_cases.delete();
+  endtask
+
+  // ----------------------------------------------------------------------
   // Runs
   // ----------------------------------------------------------------------
   task automatic test_workload();
@@ -1658,6 +1736,49 @@ module sdf_tb;
   // ----------------------------------------------------------------------
   // AHB run
   // ----------------------------------------------------------------------
+  // A commit followed at once by a second write of WINDOW3. The commit must
+  // make the value written before it live, while the words still wait to
+  // cross over, and the later value waits in the shadow set. Layers 24 to
+  // 30 take 2, 3, 3, 3, 3, 3 and 2 cells of energy 400 and time 50 at
+  // |u - uk| = 1, so with T_START 100 the start is layer 24 with F = 2
+  // (depth 386) and the time window holds 11 cells (time 800).
+  task automatic rewrite_after_commit();
+    sdf_config_t   earlier;
+    ahb_request_t  requests [$];
+    ahb_response_t responses [$];
+
+    earlier       = make_config(700, 2500, 9);
+    earlier.wu[3] = 10'd8;
+    earlier.wv[3] = 10'd8;
+    configure(earlier);
+
+    requests.push_back(ahb_transfer(1'b1, REG_T_START, 32'd100));
+    requests.push_back(ahb_transfer(1'b1, REG_T_CAND, 32'd3));
+    for (int g = 0; g < 4; g++)
+      requests.push_back(ahb_transfer(1'b1, REG_WINDOW0 + 12'(4 * g), 32'h0008_0008));
+    requests.push_back(ahb_transfer(1'b1, REG_CONTROL, 32'h1));
+    requests.push_back(ahb_transfer(1'b1, REG_WINDOW0 + 12'd12, 32'h0000_0000));
+    ahb_sequence(requests, responses);
+    if (responses.size() != 8)
+      fail($sformatf("%0d responses to 8 transfers", responses.size()));
+    foreach (responses[i])
+      if (responses[i].error || responses[i].waits != 0)
+        fail($sformatf("write %0d of a burst with a commit: error %b, %0d wait states", i,
+                       responses[i].error, responses[i].waits));
+    for (int i = 0; i < 6; i++)
+      mirror_write(requests[i].addr, requests[i].wdata);
+    config_target = mirror;
+    add_live(mirror);
+    mirror_write(REG_WINDOW0 + 12'd12, 32'h0000_0000);
+    settle_config();
+    hand_windows("rewrite_after_commit", neighbour_plan(24, 3), 1'b1, 386, 800, 7600, 11);
+
+    // The next commit makes WINDOW3 = 0 live, and no cell joins the seed
+    reg_write(REG_CONTROL, 32'h1);
+    settle_config();
+    hand_windows("rewrite_after_commit", neighbour_plan(24, 3), 1'b0, 0, 0, 0, 0);
+  endtask
+
   task automatic test_ahb();
     sdf_config_t   cfg;
     logic [31:0]   data;
@@ -1839,6 +1960,9 @@ module sdf_tb;
     wait_drain();
     check_counters();
     reg_expect(REG_CELL_DROPS, 32'd65535);
+
+    // A word written again right after the commit
+    rewrite_after_commit();
   endtask
 
   // ----------------------------------------------------------------------
@@ -1947,6 +2071,30 @@ module sdf_tb;
     settle_config();
   endtask
 
+  // A T_START write accepted at the third hclk edge after hresetn, while
+  // the reset's words go out. The reset's commit must make the reset values
+  // live, and the new T_START waits for a commit of its own. Layers 1 to 19
+  // take one cell each of energy 400 and time 50, so with T_START 256 the
+  // start is layer 1 with F = 10 (depth 26) and 4 hits (time 800).
+  task automatic write_during_resend();
+    // Asserted 0.75 ns after an hclk edge, so that the release also falls
+    // between edges and the edge count after it is certain
+    @(posedge hclk);
+    #(HCLK_PERIOD * 0.3);
+    hresetn = 1'b0;
+    fabric_reset_seen();
+    #(reset_min);
+    hresetn = 1'b1;
+
+    // Presented after the second edge, sampled at the third
+    @(posedge hclk);
+    reg_write(REG_T_START, 32'd250000);
+    settle_config();
+    wait_clk(250 - SETTLE_CYCLES);
+    reg_expect(REG_T_START, 32'd250000);
+    hand_windows("write_during_resend", neighbour_plan(0, 1), 1'b1, 26, 800, 7600, 4);
+  endtask
+
   task automatic test_resets(bit random_start);
     sdf_config_t cfg;
     longint      first_start;
@@ -2008,6 +2156,9 @@ module sdf_tb;
     schedule_rotation(cycle + 10, 2, cfg, 1'b0);
     wait_drain();
     check_counters();
+
+    // A write in the first accepted cycle after hresetn
+    write_during_resend();
   endtask
 
   // ----------------------------------------------------------------------
