@@ -496,8 +496,9 @@ are as below.
    * - read or write of an ``hclk`` register
      - OKAY with no wait state
    * - read of a counter (``clk`` domain)
-     - OKAY after wait states (``hreadyout`` low) while the value is fetched
-       from the ``clk`` domain, typically 6 to 10 ``hclk`` cycles
+     - OKAY after 4 or 5 wait states (``hreadyout`` low) while the value is
+       fetched from the ``clk`` domain, and at most 10 for a read that starts
+       while the handshake restarts after a reset
    * - unmapped address, ``hsize`` other than 2, write to a read-only
        register
      - ERROR
