@@ -181,7 +181,9 @@ def compile_level(level, files, cell_models, work):
     image = work / "sim.vvp"
     if image.exists():
         image.unlink()
-    command = ["iverilog", "-g2012", "-o", str(image), "-s", BENCH_TOP,
+    # Icarus has no concurrent assertions. The RTL's schedule assertions
+    # are checked in the Verilator bench, so they are left out here.
+    command = ["iverilog", "-g2012", "-gno-assertions", "-o", str(image), "-s", BENCH_TOP,
                str(BENCH), str(cell_models), str(MACRO_MODEL)] + [str(path) for path in files]
     code, output, seconds = run(command, work / "compile.log", COMPILE_TIMEOUT)
     if code != 0 or not image.is_file():
