@@ -231,8 +231,9 @@ module sdf_bank_queue
   // Schedule checks
   // ----------------------------------------------------------------------
   // The checks wait for the queue's first reset, because the state before
-  // it is arbitrary. Only the assertions read reset_seen, and synthesis
-  // ignores them, so the flag has no hardware.
+  // it is arbitrary. The flag is left out of synthesis with them: although
+  // no gate remains of it, it changed the partition's mapped netlist.
+`ifndef SYNTHESIS
   logic reset_seen = 1'b0;
 
   always @(posedge clk) begin
@@ -254,5 +255,6 @@ module sdf_bank_queue
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(push_valid[port] && (sum_count[port][ENTRY_COUNT_BITS] || sum_esum[port][ENTRY_ESUM_BITS] || sum_et[port][ENTRY_ET_BITS])));
   end
+`endif
 
 endmodule

@@ -182,20 +182,6 @@ module sdf_bank_slice
   end
 
   // ----------------------------------------------------------------------
-  // Schedule checks
-  // ----------------------------------------------------------------------
-  // The checks wait for the slice's first reset, because the state before
-  // it is arbitrary. Only the assertions read reset_seen, and synthesis
-  // ignores them, so the flag has no hardware.
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  // ----------------------------------------------------------------------
   // Macros, one per event buffer
   // ----------------------------------------------------------------------
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
@@ -231,13 +217,34 @@ module sdf_bank_slice
       .write_address (write_word_address),
       .write_data    (write_word)
     );
+  end
 
-    // Scanner and update pipeline on different buffers
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(scan_read && update_read));
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(scan_clear[buffer] && write_valid && (write_address[7] == buffer[0])));
+  // ----------------------------------------------------------------------
+  // Schedule checks
+  // ----------------------------------------------------------------------
+  // The checks wait for the slice's first reset, because the state before
+  // it is arbitrary. The flag is left out of synthesis with them: although
+  // no gate remains of it, it changed the partition's mapped netlist.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Scanner and update pipeline on different buffers
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_schedule
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !(g_buffer[buffer].scan_read && g_buffer[buffer].update_read));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !(scan_clear[buffer] && write_valid && (write_address[7] == buffer[0])));
   end
 
   // Clear after reset ahead of all traffic
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !((clear_valid || clear_pending) && (head_valid || add_valid || write_valid || rd_valid)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !((clear_valid || clear_pending) && (head_valid || add_valid || write_valid || rd_valid)));
+`endif
 
 endmodule
