@@ -137,6 +137,42 @@ global_route -start_incremental
 # with signal 8 in dpl::Opendp::pointOffMacro.
 check_placement
 
+set repaired [dict create]
+set repaired_iterms [dict create]
+
+# A scan input port that reaches a flop straight gets a buffer of its own
+# (the sign-off command's port_buffers item). The top's scan stitch joins
+# each chain to its port after the flow has buffered the ports, so a
+# chain whose port had no load then starts unbuffered, as the host
+# side's chain did in run release_3.
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match {scan_in\[*\]} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set unbuffered 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set unbuffered 1
+        }
+    }
+    if {!$unbuffered} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict set repaired_iterms $iterm [$bterm getName]
+        }
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} {
+        utl::error FLW 9239 "hold_eco: port [$bterm getName] has no pin shape"
+    }
+    set tag [regsub -all {\W} [$bterm getName] _]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $hold_buffer \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name port_buffer_$tag -net_name port_buffer_net_$tag
+    utl::info FLW 9240 "hold_eco: port [$bterm getName] buffered"
+}
+
 # Each endpoint under the margin at some corner gets buffers at its own
 # pin, one at a time. A buffer takes load off the endpoint's driver and
 # speeds up its other loads, so the endpoints are searched again. The
@@ -144,8 +180,6 @@ check_placement
 # both alike, and a net named as an instance has its SPEF nodes
 # (hold_eco20179:24) read as that instance's pins, so sign-off found 30
 # nets without parasitics.
-set repaired [dict create]
-set repaired_iterms [dict create]
 for {set round 1} {1} {incr round} {
     set failing {}
     foreach corner [sta::scenes] {
@@ -186,8 +220,8 @@ for {set round 1} {1} {incr round} {
     }
 }
 
-# Only buffers at the repaired pins, or ahead of another new buffer, may
-# be new, and no other cell may change
+# Only buffers at the repaired pins and buffered ports, or ahead of
+# another new buffer, may be new, and no other cell may change
 set added {}
 foreach inst [$block getInsts] {
     if {![dict exists $masters [$inst getName]]} {
