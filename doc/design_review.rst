@@ -302,8 +302,10 @@ commit 05e2d13. Every figure below comes from run release_1, the release
 1.0 run of ``make signoff`` from a clean clone, whose partition repeated
 run part_route_5 exactly, except those of R8, T1 and R14, which come from
 run release_2 (release 1.1: ``make signoff`` from a clean clone of commit
-85fa4e2, then the hold ECO on the top's final database). The status of
-each finding is listed below.
+85fa4e2, then the hold ECO on the top's final database). Run release_3
+(release 1.2) repeated the partition and passed all eight runs again with
+the mended configuration sender. The status of each finding is listed
+below.
 
 .. list-table::
    :header-rows: 1
