@@ -46,9 +46,11 @@ that the record, configuration, clock and scan pins of every copy face the
 spine. The placements are listed below, with the origin at the lower left
 corner of each placed outline. The partition is that of run part_route_5,
 which runs release_1 (release 1.0) and release_2 (release 1.1) rebuilt
-identically. The block's figures in sections 4.2 and 8 are those of run
-release_2; the others are those of run release_1, whose grid, pins and
-buses release_2 keeps (its power, 225.0 mW, and IR drop, 1.59%, match).
+identically, as did run release_3 (release 1.2). The block's figures
+in section 8 are those of run release_3, those in section 4.2 of run
+release_2, and the others those of run release_1, whose grid, pins and
+buses the later runs keep (their power, 225.0 and 224.8 mW, and IR drop,
+1.59%, match).
 
 ===========  ======  ===================  ===========
 Instance     Row     Origin (um)          Orientation
@@ -206,7 +208,7 @@ rising edge of ``hclk`` with ``hresetn`` high.
 operation. In scan shift both are high, the reset synchronizers are bypassed
 and both resets are driven from the ports. Each chain holds registers of one
 clock only, and the synchronizer stages stay out of the chains. The chains
-are listed below with their lengths in run release_1.
+are listed below with their lengths in run release_3.
 
 =========  ======================  ========  =======  ==============================
 Chain      Ports                   Clock     Flops    Contents
@@ -215,7 +217,7 @@ Chain      Ports                   Clock     Flops    Contents
            ``scan_out[k]``                            k in series
 6          ``scan_in[6]``,         ``clk``   5,301    the top's ``clk`` registers
            ``scan_out[6]``
-7          ``scan_in[7]``,         ``hclk``  207      the top's ``hclk`` registers
+7          ``scan_in[7]``,         ``hclk``  333      the top's ``hclk`` registers
            ``scan_out[7]``
 =========  ======================  ========  =======  ==============================
 
@@ -296,28 +298,30 @@ DRC and LVS do not see inside it.
 8. Known misses
 ===============
 
-The block is not signed off. Run release_2 ran ``make signoff`` on both
-levels in one go from a clean clone of commit 85fa4e2, then the hold ECO
-on the top's final database and the top's sign-off again. The partition's
-sign-off passed (SIGNOFF PASS), and the top's ended SIGNOFF OPEN with 28
-checks passing. The item open at the top is listed below.
+The block is not signed off. Run release_3 ran ``make signoff`` on both
+levels in one go from a clean clone of commit ff86e59, and then the top's
+hold ECO, its sign-off and flat timing again with commit 68876db, which
+buffers a scan input port that the scan stitch had left on a flop. The
+partition's sign-off passed (SIGNOFF PASS), and the top's ended SIGNOFF
+OPEN, with 28 checks passing and mutants the one open check. The item open
+at the top is listed below.
 
 ===================  ===========================================================
-Item                 Figure in run release_2
+Item                 Figure in run release_3
 ===================  ===========================================================
 Mutants at the top   25 of 30 caught against 26; no test can reach the five
                      survivors under the traffic that the interface
                      specification allows (reasons on the pending list)
 ===================  ===========================================================
 
-Every other check of the top passes at sign-off, with setup +74.5 ps at SS
-and hold +5.1 ps at FF. The antenna check does not apply, because the kit
+Every other check of the top passes at sign-off, with setup +71.5 ps at SS
+and hold +1.6 ps at FF. The antenna check does not apply, because the kit
 has no antenna rules. DRC ran on 285 of the die's 1,425 windows and does
-not judge 19 rules that stock blocks also break (113,527 markers). LVS
+not judge 19 rules that stock blocks also break (110,865 markers). LVS
 traced the metal and vias to the cells' pins without extracting devices,
 since the kit has no LVS deck. Flat timing of both levels with all six
-copies passes at both corners, with setup +74.5 ps and hold +13.8 ps at the
-slow corner and hold +3.6 ps at the fast corner.
+copies passes at both corners, with setup +71.5 ps and hold +21.6 ps at the
+slow corner and hold +1.9 ps at the fast corner.
 
 Two misses are by design. The latency from an event's last cell to its last
 candidate word exceeds the limit of 200 cycles, up to the bound that the

@@ -68,6 +68,11 @@ release_2       both      GDS, sign-off     +74.5       0          +5.1        0
                                             [21]_                                               of 85fa4e2 in 3 h 12 min, then
                                                                                                 the hold ECO; partition SIGNOFF
                                                                                                 PASS, top SIGNOFF OPEN (mutants)
+release_3       both      GDS, sign-off     +71.5       0          +1.6        0         0      make signoff from a clean clone
+                                            [22]_                                               of ff86e59 in 3 h 25 min, the
+                                                                                                hold ECO a step; partition
+                                                                                                SIGNOFF PASS, top SIGNOFF OPEN
+                                                                                                (mutants)
 ==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
 
 .. [1] At the macro write-address pins, which need 50 ps of hold; left for
@@ -148,3 +153,11 @@ release_2       both      GDS, sign-off     +74.5       0          +5.1        0
    Port skew 33.9 ps, the bus-track count 52.9% at its fullest cut, and
    only mutants open (25 of 30 against 26). Flat timing passes at both
    corners. The record is ``release_2.rst``.
+
+.. [22] The top's figures, from the sign-off command on the final database
+   after a second pass of the hold ECO step, which buffers one scan input
+   port (commit 68876db); the first pass failed port_buffers alone. The
+   partition's equal run part_route_5's. Setup +71.5 ps, hold +1.6 ps at
+   FF, port skew 28.8 ps at SS, and only mutants open (25 of 30 against
+   26). Flat timing passes at both corners. The record is
+   ``release_3.rst``.

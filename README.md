@@ -13,53 +13,53 @@ from west to east through exactly two flop stages.
 
 ![Routed top: six partitions in two rows, the spine between them](runs/top_final.png)
 
-**Release 1.1.** Every figure below comes from run release_2 (record
-`runs/release_2.rst`), and the picture is that run's routed top. It is one
-`make signoff` from a clean clone of commit 85fa4e2 with an empty build
-folder (3 hours 12 minutes on 15 cores), followed in the same build
-folder by `make top-hold-eco` on the top's final database and the steps
-that read that database again: the bus-track count, the top's sign-off,
-flat timing and the top's final checks (35 minutes). The hold ECO was
-needed because the routed ECO left two scan inputs at -11.2 and -2.3 ps
-at the fast corner. Commit da7e1d5 makes the hold ECO a step of `make
-signoff`; a clean `make signoff` of that commit has not run. The later
-commits change documents, run records and this file, and make the hold
-ECO leave a final database that is already its output (commit faaa897),
-which does not change a first run.
+**Release 1.2.** Every figure below comes from run release_3 (record
+`runs/release_3.rst`), and the picture is that run's routed top. It is one
+`make signoff` from a clean clone of commit ff86e59 with an empty build
+folder, the hold ECO on the top's final database included as one of its
+steps (3 hours 25 minutes on 15 cores), and a second pass of the top's
+last steps with commit 68876db (below). Later commits change documents,
+run records and this file. Since release 1.1 the configuration sender
+carries a commit's words as they stood when the commit was written (or
+while a reset was asserted), and the bank queues' and slices' schedule
+assertions are back in the RTL, left out of synthesis.
 
-The partition is signed off (SIGNOFF PASS). The top's sign-off ends
-SIGNOFF OPEN: 28 checks pass, and mutants are the one open check (25 of
-30 caught against 26, each survivor on the pending list with the reason
-why no test can reach it), so the top is not signed off. Flat timing of
-both levels passes. `make handoff` built the views of both levels and
-their manifest from that run's databases.
+The partition is signed off (SIGNOFF PASS), and its flow gave run
+part_route_5's netlist and figures again. In `make signoff` the top's
+sign-off ended SIGNOFF FAIL on one item, a scan input port without a
+buffer. Commit 68876db makes the hold ECO on the final database buffer
+such a port. In a copy of the build folder, with that commit, the hold ECO
+step and the steps after it ran again on the flow's final database, and
+the top's sign-off then ended SIGNOFF OPEN, with 28 checks passing and
+mutants the one open check. Flat timing of both levels passes. `make
+handoff` has not run on this release.
 
 ## Targets and results
 
 The targets are the specification's; `runs/signoff.csv` holds the
 recorded sign-off figures of both levels.
 
-| Target | Limit | Result (run release_2) |
+| Target | Limit | Result (run release_3) |
 |---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +129.8 ps (SS), hold +10.8 ps (FF), IR drop 0.94% |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: mutants open; 28 checks pass |
-| Top timing at 1.0 GHz, both modes, three corners | slack >= 0 | setup +74.5 ps (SS), hold +5.1 ps (FF) |
-| Flat timing, top and six partitions | slack >= 0 | setup +74.5 ps, hold +13.8 ps (slow), +3.6 ps (fast) |
+| Top timing at 1.0 GHz, both modes, three corners | slack >= 0 | setup +71.5 ps (SS), hold +1.6 ps (FF) |
+| Flat timing, top and six partitions | slack >= 0 | setup +71.5 ps, hold +21.6 ps (slow), +1.9 ps (fast) |
 | Routing, DRC, LVS, slew and capacitance, top | clean | 0 router markers, 0 DRC markers, LVS clean, 0 pins over |
 | Static IR drop | 1% partition, 2% top | 0.94%, 1.59% |
-| Port registers from the mean clock arrival | 50 ps | 33.9 ps at SS, 26.8 ps TT, 23.2 ps FF |
-| Spine bus tracks | <= 60% of usable | 32.4 to 52.9% of 803 |
+| Port registers from the mean clock arrival | 50 ps | 28.8 ps at SS |
+| Spine bus tracks | <= 60% of usable | 29.9 to 53.9% |
 | Event interval, sustained workload | <= 25 cycles | 25 |
 | End cycle to last candidate word | <= 200 cycles | 176 (196 for six windows starting in one cycle) |
 | Last cell to last candidate word | <= 200 cycles | up to 325 (345 for the last of six windows that start in one cycle), not met by design (specification section 5.2) |
 | Tower bus latency | exactly 2 cycles | 2 |
 | Stream port to partition first register | <= 5, equal on all six | 3 for all 600 bits |
 | Partition starting utilization | 53% | 53.1% (57.7% final) |
-| Cells, partition / top's own (plan 26,000 / 14,000) | 52,000 / 28,000 | 44,810 / 21,654 at synthesis |
+| Cells, partition / top's own (plan 26,000 / 14,000) | 52,000 / 28,000 | 44,810 / 22,364 at synthesis |
 | SLVT share, clock cells and flops LVT | <= 32% | partition 13.6%, top 0.0%; all LVT |
 | Coverage, lines and branches | 90% | top 99.7% / 98.0%, partition 100% / 100% |
 | Mutants, all and control | 85% of 30, 70% of 20 | partition 28 and 16; top 25 (not met) and 18 |
-| Scan chains | 4 per partition, 8 at the top | partition 1,721 / 1,720 x 3; top 6 x 6,881, 5,301, 207; all shift in simulation |
+| Scan chains | 4 per partition, 8 at the top | partition 1,721 / 1,720 x 3; top 6 x 6,881, 5,301, 333; all shift in simulation |
 
 ## Test command
 
@@ -72,14 +72,14 @@ make ci
 `mutants` at the top, the partition's flow through placement, the
 project's floorplan and scan check and VT share, the four-state reset
 simulation, and `signoff run --early` on the placed partition and the
-synthesized top. It ends with `N passed, N failed` and takes about 12
+synthesized top. It ends with `N passed, N failed` and takes about 13
 minutes on 15 cores.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 scripted hold ECO on the top's final database (`make top-hold-eco`) and
-signs both levels off (about 4 hours, from the two parts of run
-release_2); `make handoff` then writes the views of both levels with a
-manifest into `build/handoff/` (5 minutes). Nothing built is committed.
+signs both levels off (3 hours 25 minutes in run release_3); `make
+handoff` then writes the views of both levels with a manifest into
+`build/handoff/` (5 minutes). Nothing built is committed.
 
 ## Tools
 
@@ -110,12 +110,26 @@ Open, each in `signoff/pending` or listed here with its figure and cause:
   specification, section 5.2, against 200) and the distinct-address burst
   into one bank slice, which drops updates and flags them (design review
   S1).
-- The hold ECO as a step of `make signoff` (commit da7e1d5) has run only
-  by hand after `make signoff` of commit 85fa4e2, not inside one clean
-  `make signoff`. Its path when nothing is under its margin has not run.
-- The smaller port lead leaves more input hold to the repairs: the routed
-  ECO put 746 hold buffers in (99 in run release_1) and stalled on one
-  scan input between sorter branches, which the hold ECO then fixed.
+- The hold ECO ran inside one clean `make signoff` (run release_3), but
+  its port buffering (commit 68876db) ran only in a copy of that run's
+  build folder. Its path when nothing is under its margin has not run.
+  The scan stitch that leaves a chain's first flop on its port is not
+  changed, since that reruns the top from placement.
+- The routed ECO's hold repair varies with the views: 746 buffers and a
+  stall on a scan input between sorter branches in run release_2, 77 and
+  no stall in run release_3. Both times the routed ECO's own reroute left
+  hold at FF under zero (-11.2 and -4.6 ps), which the hold ECO mended.
+- In a run on a partition netlist that is not the signed-off one, the
+  top's detailed route left one short on M6 at partition 3's east edge: a
+  net climbed to M7 on a track over the partition, and its M6 jog to
+  that via crossed the edge (`runs/release_3.rst`). Run release_3 has no
+  router fault, but nothing in the flow keeps such vias off a
+  partition's edge.
+- Read in the RTL, not simulated: a counter read accepted in the one or
+  two `hclk` cycles between `rst_n` falling and `STATUS.TRIGGER_RESET`
+  rising waits and then ends with ERROR, or with OKAY and the count from
+  before the reset if the `clk` side had already answered it. The
+  interface specification, section 6.1, names neither case.
 
 `doc/` holds the specification, the interface specification, the bus
 plan, the design review and the integration notes; `runs/` holds the run
