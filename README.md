@@ -24,8 +24,8 @@ carries a commit's words as they stood when the commit was written (or
 while a reset was asserted), and the bank queues' and slices' schedule
 assertions are back in the RTL, left out of synthesis.
 
-The partition is signed off (SIGNOFF PASS), and its flow gave run
-part_route_5's netlist and figures again. In `make signoff` the top's
+The partition is signed off (SIGNOFF PASS). Its synthesis gave run
+part_route_5's netlist again, and its sign-off the same figures. In `make signoff` the top's
 sign-off ended SIGNOFF FAIL on one item, a scan input port without a
 buffer. Commit 68876db makes the hold ECO on the final database buffer
 such a port. In a copy of the build folder, with that commit, the hold ECO
