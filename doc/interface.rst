@@ -650,9 +650,9 @@ clocks. The effect of each reset alone is listed below.
        values. Each partition then clears both profile buffers (128 cycles)
        and accepts no window until the clear is done and a commit has
        arrived. After both resets are released, every configuration word and
-       a commit are sent once, with the values that the words held while the
-       reset was asserted. A word written before that commit has been sent
-       waits for a commit of its own.
+       a commit are sent once, with the values that the words held when
+       ``STATUS.TRIGGER_RESET`` fell. A word whose write ends at that
+       ``hclk`` edge or later waits for a commit of its own.
    * - ``hresetn``
      - Resets the AHB-Lite registers to their reset values and both sides of
        the configuration handshake. Partitions keep running with their live
@@ -674,7 +674,11 @@ Before it, the port ignores every transfer and drives ``hreadyout`` high, ``hres
 ``hrdata`` zero. The ``clk`` domain counts as in reset for the AHB-Lite port
 until the release of ``rst_n`` has passed its ``hclk`` synchronizer, 2 to 3
 ``hclk`` cycles after ``rst_n`` rises. ``STATUS.TRIGGER_RESET`` shows it, and
-counter accesses end with ERROR until it falls.
+counter accesses end with ERROR until it falls. ``STATUS.TRIGGER_RESET``
+rises at the second rising ``hclk`` edge after ``rst_n`` falls, 1 to 2
+``hclk`` cycles after it. A counter read under way when ``rst_n`` falls, or
+accepted before ``TRIGGER_RESET`` rises, ends either OKAY with a count from
+before the reset or with ERROR, after at most 5 wait states.
 
 While the ``clk`` domain is in reset the stream ports accept no window and
 ``cand_valid`` is low. A start sampled at the first two ``clk`` edges after

@@ -512,9 +512,9 @@ Each partition writes the words into a shadow set, and the commit word copies
 the whole set into the live set in one cycle. An event that starts while
 words are still arriving keeps using the old live set, so no event samples a
 mix of old and new values. The ``hclk`` side sends the words of a pending
-commit from a copy taken when the commit was written, or while a reset was
-asserted, so a word written again after the commit stays pending and goes
-live with the next one.
+commit from a copy taken when the commit was written, or at the end of a
+reset (interface specification, section 7.1), so a word written again after
+the copy stays pending and goes live with the next commit.
 
 6.4 Clock gating and scan
 -------------------------

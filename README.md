@@ -21,7 +21,7 @@ steps (3 hours 25 minutes on 15 cores), and a second pass of the top's
 last steps with commit 68876db (below). Later commits change documents,
 run records and this file. Since release 1.1 the configuration sender
 carries a commit's words as they stood when the commit was written (or
-while a reset was asserted), and the bank queues' and slices' schedule
+at the end of a reset), and the bank queues' and slices' schedule
 assertions are back in the RTL, left out of synthesis.
 
 The partition is signed off (SIGNOFF PASS). Its synthesis gave run
@@ -125,11 +125,6 @@ Open, each in `signoff/pending` or listed here with its figure and cause:
   that via crossed the edge (`runs/release_3.rst`). Run release_3 has no
   router fault, but nothing in the flow keeps such vias off a
   partition's edge.
-- Read in the RTL, not simulated: a counter read accepted in the one or
-  two `hclk` cycles between `rst_n` falling and `STATUS.TRIGGER_RESET`
-  rising waits and then ends with ERROR, or with OKAY and the count from
-  before the reset if the `clk` side had already answered it. The
-  interface specification, section 6.1, names neither case.
 
 `doc/` holds the specification, the interface specification, the bus
 plan, the design review and the integration notes; `runs/` holds the run
