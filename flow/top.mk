@@ -172,8 +172,9 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/top-final.hash $(TOP_RESULTS)/5_route.
 # ----------------------------------------------------------------------
 # For hold misses left on the final database; make signoff runs it after
 # the top's flow (step top-hold-eco). hold_eco.tcl buffers every endpoint under
-# 5 ps at any corner, timed on the final SPEF, and routes the changed nets
-# globally. hold_eco_route.tcl then routes one cluster of them a run,
+# 5 ps at any corner, timed on the final SPEF with paths from input ports
+# against sign-off's reference register at each corner, and routes the
+# changed nets globally. hold_eco_route.tcl then routes one cluster of them a run,
 # leaving every other net's wire in place, and the run that finds none
 # left writes 6_1_fill.odb. On run top_route_11's final database, 142
 # buffers took 12 routing runs and the run that wrote the output. The
@@ -181,7 +182,10 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/top-final.hash $(TOP_RESULTS)/5_route.
 # then replace the final database; the previous one is kept as
 # 6_final_before_hold_eco. make signoff run again in a built folder finds
 # the final database already replaced by this ECO's output (same content)
-# and leaves it, so that the kept database stays the flow's.
+# and leaves it, so that the kept database stays the flow's, unless the
+# ECO's scripts or constraints changed since (top-hold-eco.hash against
+# the copy that the run kept): the flow's database then comes back from
+# 6_final_before_hold_eco and the ECO runs on it again.
 TOP_HOLD_RESULTS = $(TOP_WORK)/results/asap7/sdf_top/hold_eco
 TOP_HOLD_ORFS = $(TOP_ORFS) FLOW_VARIANT=hold_eco CORNERS="slow typ fast" \
     TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(TOP_PART_VIEWS)/sdf_part_typ.lib' \
@@ -189,15 +193,21 @@ TOP_HOLD_ORFS = $(TOP_ORFS) FLOW_VARIANT=hold_eco CORNERS="slow typ fast" \
     HOLD_ECO_SPEF="slow $(TOP_RESULTS)/6_final.spef typ $(TOP_RESULTS)/6_final.spef fast $(TOP_RESULTS)/6_final.spef"
 TOP_FINAL_FILES = odb gds v spef sdc def
 
-top-hold-eco:
+top-hold-eco: $(TOP_STAMPS)/top-hold-eco.hash
 	test -f $(TOP_RESULTS)/6_final.odb
-	if cmp -s $(TOP_RESULTS)/6_final.odb $(TOP_HOLD_RESULTS)/6_final.odb; then \
+	if ! cmp -s $(TOP_RESULTS)/6_final.odb $(TOP_HOLD_RESULTS)/6_final.odb; then \
+	    $(MAKE) --no-print-directory top-hold-eco-run; \
+	elif cmp -s $(TOP_STAMPS)/top-hold-eco.hash $(TOP_HOLD_RESULTS)/top-hold-eco.hash; then \
 	    echo "top-hold-eco: 6_final.odb is already the hold ECO's output, left as it is"; \
 	else \
+	    echo "top-hold-eco: the ECO's inputs changed; it runs again on 6_final_before_hold_eco"; \
+	    for kind in $(TOP_FINAL_FILES); do \
+	        cp $(TOP_RESULTS)/6_final_before_hold_eco.$$kind $(TOP_RESULTS)/6_final.$$kind || exit 1; \
+	    done; \
 	    $(MAKE) --no-print-directory top-hold-eco-run; \
 	fi
 
-top-hold-eco-run:
+top-hold-eco-run: $(TOP_STAMPS)/top-hold-eco.hash
 	rm -rf $(TOP_HOLD_RESULTS) $(TOP_WORK)/logs/asap7/sdf_top/hold_eco $(TOP_WORK)/reports/asap7/sdf_top/hold_eco
 	mkdir -p $(TOP_WORK)/reports/asap7/sdf_top/hold_eco
 	$(TOP_HOLD_ORFS) RUN_SCRIPT=$(CURDIR)/flow/sdf_top/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco run
@@ -213,6 +223,7 @@ top-hold-eco-run:
 	    cp $(TOP_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_final_before_hold_eco.$$kind && \
 	    cp $(TOP_HOLD_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_final.$$kind || exit 1; \
 	done
+	cp $(TOP_STAMPS)/top-hold-eco.hash $(TOP_HOLD_RESULTS)/top-hold-eco.hash
 
 # ----------------------------------------------------------------------
 # Checks
@@ -297,6 +308,8 @@ HASH_top-eco   = $(TOP_STAMPS)/top-droute.hash $(TOP_HOOKS_DIR)/route_eco.tcl $(
                  $(TOP_HOOKS_DIR)/route_layers.tcl \
                  constraints/sdf_top.sdc
 HASH_top-final = $(TOP_STAMPS)/top-eco.hash $(TOP_HOOKS_DIR)/pre_final_report.tcl $(TOP_PART_GDS)
+HASH_top-hold-eco = $(TOP_HOOKS_DIR)/hold_eco.tcl $(TOP_HOOKS_DIR)/hold_eco_route.tcl \
+                    $(TOP_HOOKS_DIR)/eco_common.tcl constraints/sdf_top.sdc
 
 SETTINGS_top-views = echo '$(TOP_PART_DB) $(TOP_PART_TREE)'
 SETTINGS_top-synth = true
@@ -307,6 +320,7 @@ SETTINGS_top-grt-eco = $(call top_config_section,Routing)
 SETTINGS_top-droute = $(call top_config_section,Detailed routing)
 SETTINGS_top-eco   = $(call top_config_section,Detailed routing)
 SETTINGS_top-final = $(call top_config_section,Final report and GDS)
+SETTINGS_top-hold-eco = echo 'NUM_CORES=$(TOP_CORES)'
 
 $(TOP_STAMPS)/top-route.hash: $(TOP_STAMPS)/top-cts.hash
 $(TOP_STAMPS)/top-grt-eco.hash: $(TOP_STAMPS)/top-route.hash

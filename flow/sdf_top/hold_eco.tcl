@@ -103,12 +103,93 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
-# Worst slack of a pin over the corners, in ps
+# ----------------------------------------------------------------------
+# Port budgets at sign-off's reference registers
+# ----------------------------------------------------------------------
+# The SDC times every port against one register of its clock
+# (at_mean_arrival): here the register nearest the mean arrival at all
+# three corners at once, picked when the SDC was read, before the SPEF.
+# Sign-off reads one corner a run, with its parasitics, and takes the
+# register nearest that corner's mean. On run release_3's final database
+# this session's clk register came 9.7 ps later than sign-off's at FF
+# (early arrivals, 288.6 against 278.0 ps midway), so a path from an
+# input port read 9.7 ps more hold here than at sign-off: 11.4 against
+# 1.6 ps at u_cs_port[5].word1_out[0]. The offset of each clock at each
+# corner is this session's register's early arrival less that of the
+# register that sign-off's rule takes there; a path from an input port
+# of that clock has that much less hold at sign-off, and a hold check at
+# an output port that much more.
+proc hold_eco_early_arrival {pin clock corner} {
+    set found [::clock_arrival::edges [lindex [$pin vertices] 0] rise min]
+    set key [list $clock $corner rise]
+    if {![dict exists $found $key]} {
+        utl::error FLW 9245 "hold_eco: no early arrival of clock $clock at [get_full_name $pin] at corner $corner"
+    }
+    return [dict get $found $key]
+}
+
+proc hold_eco_port_offsets {} {
+    set offsets [dict create]
+    foreach clock [all_clocks] {
+        lassign [::clock_arrival::measure $clock] name pins means
+        set chosen [array names ::clock_arrival::chosen $name,*]
+        if {[llength $chosen] != 1} {
+            utl::error FLW 9245 "hold_eco: clock $name has [llength $chosen] reference registers from the SDC, not one"
+        }
+        set reference $::clock_arrival::chosen([lindex $chosen 0])
+        foreach corner [sta::scenes] {
+            if {![dict exists $means $corner]} {
+                utl::error FLW 9245 "hold_eco: clock $name has no mean arrival at corner $corner"
+            }
+            set mean [dict get $means $corner]
+            set ranked {}
+            dict for {pin times} $pins {
+                lappend ranked [list [expr {abs([dict get $times $corner] - $mean)}] [get_full_name $pin] $pin]
+            }
+            set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+            set offset [sta::time_sta_ui [expr {[hold_eco_early_arrival $reference $name $corner]
+                - [hold_eco_early_arrival [lindex $nearest 2] $name $corner]}]]
+            dict set offsets $name $corner $offset
+            utl::info FLW 9246 [format "hold_eco: %s at %s: reference %s, sign-off's %s, offset %.1f ps" \
+                $name $corner [get_full_name $reference] [lindex $nearest 1] $offset]
+        }
+    }
+    return $offsets
+}
+
+# Input ports by the clock that launches them
+proc hold_eco_input_clocks {} {
+    set inputs [dict create]
+    foreach port [all_inputs] {
+        foreach end [find_timing_paths -from $port -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+            set clock [get_property $end startpoint_clock]
+            if {$clock ne "" && $clock ne "NULL"} {
+                dict lappend inputs [get_name $clock] $port
+            }
+        }
+    }
+    return $inputs
+}
+
+# Worst slack of a pin over the corners, in ps. Hold from an input port
+# counts as sign-off reads it.
 proc hold_eco_slack {pin side} {
+    set port_offsets $::port_offsets
+    set input_clocks $::input_clocks
     set worst ""
     foreach corner [sta::scenes] {
+        set slacks {}
         foreach end [find_timing_paths -to $pin -path_delay $side -scenes $corner -group_path_count 1] {
-            set slack [sta::time_sta_ui [$end slack]]
+            lappend slacks [sta::time_sta_ui [$end slack]]
+        }
+        if {$side eq "min"} {
+            dict for {clock ports} $input_clocks {
+                foreach end [find_timing_paths -from $ports -to $pin -path_delay min -scenes $corner -group_path_count 1] {
+                    lappend slacks [expr {[sta::time_sta_ui [$end slack]] - [dict get $port_offsets $clock $corner]}]
+                }
+            }
+        }
+        foreach slack $slacks {
             if {$worst eq "" || $slack < $worst} {
                 set worst $slack
             }
@@ -117,13 +198,19 @@ proc hold_eco_slack {pin side} {
     return $worst
 }
 
+set ::port_offsets [hold_eco_port_offsets]
+set ::input_clocks [hold_eco_input_clocks]
+dict for {clock ports} $::input_clocks {
+    utl::info FLW 9247 "hold_eco: clock $clock launches [llength $ports] input ports"
+}
+
 # Margin in ps. On run top_route_10's final database this session's hold
 # slack equalled sign-off's at every register endpoint within 80 ps of a
-# miss (0.00 ps apart at SS, TT and FF); only inputs timed from a port
-# read up to 34 ps better here, and sign-off gives those 16 ps or more.
-# What is left is the cost of the new buffers' routes against this
-# session's estimate: up to 2.7 ps at a repaired endpoint, and 0.6 ps at
-# FF (1.3 ps at SS) at endpoints left alone.
+# miss (0.00 ps apart at SS, TT and FF), except for paths from ports,
+# which the offsets above now bring to sign-off's reference. What is
+# left is the cost of the new buffers' routes against this session's
+# estimate: up to 2.7 ps at a repaired endpoint, and 0.6 ps at FF (1.3 ps
+# at SS) at endpoints left alone.
 set hold_margin 5
 set hold_buffer BUFx2_ASAP7_75t_L
 
@@ -183,16 +270,37 @@ foreach bterm [$block getBTerms] {
 for {set round 1} {1} {incr round} {
     set failing {}
     foreach corner [sta::scenes] {
+        # Output ports as sign-off reads them; the search reaches past the
+        # margin by the most that an offset adds there.
+        set reach $hold_margin
+        dict for {clock corners} $::port_offsets {
+            set reach [expr {max($reach, $hold_margin - [dict get $corners $corner])}]
+        }
         foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
-                -endpoint_path_count 1 -slack_max $hold_margin] {
+                -endpoint_path_count 1 -slack_max $reach] {
             set name [get_full_name [$end pin]]
-            # Output ports read up to 29 ps less hold here than at sign-off
+            set slack [sta::time_sta_ui [$end slack]]
             if {[[$end pin] is_top_level_port]} {
-                utl::warn FLW 9229 "hold_eco: port $name under the margin at $corner, left alone"
-                continue
-            }
-            if {$name ni $failing} {
+                set clock [get_name [get_property $end endpoint_clock]]
+                set slack [expr {$slack + [dict get $::port_offsets $clock $corner]}]
+                if {$slack < $hold_margin} {
+                    utl::warn FLW 9229 [format "hold_eco: port %s at %.1f ps at %s, left alone" $name $slack $corner]
+                }
+            } elseif {$slack < $hold_margin && $name ni $failing} {
                 lappend failing $name
+            }
+        }
+        # Paths from input ports, up to their clock's offset above the margin
+        dict for {clock ports} $::input_clocks {
+            set offset [dict get $::port_offsets $clock $corner]
+            if {$offset <= 0} continue
+            foreach end [find_timing_paths -from $ports -path_delay min -scenes $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max [expr {$hold_margin + $offset}]] {
+                set name [get_full_name [$end pin]]
+                if {[sta::time_sta_ui [$end slack]] - $offset < $hold_margin
+                        && ![[$end pin] is_top_level_port] && $name ni $failing} {
+                    lappend failing $name
+                }
             }
         }
     }
