@@ -73,6 +73,11 @@ release_3       both      GDS, sign-off     +71.5       0          +1.6        0
                                                                                                 hold ECO a step; partition
                                                                                                 SIGNOFF PASS, top SIGNOFF OPEN
                                                                                                 (mutants)
+release_4       both      GDS, sign-off     +71.5       0          +5.0        0         0      make signoff from a clean clone
+                                            [23]_                                               of 357a577 in 4 h 19 min, hold
+                                                                                                ECO with port offsets; partition
+                                                                                                SIGNOFF PASS, top SIGNOFF OPEN
+                                                                                                (mutants)
 ==============  ========  ================  ==========  =========  ==========  ========  =====  ===============================
 
 .. [1] At the macro write-address pins, which need 50 ps of hold; left for
@@ -161,3 +166,12 @@ release_3       both      GDS, sign-off     +71.5       0          +1.6        0
    FF, port skew 28.8 ps at SS, and only mutants open (25 of 30 against
    26). Flat timing passes at both corners. The record is
    ``release_3.rst``.
+
+.. [23] The top's figures, from the sign-off command on the final database
+   after the hold ECO step of ``make signoff``, with no step run by hand;
+   the ECO times paths from input ports against sign-off's reference
+   register at each corner (commit 357a577). Both flows repeated run
+   release_3's databases byte for byte. Setup +71.5 ps, hold +5.0 ps at
+   FF, port skew 28.8 ps at SS, and only mutants open (25 of 30 against
+   26). Flat timing passes at both corners. The record is
+   ``release_4.rst``.

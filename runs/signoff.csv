@@ -21,16 +21,16 @@ sdf_top,bench_event_interval,25
 sdf_top,bench_event_latency,176
 sdf_top,bench_event_latency_last_cell,311
 sdf_top,bench_tower_latency,2
-sdf_top,cell_area_um2,4282.26
+sdf_top,cell_area_um2,4282.41
 sdf_top,core_area_um2,136143
 sdf_top,die_area_um2,136449
 sdf_top,excepted_endpoints,11720
 sdf_top,exceptions,11
-sdf_top,hold_slack_ns,0.001639
+sdf_top,hold_slack_ns,0.004975
 sdf_top,max_delays_ns,13.5
 sdf_top,period_ns,1
-sdf_top,power_mw,224.761
+sdf_top,power_mw,224.762
 sdf_top,setup_slack_ns,0.071493
 sdf_top,synth_cells,22364
 sdf_top,timed_endpoints,24964
-sdf_top,wire_length_um,419908
+sdf_top,wire_length_um,419909
