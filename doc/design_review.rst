@@ -304,8 +304,9 @@ run part_route_5 exactly, except those of R8, T1 and R14, which come from
 run release_2 (release 1.1: ``make signoff`` from a clean clone of commit
 85fa4e2, then the hold ECO on the top's final database). Run release_3
 (release 1.2) repeated the partition and passed all eight runs again with
-the mended configuration sender. The status of each finding is listed
-below.
+the mended configuration sender. Run release_4 (release 1.3) repeated
+both levels' databases of run release_3 byte for byte. The status of each
+finding is listed below.
 
 .. list-table::
    :header-rows: 1

@@ -46,11 +46,11 @@ that the record, configuration, clock and scan pins of every copy face the
 spine. The placements are listed below, with the origin at the lower left
 corner of each placed outline. The partition is that of run part_route_5,
 which runs release_1 (release 1.0) and release_2 (release 1.1) rebuilt
-identically, as did run release_3 (release 1.2). The block's figures
-in section 8 are those of run release_3, those in section 4.2 of run
-release_2, and the others those of run release_1, whose grid, pins and
-buses the later runs keep (their power, 225.0 and 224.8 mW, and IR drop,
-1.59%, match).
+identically, as did runs release_3 (release 1.2) and release_4 (release
+1.3). The block's figures in section 8 are those of run release_4, those
+in section 4.2 of run release_2, and the others those of run release_1,
+whose grid, pins and buses the later runs keep (their power, 225.0 and
+224.8 mW, and IR drop, 1.59%, match).
 
 ===========  ======  ===================  ===========
 Instance     Row     Origin (um)          Orientation
@@ -298,16 +298,15 @@ DRC and LVS do not see inside it.
 8. Known misses
 ===============
 
-The block is not signed off. Run release_3 ran ``make signoff`` on both
-levels in one go from a clean clone of commit ff86e59, and then the top's
-hold ECO, its sign-off and flat timing again with commit 68876db, which
-buffers a scan input port that the scan stitch had left on a flop. The
-partition's sign-off passed (SIGNOFF PASS), and the top's ended SIGNOFF
-OPEN, with 28 checks passing and mutants the one open check. The item open
-at the top is listed below.
+The block is not signed off. Run release_4 ran ``make signoff`` on both
+levels in one go from a clean clone of commit 357a577, the hold ECO on the
+top's final database included, with no step run by hand. The partition's
+sign-off passed (SIGNOFF PASS), and the top's ended SIGNOFF OPEN, with 28
+checks passing and mutants the one open check. The item open at the top is
+listed below.
 
 ===================  ===========================================================
-Item                 Figure in run release_3
+Item                 Figure in run release_4
 ===================  ===========================================================
 Mutants at the top   25 of 30 caught against 26; no test can reach the five
                      survivors under the traffic that the interface
@@ -315,7 +314,7 @@ Mutants at the top   25 of 30 caught against 26; no test can reach the five
 ===================  ===========================================================
 
 Every other check of the top passes at sign-off, with setup +71.5 ps at SS
-and hold +1.6 ps at FF. The antenna check does not apply, because the kit
+and hold +5.0 ps at FF. The antenna check does not apply, because the kit
 has no antenna rules. DRC ran on 285 of the die's 1,425 windows and does
 not judge 19 rules that stock blocks also break (110,865 markers). LVS
 traced the metal and vias to the cells' pins without extracting devices,

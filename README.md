@@ -13,37 +13,32 @@ from west to east through exactly two flop stages.
 
 ![Routed top: six partitions in two rows, the spine between them](runs/top_final.png)
 
-**Release 1.2.** Every figure below comes from run release_3 (record
-`runs/release_3.rst`), and the picture is that run's routed top. It is one
-`make signoff` from a clean clone of commit ff86e59 with an empty build
-folder, the hold ECO on the top's final database included as one of its
-steps (3 hours 25 minutes on 15 cores), and a second pass of the top's
-last steps with commit 68876db (below). Later commits change documents,
-run records and this file. Since release 1.1 the configuration sender
-carries a commit's words as they stood when the commit was written (or
-at the end of a reset), and the bank queues' and slices' schedule
-assertions are back in the RTL, left out of synthesis.
+**Release 1.3.** Every figure below comes from run release_4 (record
+`runs/release_4.rst`), and the picture is that run's routed top. It is one
+`make signoff` from a clean clone of commit 357a577 with an empty build
+folder, the hold ECO on the top's final database one of its steps, with
+no step run by hand (4 hours 19 minutes on 15 cores). Later commits
+change documents, run records and this file. Since release 1.2 the hold
+ECO times paths from input ports against the register that sign-off takes
+as each clock's reference at each corner, and buffers a scan input port
+that the scan stitch leaves on a flop; both flows repeated run
+release_3's databases byte for byte.
 
-The partition is signed off (SIGNOFF PASS). Its synthesis gave run
-part_route_5's netlist again, and its sign-off the same figures. In `make signoff` the top's
-sign-off ended SIGNOFF FAIL on one item, a scan input port without a
-buffer. Commit 68876db makes the hold ECO on the final database buffer
-such a port. In a copy of the build folder, with that commit, the hold ECO
-step and the steps after it ran again on the flow's final database, and
-the top's sign-off then ended SIGNOFF OPEN, with 28 checks passing and
+The partition is signed off (SIGNOFF PASS), with run part_route_5's
+figures. The top's sign-off ended SIGNOFF OPEN, with 28 checks passing and
 mutants the one open check. Flat timing of both levels passes. `make
-handoff` has not run on this release.
+handoff` ran on this release.
 
 ## Targets and results
 
 The targets are the specification's; `runs/signoff.csv` holds the
 recorded sign-off figures of both levels.
 
-| Target | Limit | Result (run release_3) |
+| Target | Limit | Result (run release_4) |
 |---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +129.8 ps (SS), hold +10.8 ps (FF), IR drop 0.94% |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: mutants open; 28 checks pass |
-| Top timing at 1.0 GHz, both modes, three corners | slack >= 0 | setup +71.5 ps (SS), hold +1.6 ps (FF) |
+| Top timing at 1.0 GHz, both modes, three corners | slack >= 0 | setup +71.5 ps (SS), hold +5.0 ps (FF) |
 | Flat timing, top and six partitions | slack >= 0 | setup +71.5 ps, hold +21.6 ps (slow), +1.9 ps (fast) |
 | Routing, DRC, LVS, slew and capacitance, top | clean | 0 router markers, 0 DRC markers, LVS clean, 0 pins over |
 | Static IR drop | 1% partition, 2% top | 0.94%, 1.59% |
@@ -77,7 +72,7 @@ minutes on 15 cores.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 scripted hold ECO on the top's final database (`make top-hold-eco`) and
-signs both levels off (3 hours 25 minutes in run release_3); `make
+signs both levels off (4 hours 19 minutes in run release_4); `make
 handoff` then writes the views of both levels with a manifest into
 `build/handoff/` (5 minutes). Nothing built is committed.
 
@@ -110,20 +105,27 @@ Open, each in `signoff/pending` or listed here with its figure and cause:
   specification, section 5.2, against 200) and the distinct-address burst
   into one bank slice, which drops updates and flags them (design review
   S1).
-- The hold ECO ran inside one clean `make signoff` (run release_3), but
-  its port buffering (commit 68876db) ran only in a copy of that run's
-  build folder. Its path when nothing is under its margin has not run.
-  The scan stitch that leaves a chain's first flop on its port is not
-  changed, since that reruns the top from placement.
+- The hold ECO's path when nothing is under its margin has not run. The
+  scan stitch still joins a chain's first flop straight to its port after
+  the ports were buffered; the hold ECO buffers such a port
+  (`scan_in[7]` in runs release_3 and release_4). Mending the stitch
+  reruns the top from placement.
+- The flow's repairs before the hold ECO (after the tree, the routed ECO)
+  time the ports against the register that the SDC picks before the
+  parasitics, with all corners loaded: up to 23.4 ps (slow) and 9.7 ps
+  (fast) later than sign-off's, so they leave input hold short by that
+  much; the hold ECO makes up for it.
+- Flat timing reads hold out of partition 2 at the fast corner 3.1 ps
+  below sign-off on the views (+1.9 against +5.0 ps).
 - The routed ECO's hold repair varies with the views: 746 buffers and a
   stall on a scan input between sorter branches in run release_2, 77 and
-  no stall in run release_3. Both times the routed ECO's own reroute left
+  no stall in runs release_3 and release_4. Each time the routed ECO's own reroute left
   hold at FF under zero (-11.2 and -4.6 ps), which the hold ECO mended.
 - In a run on a partition netlist that is not the signed-off one, the
   top's detailed route left one short on M6 at partition 3's east edge: a
   net climbed to M7 on a track over the partition, and its M6 jog to
-  that via crossed the edge (`runs/release_3.rst`). Run release_3 has no
-  router fault, but nothing in the flow keeps such vias off a
+  that via crossed the edge (`runs/release_3.rst`). Runs release_3 and
+  release_4 have no router fault, but nothing in the flow keeps such vias off a
   partition's edge.
 
 `doc/` holds the specification, the interface specification, the bus
