@@ -48,9 +48,10 @@ corner of each placed outline. The partition is that of run part_route_5,
 which runs release_1 (release 1.0) and release_2 (release 1.1) rebuilt
 identically, as did runs release_3 (release 1.2) and release_4 (release
 1.3). The block's figures in section 8 are those of run release_4, those
-in section 4.2 of run release_2, and the others those of run release_1,
-whose grid, pins and buses the later runs keep (their power, 225.0 and
-224.8 mW, and IR drop, 1.59%, match).
+in section 4.2 of run release_2, the IR drop and power in section 3 of
+run release_4, and the others those of run release_1, whose grid, pins
+and buses the later runs keep (its power, 224.4 mW, and IR drop, 1.59%,
+match theirs within 0.6 mW).
 
 ===========  ======  ===================  ===========
 Instance     Row     Origin (um)          Orientation
@@ -105,7 +106,7 @@ measured figures rest on the power estimate of section 3.3.
 Level        Share  Counted from         Measured (VDD, VSS)
 ===========  =====  ===================  ============================
 Partition    1%     its M6 straps        0.94%, 0.90% (part_route_5)
-Top          2%     the M9 straps        1.58%, 1.59% (release_1)
+Top          2%     the M9 straps        1.58%, 1.59% (release_4)
 Block        3%     the M9 straps        at most 2.53%
 ===========  =====  ===================  ============================
 
@@ -122,7 +123,7 @@ The results below are therefore estimates.
 Level          Power        Of which SRAM         Run
 =============  ===========  ====================  ================
 Partition      34.5 mW      16 mW                 part_route_5
-Block          224.4 mW     96 mW                 release_1
+Block          224.8 mW     96 mW                 release_4
 =============  ===========  ====================  ================
 
 4. Clocks

@@ -729,7 +729,7 @@ in the top. The top takes the larger share because its grid carries the
 current of the whole block from the M9 straps down to every partition's M6
 straps, while a partition's grid carries its own current only, from those
 straps to its cells. The split is checked below against the power and drop
-of run release_1, whose partition is that of run part_route_5, rebuilt
+of run release_4, whose partition is that of run part_route_5, rebuilt
 identically. The figures are estimates because they rest on the macro power
 below.
 
@@ -737,7 +737,7 @@ below.
 Level       Share  Power carried                   Drop measured
 ==========  =====  ==============================  =============
 Partition   1%     34.5 mW (run part_route_5)      0.94%
-Top         2%     224.4 mW (run release_1)        1.59%
+Top         2%     224.8 mW (run release_4)        1.59%
 Both        3%                                     2.53%
 ==========  =====  ==============================  =============
 
