@@ -146,8 +146,9 @@ Faults                 10 of 10 caught   10 of 10 caught
 
 The worst hold at FF (+4.975 ps) lies at a scan input inside sorter 5,
 which the hold ECO read at 5 ps or more before its new wires were
-routed. DRC ran 258 rules and does not judge the stock markers
-(110,865), as in the earlier runs.
+routed. DRC ran 258 rules on 285 of the die's 1,425 windows and does not
+judge the 110,865 markers in 19 rules that stock blocks break too, as in
+the earlier runs.
 
 Flat timing and checks
 ======================

@@ -119,14 +119,15 @@ Open, each in `signoff/pending` or listed here with its figure and cause:
   below sign-off on the views (+1.9 against +5.0 ps).
 - The routed ECO's hold repair varies with the views: 746 buffers and a
   stall on a scan input between sorter branches in run release_2, 77 and
-  no stall in runs release_3 and release_4. Each time the routed ECO's own reroute left
-  hold at FF under zero (-11.2 and -4.6 ps), which the hold ECO mended.
+  no stall in runs release_3 and release_4. Each time the routed ECO's
+  own reroute left hold at FF under zero (-11.2 ps in release_2, -4.6 ps
+  in release_3 and release_4), which the hold ECO mended.
 - In a run on a partition netlist that is not the signed-off one, the
   top's detailed route left one short on M6 at partition 3's east edge: a
   net climbed to M7 on a track over the partition, and its M6 jog to
   that via crossed the edge (`runs/release_3.rst`). Runs release_3 and
-  release_4 have no router fault, but nothing in the flow keeps such vias off a
-  partition's edge.
+  release_4 have no router fault, but nothing in the flow keeps such vias
+  off a partition's edge.
 
 `doc/` holds the specification, the interface specification, the bus
 plan, the design review and the integration notes; `runs/` holds the run
