@@ -678,7 +678,8 @@ counter accesses end with ERROR until it falls. ``STATUS.TRIGGER_RESET``
 rises at the second rising ``hclk`` edge after ``rst_n`` falls, 1 to 2
 ``hclk`` cycles after it. A counter read under way when ``rst_n`` falls, or
 accepted before ``TRIGGER_RESET`` rises, ends either OKAY with a count from
-before the reset or with ERROR, after at most 5 wait states.
+before the reset or with ERROR, after at most 5 wait states, or 10 for a
+read that starts while the handshake restarts after a reset.
 
 While the ``clk`` domain is in reset the stream ports accept no window and
 ``cand_valid`` is low. A start sampled at the first two ``clk`` edges after
